@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by readers who had
+only the requirements and the plan and worked concrete cases through it. The
+table keeps every fault that they could show, its fix, and the test or run
+that covers it. Runs named ``test=NAME`` are runs of the top-level testbench
+(see the verification plan); cases are folders of ``tests/cases``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Norms and normalization on the lanes cost 128 lane cycles a tone, and a
+       two-tone schedule settled near 290 cycles a tone against 256.
+     - high
+     - A norm-and-scale stage per engine beside the lanes (squarer on the
+       write-back, reciprocal square root, scaler into the basis register).
+     - Pass-level schedule model in the engine document; ``FIGURE
+       tone_cycles`` of ``test=workload``, failing above 256.
+   * - R2
+     - An absolute dependent-user floor cannot tell a dependent 50 dB user
+       from a clean 20 dB user, since both reach a squared norm near 353 LSB.
+     - medium
+     - The residual is compared with the floor times the user's own squared
+       mantissa.
+     - Case ``dependent`` (a): only the dependent user is flagged.
+   * - R3
+     - The delta SNR read-modify-write holds ``fb_tready`` low for most of a
+       sounding although both banks are idle.
+     - medium
+     - The interface document states the acceptance rate of each section.
+     - Acceptance-rate monitor of the testbench, active in every run.
+   * - R4
+     - One configuration served two soundings that overlap in the engines.
+     - medium
+     - Mask and floor are captured when a bank opens and travel with every
+       tone. The SNR reference is computed at the close.
+     - Case ``workload``: the floor changes between the soundings and the
+       last tones of the first sounding match the model.
+   * - R5
+     - ``st_tuser`` had no width but carried the tone index.
+     - medium
+     - ``st_tuser[11:0]``, tone index in [7:0] and beat index in [11:8].
+     - Both fields checked on every beat in every run.
+   * - R6
+     - A sounding had no identity, so a missing or truncated report mixed
+       soundings.
+     - high
+     - Dialog token and loaded bits per bank, exact-length rule, close on a
+       full mask, a new token or a flush, dropped reports raise events.
+     - Case ``malformed`` and case ``partial``.
+   * - R7
+     - A core reset alone cut both streams with no way to resynchronize.
+     - high
+     - Ready and valid outputs gated while in reset, the parser resynchronizes
+       on ``fb_tuser``, and the beat index shows the precoder a new tone.
+     - ``test=core_reset`` and ``test=both_resets``.
+   * - R8
+     - The SNR span exceeds Q1.11 and an 8-bit quarter-dB sum wraps.
+     - medium
+     - A 9-bit offset from a per-sounding reference 7 dB above the strongest
+       average, and a mantissa and exponent table (see R16), with a weak flag.
+     - Case ``snr_extremes``, with the model's angle error against
+       double-precision MGS in its description.
+   * - R9
+     - A configuration reset alone stranded an AXI4-Lite transaction.
+     - medium
+     - Ready outputs low while in reset, and the interface document states
+       that an outstanding access is lost.
+     - ``test=cfg_reset``.
+   * - R10
+     - The locked cell count is twice the planned size.
+     - medium
+     - None: the lock is a ceiling. The run table tracks the count against
+       75,000.
+     - Trial synthesis record in ``runs/``.
+   * - R11
+     - One engine has no floorplan and two leave little width.
+     - high
+     - The freeze step computes the width from the measured area and stops
+       if the macro row does not fit. ``NUM_ENGINES`` = 1 is excluded.
+     - Floorplan width report in ``runs/``.
+   * - R12
+     - SRAM clock pins 84 um from the logic broke the clock slew limit.
+     - high
+     - Bank A as S and bank B as FS, pins facing a shared channel near the
+       logic band.
+     - Floorplan check (macro orientation). Clock slew at the SRAM pins is
+       measured after the clock tree.
+   * - R13
+     - Three engines sit at the machine's sign-off limit.
+     - medium
+     - Three engines only if trial synthesis stays under about 110,000
+       cells.
+     - Trial synthesis record in ``runs/``.
+   * - R14
+     - Rows in the channels get no taps.
+     - medium
+     - Channel rows removed and covered by hard blockages.
+     - ``signoff run --early`` on the placed layout (taps) and the floorplan
+       check.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - Discarding up to the next ``fb_tlast`` after every core reset,
+       power-up included, throws away a complete first report.
+     - high
+     - ``fb_tuser`` marks the first beat of a report. After a core reset or
+       a dropped report the parser discards beats only until a marked beat.
+     - ``test=core_reset`` (a report sent in the first allowed cycle after
+       release is loaded) and every case, which starts right after reset.
+   * - R16
+     - A user 40 dB below the strongest enters MGS at about 9 LSB, so its
+       residual rounds to a vector that overlaps the stronger user's basis
+       vector by -8 dB without being flagged.
+     - high
+     - Amplitude split into a mantissa near full scale and a power-of-two
+       exponent. MGS and the dependent test run on the mantissa, and the
+       exponent goes only into the reported r\ :sub:`kk`.
+     - Case ``dependent`` (b).
+   * - R17
+     - A repeat of a user's report arriving after its bank closed opened the
+       other bank as a false sounding, and a late report of an old token
+       closed the next sounding early.
+     - high
+     - The token of the last closed sounding is kept, and a report that
+       carries it is dropped with ``STALE``.
+     - Case ``malformed``.
+   * - R18
+     - A truncated repeat of a loaded user left the user marked as loaded
+       with mixed words.
+     - high
+     - The loaded bit is cleared when a header is accepted and set only when
+       the report ends complete.
+     - Case ``malformed``.
+   * - R19
+     - Capturing the mask at the close applied the next sounding's mask to
+       the current one.
+     - medium
+     - Mask and floor are captured at the first header of a bank and used for
+       acceptance, closing and computation.
+     - Case ``malformed`` (mask change during loading) and case
+       ``workload``.
+   * - R20
+     - An asynchronous reset assertion could drop ready or valid outputs
+       inside the setup window of the MAC, the precoder or the other domain.
+     - medium
+     - Reset synchronizers without asynchronous clear, so assertion is
+       synchronous as well. The added cycles are part of the minimum reset
+       length.
+     - ``test=core_reset``, ``test=cfg_reset`` and ``test=both_resets`` (no
+       handshake while a domain is in reset), and static timing of the reset
+       paths.

@@ -1,0 +1,390 @@
+Mender-BFA specification
+========================
+
+Mender-BFA turns the compressed beamforming reports of up to eight
+single-stream stations into a per-tone orthonormal steering set for an
+eight-antenna transmitter. One block serves one 80 MHz segment and the chip
+carries four. The stations sound with smoothing off and Ng = 4 grouping, so a
+report holds 250 tones. The block is a flat ASAP7 design at 1.35 GHz with two
+tone engines and sixteen 256x128 SRAMs.
+
+The ports, the report and output formats and the registers are in the
+interface document. This document gives the function, every rounding point of
+the arithmetic, the structure of the block, its clocks and resets, and its
+floorplan. The reference model in ``model/`` implements the sections
+"Number formats" to "Steering output" bit for bit.
+
+Function
+--------
+
+The MAC sends one report per station on the feedback stream. The parser
+writes one 128-bit word per tone into that user's SRAM in the load bank. Each
+user owns two SRAMs, one in bank A and one in bank B. When a sounding is
+complete its bank closes, and the engines read it tone by tone while the
+parser loads the next sounding into the other bank. The sounding rules of the
+interface document say when a bank opens and closes.
+
+For each tone, the tone fetch unit reads the eight user words over one shared
+128-bit read bus, the SNR decoder turns each user's delta SNR into an
+amplitude, and the tone goes to the next engine in turn. An engine rebuilds
+the eight steering vectors V from their angles, scales them by amplitude and
+orthonormalizes them by modified Gram-Schmidt (MGS) in user order. The
+formatter puts the tones back in order and sends each as 13 beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Job
+   * - Parser
+     - ``bfa_parser``
+     - Header check, unpacking of 112-bit angle records, SRAM writes,
+       read-modify-write of the delta SNR
+   * - Memories
+     - ``bfa_membank``, ``bfa_sram``
+     - Bank state, token and loaded bits, captured configuration, write
+       distribution, read mux; ``bfa_sram`` wraps ``fakeram_256x128``
+   * - Tone fetch
+     - ``bfa_fetch``
+     - Eight reads per tone, handing tones to engines in turn
+   * - SNR decoder
+     - ``bfa_snr_decode``
+     - Per-tone SNR offset and amplitude by table
+   * - Tone engine
+     - ``bfa_engine``
+     - V rebuild, MGS with two tones in flight
+   * - V rebuild
+     - ``bfa_trig_table``, ``bfa_givens``
+     - Cosine and sine of quantized angles, rotator
+   * - MGS lanes
+     - ``bfa_lane``
+     - Complex multiply-accumulate, four per engine
+   * - Normalization
+     - ``bfa_rsqrt``
+     - Reciprocal square root of a squared norm
+   * - Formatter
+     - ``bfa_formatter``
+     - Reorder, pack and drive the steering stream; sounding status
+   * - Configuration
+     - ``bfa_cfg``
+     - AXI4-Lite slave, registers, events, interrupt
+   * - Wrappers
+     - ``bfa_clock_gate``, ``bfa_reset_sync``
+     - ICG cell with test enable, two-flop reset synchronizer
+
+Throughput
+~~~~~~~~~~
+
+Each engine completes one tone every 256 ``core_clk`` cycles in steady state,
+so two engines clear a 250-tone sounding about 32,000 cycles after its bank
+starts to be read. The workload run of the testbench measures both figures
+(``FIGURE tone_cycles`` and ``FIGURE report_cycles``). Loading an eight-user
+sounding takes about 6,100 cycles, far inside the time that the other bank
+needs, so the feedback stream stalls on bank occupancy only when the MAC sends
+more than one sounding per 32,000 cycles.
+
+SRAM word
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - [111:0]
+     - The tone's angle record, laid out as in the report
+   * - [115:112]
+     - Delta SNR, two's complement dB
+   * - [127:116]
+     - Zero
+
+The parser writes each word with zero in [127:112] during the angle section,
+then reads it back and writes it again with the delta inserted. Word address
+*t* holds tone *t*. Each bank also keeps, per user, the average SNR code of
+the header and the loaded bit.
+
+Number formats
+--------------
+
+Arithmetic is two's complement. Vector elements are complex, with 12-bit real
+and imaginary parts in Q1.11 (-1 to 1 - 2\ :sup:`-11`). Two operations narrow
+a value, and they are the only ones that lose information:
+
+``RND(x, s)``
+   rounds the integer *x* to the nearest multiple of 2\ :sup:`s` and divides
+   by 2\ :sup:`s`, with ties away from zero. In hardware this is
+   ``(x + 2^(s-1) - (x < 0)) >>> s``.
+
+``SAT(x, w)``
+   clamps *x* to the range of a *w*-bit two's complement number.
+
+Every narrowing rounds first and then saturates. Products and sums are exact
+in between.
+
+Angle tables
+~~~~~~~~~~~~
+
+Both codebooks use the same grid. With the 7-bit psi code *k* the angle is
+(2\ *k* + 1)pi/512, and with the 9-bit phi code *k* it is (2\ *k* + 1)pi/512
+as well, over the full circle. One table of 128 entries serves both:
+
+   C[m] = min(2047, round(2048 cos((2m + 1)pi/512))), m = 0 to 127
+
+For psi code *k*: cos = C[k], sin = C[127 - k].
+
+For phi code *k*, with quadrant *q* = k[8:7] and *m* = k[6:0], let c = C[m]
+and s = C[127 - m]. Then (cos, sin) is (c, s) for *q* = 0, (-s, c) for 1,
+(-c, -s) for 2 and (s, -c) for 3.
+
+``model/gen_tables.py`` computes this table and writes the ROM module
+``bfa_cos_rom``.
+
+V rebuild
+~~~~~~~~~
+
+For Nr = 8 and Nc = 1 the steering vector of IEEE 802.11ax is
+V = D(phi\ :sub:`11` ... phi\ :sub:`71`, 1) G\ :sub:`21`\ :sup:`T`\
+(psi\ :sub:`21`) ... G\ :sub:`81`\ :sup:`T`\ (psi\ :sub:`81`) e\ :sub:`1`.
+Applied from the right, the Givens rotations reduce to one real chain followed
+by a phase on each of the first seven rows. The engine scales by the
+amplitude mantissa *m* of the user (section "SNR decoder") at the start of the
+chain:
+
+#. r = m.
+#. For l = 8 down to 2: v\ :sub:`l` = RND(r sin psi\ :sub:`l1`, 11), then
+   r = RND(r cos psi\ :sub:`l1`, 11).
+#. v\ :sub:`1` = r.
+#. For l = 1 to 7: a[l-1] = (RND(v\ :sub:`l` cos phi\ :sub:`l1`, 11),
+   RND(v\ :sub:`l` sin phi\ :sub:`l1`, 11)).
+#. a[7] = (v\ :sub:`8`, 0).
+
+All intermediate values stay within Q1.11, so no saturation occurs. A user
+that is not active on the tone (outside the sounding's mask, or not loaded)
+has a = 0.
+
+SNR decoder
+~~~~~~~~~~~
+
+The header's average SNR code A (-128 to 127) gives the index
+a\ :sub:`u` = A + 128 (0 to 255) in quarter dB above -10 dB. The delta SNR
+*d* (-8 to 7 dB) of a tone gives the tone index s = a\ :sub:`u` + 4\ *d*.
+
+At its close, a bank computes its SNR reference R = 28 + the largest
+a\ :sub:`u` of its loaded users, which is 7 dB above the strongest average.
+The offset of a tone is o = R - s, which lies between 0 and 315 quarter dB.
+A bank with no loaded user has R = 28.
+
+A table indexed by *o* gives the amplitude 10\ :sup:`-o/80` as a mantissa and
+a power-of-two exponent, and the square of the mantissa for the dependent
+test:
+
+   e(o) = floor(o log2(10) / 80)
+
+   m(o) = min(2047, round(2048 x 10\ :sup:`-o/80` x 2\ :sup:`e(o)`)),
+   between 1024 and 2047
+
+   msq(o) = RND(m(o)\ :sup:`2`, 6)
+
+MGS runs on vectors scaled by the mantissa alone, so every active user enters
+it near full scale whatever its SNR, and the exponent is applied only to the
+reported r\ :sub:`kk`. In exact arithmetic the basis does not depend on the
+scale of each column, so the split changes no result except through rounding,
+and it keeps a user 47 dB below the strongest one at about 1,500 LSB instead
+of 9. A user is weak on a tone when e(o) is 12 or more, because its full
+amplitude is then below half an LSB. ``model/gen_tables.py`` writes the table
+as the ROM module ``bfa_snr_rom`` (o from 0 to 315; larger indexes read
+entry 315).
+
+Modified Gram-Schmidt
+~~~~~~~~~~~~~~~~~~~~~
+
+An engine receives, for one tone, a\ :sub:`j`\ [n] for users j = 0 to 7 and
+antennas n = 0 to 7, and for each user its active bit, exponent and msq, and
+the sounding's floor F. For k = 0 to 7 in order:
+
+#. N\ :sub:`k` = sum over n of (re\ :sup:`2` + im\ :sup:`2`) of
+   a\ :sub:`k`\ [n], exact (below 2\ :sup:`26`).
+#. User *k* is dependent if it is active and
+   N\ :sub:`k` x 2\ :sup:`10` < F x msq\ :sub:`k`, or active and
+   N\ :sub:`k` = 0.
+#. If user *k* is inactive or dependent, q\ :sub:`k` = 0 and
+   r\ :sub:`kk` = 0. Otherwise (y, t) = RSQRT(N\ :sub:`k`) and, for each
+   part of each element, q\ :sub:`k`\ [n] = SAT(RND(a\ :sub:`k`\ [n] x y,
+   17 - t), 12), and r\ :sub:`kk` = min(2047, RND(X16 x y, 16 + t)).
+#. For each later user j = k + 1 to 7, the projection is accumulated in
+   28 bits, n = 0 to 7 in order, from zero:
+
+   acc\ :sub:`re` = SAT(acc\ :sub:`re` + q\ :sub:`re` a\ :sub:`re` +
+   q\ :sub:`im` a\ :sub:`im`, 28)
+
+   acc\ :sub:`im` = SAT(acc\ :sub:`im` + q\ :sub:`re` a\ :sub:`im` -
+   q\ :sub:`im` a\ :sub:`re`, 28)
+
+   and r\ :sub:`kj` = (SAT(RND(acc\ :sub:`re`, 11), 12),
+   SAT(RND(acc\ :sub:`im`, 11), 12)), which is q\ :sub:`k`\ :sup:`H`
+   a\ :sub:`j`.
+#. Each element of a\ :sub:`j` is then updated in the same 28-bit
+   accumulator, loaded with the element shifted left by 11:
+
+   a\ :sub:`re` = SAT(RND(SAT(2\ :sup:`11` a\ :sub:`re` -
+   (r\ :sub:`re` q\ :sub:`re` - r\ :sub:`im` q\ :sub:`im`), 28), 11), 12)
+
+   a\ :sub:`im` = SAT(RND(SAT(2\ :sup:`11` a\ :sub:`im` -
+   (r\ :sub:`re` q\ :sub:`im` + r\ :sub:`im` q\ :sub:`re`), 28), 11), 12)
+
+With unit vectors the 28-bit saturation never acts, but the accumulator has
+it so that no input can wrap. A dependent or inactive user gives
+r\ :sub:`kj` = 0 and leaves the later users unchanged. The dependent test
+compares the residual with the floor times the user's own squared mantissa,
+so users of any SNR are judged alike. The reset floor, 655, flags a residual
+below 1% of the user's energy.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+RSQRT takes N, 1 <= N < 2\ :sup:`28`, in units of 2\ :sup:`-22`:
+
+#. t is the largest integer from 0 to 13 with N x 4\ :sup:`t` <
+   2\ :sup:`28`, and X = N x 4\ :sup:`t`.
+#. X16 = min(65535, RND(X, 12)), so X16 / 65536 lies in [0.25, 1).
+#. i = X16 >> 8, from 64 to 255, selects the seed
+   y0 = round(1024 x sqrt(256 / (i + 0.5))) from the table ``bfa_rsqrt_rom``
+   (written by ``model/gen_tables.py``).
+#. One Newton step: y0sq = RND(y0\ :sup:`2`, 6), p = RND(X16 x y0sq, 14),
+   h = 196608 - p, y = RND(y0 x h, 13).
+
+y / 2\ :sup:`14` approximates (X16/65536)\ :sup:`-1/2`, and the reciprocal
+square root of N x 2\ :sup:`-22` is y x 2\ :sup:`t-17`, which gives the
+shifts used in MGS.
+
+Steering output
+~~~~~~~~~~~~~~~
+
+The engine reports, for each user *k*, q\ :sub:`k`\ [0..7] and the field
+{e, dependent, r\ :sub:`kk`} of the interface document, with e and
+r\ :sub:`kk` zero for an inactive user. The formatter packs them into 13
+beats.
+
+At the end of a sounding the formatter publishes ``SOUNDING`` and
+``SOUNDING_USERS``: the token and R of the bank, its loaded users, the
+skipped users (captured mask and not loaded), the users that were weak on some
+tone and those that were dependent on some tone.
+
+Tone engine
+-----------
+
+An engine holds four MGS lanes, a norm-and-scale stage, and the V rebuild
+unit. Each lane keeps the working vectors of users *j* and *j* + 4 and
+contains a complex multiplier of two pipeline stages, a product sum and the
+accumulator stage. The accumulator register, its clear-or-load select and its
+28-bit saturating add close in one cycle and are never retimed or split.
+Clear starts a projection and load starts an update. There are eight such
+loops in an engine, sixteen in the block.
+
+The norm-and-scale stage squares and sums each element of a\ :sub:`k+1` as
+the update writes it back, forms the reciprocal square root, and scales the
+elements into q\ :sub:`k+1` on their way into the basis register. That
+register is copied once per lane and placed beside it, so the broadcast is a
+register-to-register net with a fanout of four.
+
+One tone alone needs about 290 cycles of dependent steps, so each engine
+holds two tones in flight on a fixed schedule and starts one every 256
+cycles. The schedule, its pass-level model and the cycle budget are given in
+the engine document. V rebuild needs about 14 rotator cycles per user and
+runs one tone ahead into a third working set.
+
+Clocks and resets
+-----------------
+
+``core_clk`` has a period of 740.7 ps. ``cfg_clk`` has twice that period, rises
+with every second ``core_clk`` edge, and is timed with ``core_clk`` as
+synchronous, so signals cross between the two without synchronizers and
+every such path is timed. No asynchronous clock exists.
+
+Transfers between the domains follow three patterns:
+
+* Configuration levels (``USER_MASK``, ``NORM_FLOOR``) are read directly by
+  the core when a bank opens.
+* ``FLUSH`` is a pulse one ``cfg_clk`` cycle long. The core acts on its rising
+  edge, once.
+* Each event is a pulse two ``core_clk`` cycles long, which exactly one
+  ``cfg_clk`` edge samples. Status values are core registers that the
+  configuration domain reads directly.
+
+Each reset pin feeds a two-flop synchronizer without asynchronous clear,
+clocked by its own domain, so both the assertion and the release of a reset
+are synchronous. An asynchronous clear would let the ready and valid outputs
+fall at an arbitrary time in the cycle and reach the MAC, the precoder and the
+other domain inside their setup windows. Logic behind the synchronizer is
+reset synchronously and gates the ready and valid outputs, so no handshake
+completes while a domain is in reset. The interface document gives each
+reset's minimum length and what each side sees of the other's reset.
+
+Test
+----
+
+Full scan uses the ASAP7 SDFH flip-flops, which have only an inverted output,
+so chains invert. Sixteen chains are stitched by location after the first
+global placement. Chain 15 holds only ``cfg_clk`` registers and chains 0 to
+14 only ``core_clk`` registers, so no lockup latch is needed. The four reset
+synchronizer flip-flops are the only registers outside the chains, so no chain
+ends on a synchronizer's first stage. Registers with enables are clock-gated
+through ``bfa_clock_gate``, whose test enable is ``scan_en``. In the shift
+mode both clocks run at 100 MHz.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle sized for 66% utilization, counting standard
+cells after scan insertion and the macros over the core area. It is fixed at
+RTL freeze from the measured area. Each macro is 16.72 by 84 um with its pins
+on its west edge, so the sixteen form one row flush with the north core edge.
+The two macros of a user sit side by side, bank A as S and bank B as FS, with
+their pin edges facing a shared channel, which brings the clock, enable and
+address pins within 6 um of the logic band. Pairs abut back to back, user 0
+at the west end. Rows inside the channels and in any strip narrower than
+14 um beside a macro are removed and covered by hard placement blockages,
+because they would get no tap cells.
+
+The feedback stream and AXI4-Lite pins lie on the west edge and the steering
+stream on the east edge, within the logic band's height. The parser and the
+configuration unit sit at the west end of the band, the engines in the
+middle (engine 0 west of engine 1) and the formatter at the east end. Clock,
+reset and scan pins lie on the south edge, ``core_clk`` near the middle.
+
+Signal routing uses M2 to M7. Power uses M1 and M2 rails, M5 and M6 straps
+with a macro grid of M5 straps over the macros' M4 pins, and M8 and M9
+straps. The M9 straps are the block's power pins. Each SRAM counts 2.5 mW,
+all sixteen active.
+
+The SRAMs' Liberty is typical only, with a hold requirement of 50 ps at every
+corner. Their clock pins are tapped ahead of the register tree's mean, with
+the lead sized at the fast corner, so skew rather than delay cells meets that
+hold. The address, enable and write-data paths pay for the lead in setup.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget at the slow corner
+   * - Period
+     - 740.7 ps, less 22 ps setup uncertainty and a 5% derate
+   * - Lane accumulator loop
+     - About 500 ps in LVT (clock to output, select, 28-bit add, saturation,
+       setup) against about 684 ps available
+   * - Feedback inputs
+     - 400 ps outside, so each input is registered next to its pin
+   * - Steering outputs
+     - 300 ps outside, so each output comes straight from a register
+   * - AXI4-Lite and ``irq``
+     - 740 ps outside of 1,481 ps
+
+Each interface's outside delay applies in both directions. The base threshold
+voltage is LVT, and SLVT, limited to 35% of cells, goes to the lanes first.
