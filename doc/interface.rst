@@ -331,8 +331,7 @@ dialog token.
    once.
 #. The load bank closes when every user of its captured mask is loaded, when a
    header with a new token arrives (rule 4), or on ``FLUSH``. ``FLUSH`` acts
-   after every beat already accepted has been processed, and is ignored while
-   the load bank is empty.
+   between reports, and is ignored while the load bank is empty.
 #. At its close a bank records the token as the last closed token and computes
    its SNR reference. Users of the captured mask that did not load are skipped:
    their outputs are zero and they are reported in ``SOUNDING_USERS``.
@@ -439,7 +438,9 @@ complete with SLVERR, read zero and write nothing.
      - 0
      - [1:0] bank A state, [3:2] bank B state (0 empty, 1 loading, 2 closed,
        3 being read), [4] load bank (0 A, 1 B), [15:8] loaded users of the
-       load bank, [21:16] token of the load bank
+       load bank, [21:16] token of the load bank. The load bank is the bank
+       that the next header opens or loads. Its token and loaded users read
+       zero unless it is loading.
    * - 0x1C
      - ``SOUNDING``
      - RO
@@ -496,9 +497,10 @@ Requests that meet
        header. A header accepted 4 or more ``core_clk`` cycles after the
        write response uses the new value.
    * - ``FLUSH`` written while a report is being received
-     - The load bank closes once that report and every beat accepted before
-       the write response have been processed. Beats accepted 4 or more
-       ``core_clk`` cycles after the write response belong to the next bank.
+     - The command waits for the end of that report, whatever its outcome,
+       and the load bank closes before the next header is parsed. ``FLUSH``
+       written between reports closes the load bank before any header that
+       is accepted 4 or more ``core_clk`` cycles after the write response.
    * - A header arrives while both banks hold unread soundings
      - It waits with ``fb_tready`` low until a bank is empty.
    * - A repeated user in one sounding

@@ -206,7 +206,7 @@ antennas n = 0 to 7, and for each user its active bit, exponent and msq, and
 the sounding's floor F. For k = 0 to 7 in order:
 
 #. N\ :sub:`k` = sum over n of (re\ :sup:`2` + im\ :sup:`2`) of
-   a\ :sub:`k`\ [n], exact (below 2\ :sup:`26`).
+   a\ :sub:`k`\ [n], exact (at most 2\ :sup:`26`).
 #. User *k* is dependent if it is active and
    N\ :sub:`k` x 2\ :sup:`10` < F x msq\ :sub:`k`, or active and
    N\ :sub:`k` = 0.
