@@ -260,6 +260,41 @@ y / 2\ :sup:`14` approximates (X16/65536)\ :sup:`-1/2`, and the reciprocal
 square root of N x 2\ :sup:`-22` is y x 2\ :sup:`t-17`, which gives the
 shifts used in MGS.
 
+Accuracy
+~~~~~~~~
+
+The fixed-point basis was compared with double-precision MGS of the same
+quantized angles and amplitudes by ``model/double_check.py``, leaving out the
+users that the fixed point flags as dependent. The figures below come from the
+cases of ``tests/cases`` as generated at this revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Case
+     - Largest angle error
+     - Median
+     - Largest cross term
+   * - ``snr_extremes`` (20 dB beside 60 dB, SNR codes at both ends)
+     - 2.7 degrees
+     - 0.16 degrees
+     - 0.026
+   * - ``workload``, first sounding
+     - 9.8 degrees
+     - 0.46 degrees
+     - 0.10
+   * - Cases with no user near the floor
+     - 0.12 to 0.35 degrees
+     -
+     - below 0.0032
+
+The large errors belong to users whose residual lies just above the floor
+(1.2% in ``workload``) and to the users after them, because 12-bit elements
+leave a residual of that size only a few bits of precision. Raising
+``NORM_FLOOR`` trades flagged users for accuracy: in ``snr_extremes`` the
+largest error among users with a residual of at least 10% is 0.87 degrees.
+
 Steering output
 ~~~~~~~~~~~~~~~
 
@@ -290,7 +325,7 @@ elements into q\ :sub:`k+1` on their way into the basis register. That
 register is copied once per lane and placed beside it, so the broadcast is a
 register-to-register net with a fanout of four.
 
-One tone alone needs about 290 cycles of dependent steps, so each engine
+One tone alone needs about 360 cycles of dependent steps, so each engine
 holds two tones in flight on a fixed schedule and starts one every 256
 cycles. The schedule, its pass-level model and the cycle budget are given in
 the engine document. V rebuild needs about 14 rotator cycles per user and
