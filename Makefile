@@ -1,0 +1,141 @@
+# bfa build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN_JSON ?= design.json
+OUT ?= build/bfa
+TOP := bfa
+
+include tools/tools.mk
+include flow/config.mk
+
+# RTL files and include folders, relative to the design file
+design_key = $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); \
+    print(" ".join(os.path.normpath(os.path.join(os.path.dirname(sys.argv[1]), f)) for f in d.get(sys.argv[2]) or []))' \
+    $(DESIGN_JSON) $(1))
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES := $(call design_key,files)
+RTL_INCLUDES := $(call design_key,inc)
+endif
+
+LOGS := $(OUT)/logs
+REPORTS := $(OUT)/reports
+STAMPS := $(OUT)/stamps
+
+.PHONY: all synth floorplan place timing check-slack cts route final early check-floorplan check-floorplan-fault picture \
+    tool-names clean FORCE
+all: place
+
+# Content stamps
+# A stage runs again when the hash of its inputs and settings changes, not when a date does.
+define content_stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Synthesis
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+SYNTH_SETTINGS = $(SYNTH_VERSION) $(RTL_INCLUDES) $(SLOW_LIB_FILES) $(DONT_USE_CELLS) $(SLVT_MAX_SHARE)
+synth: $(OUT)/1_synth.v
+
+$(STAMPS)/synth.sum: FORCE
+	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing, so the RTL is unknown" >&2; exit 1; }
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(OUT)/1_synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(OUT) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+	SYNTH_LIBS="$(SLOW_LIB_FILES)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_SLVT_MAX_SHARE=$(SLVT_MAX_SHARE) \
+	SYNTH_SDC=constraints/func.sdc $(SYNTH) 2>&1 | tee $(LOGS)/1_synth.log
+
+# Floorplan, power grid and scan flops
+# Each stage hashes the values of the settings that it reads, not the whole settings file.
+LAYOUT_VARS = TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES \
+    DONT_USE_CELLS SLVT_MAX_SHARE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAIN_COUNT
+FLOORPLAN_VARS = $(LAYOUT_VARS) MAKE_TRACKS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE \
+    MACRO_CHANNEL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y ROW_MIN_WIDTH TAP_CELL_NAME TAPCELL_DISTANCE \
+    IO_PLACER_H IO_PLACER_V
+PLACE_VARS = $(LAYOUT_VARS) PLACE_DENSITY
+settings_of = $(PNR_VERSION) $(foreach name,$(1),$(name)=$($(name)))
+
+FLOORPLAN_INPUTS = $(OUT)/1_synth.v constraints/func.sdc flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+floorplan: $(OUT)/2_floorplan.odb
+
+$(STAMPS)/floorplan.sum: FORCE | $(OUT)/1_synth.v
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(call settings_of,$(FLOORPLAN_VARS)))
+
+$(OUT)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	NETLIST=$(OUT)/1_synth.v SDC_FILE=constraints/func.sdc OUT=$(OUT) \
+	$(PNR) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+# Placement and scan chains
+PLACE_INPUTS = $(OUT)/2_floorplan.odb constraints/func.sdc flow/setup.tcl flow/place.tcl flow/scan.tcl
+place: $(OUT)/3_place.odb
+
+$(STAMPS)/place.sum: FORCE | $(OUT)/2_floorplan.odb
+	$(call content_stamp,$(PLACE_INPUTS),$(call settings_of,$(PLACE_VARS)))
+
+$(OUT)/3_place.odb: $(STAMPS)/place.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	SDC_FILE=constraints/func.sdc OUT=$(OUT) \
+	$(PNR) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+# Timing of the placed layout as the sign-off timer reads it
+timing: $(OUT)/3_place.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	DEF_FILE=$(OUT)/3_place.def SDC_FILE=constraints/func.sdc REPORTS=$(REPORTS) STAGE=3_place \
+	$(OPENROAD) flow/timing.tcl 2>&1 | tee $(LOGS)/3_place_timing.log
+
+# Hold the placed setup slack at the slow corner to its target. Hold is not judged before the
+# clock tree is built.
+check-slack: timing
+	@awk -v target=$(PLACE_SETUP_SLACK_MIN) ' \
+	    $$1 == "slow" && $$2 == "setup" { found = 1; slack = $$5 } \
+	    END { if (!found) { print "check-slack: no slow setup slack in the report"; exit 1 } \
+	          printf "check-slack: worst setup slack at the slow corner %.1f ps (target %s ps)\n", slack, target; \
+	          exit (slack < target) }' $(REPORTS)/3_place_timing.rpt
+	@echo "check-slack: hold is not judged before the clock tree"
+
+# Later stages
+cts route final:
+	@echo "$@: this stage has no script yet" >&2; exit 1
+
+# Early sign-off on the placed layout
+early: $(OUT)/3_place.odb
+	@test -f signoff/bfa.toml || { echo "early: signoff/bfa.toml is missing" >&2; exit 1; }
+	signoff run signoff/bfa.toml --early $(OUT)/3_place.def --out build/signoff-early -j $(THREADS)
+
+# Floorplan and scan targets
+CHECK_DEF ?= $(OUT)/3_place.def
+check-floorplan: $(CHECK_DEF)
+	@mkdir -p $(LOGS)
+	DEF_FILE=$(CHECK_DEF) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Show that the check fails on a broken copy, in which the first macro is turned back to N.
+check-floorplan-fault: $(CHECK_DEF)
+	@mkdir -p $(OUT)/fault
+	awk 'done == 0 && / fakeram_256x128 / { sub(/ (S|FS) ;/, " N ;"); done = 1 } { print }' \
+	    $(CHECK_DEF) > $(OUT)/fault/turned_macro.def
+	@if DEF_FILE=$(OUT)/fault/turned_macro.def $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/fault/check.log 2>&1; then \
+	    echo "check-floorplan-fault: the check passed a macro in N orientation" >&2; exit 1; fi
+	@grep "FAIL.*orientation" $(OUT)/fault/check.log
+	@echo "check-floorplan-fault: the check failed on the broken copy, as it must"
+
+# Layout picture
+PICTURE_DEF ?= $(OUT)/3_place.def
+picture: $(PICTURE_DEF)
+	@mkdir -p $(LOGS)
+	rm -f $(OUT)/bfa_layout.png
+	DEF_FILE=$(PICTURE_DEF) IMAGE=$(OUT)/bfa_layout.png IMAGE_RESOLUTION=0.23 QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) scripts/layout_picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+tool-names:
+	@echo $(TOOL_NAMES)
+
+clean:
+	rm -rf $(OUT)

@@ -1,0 +1,48 @@
+{
+  "top": "bfa",
+  "files": [
+    "rtl/bfa_clock_gate.sv",
+    "rtl/bfa_reset_sync.sv",
+    "rtl/bfa_sram.sv",
+    "rtl/bfa_cos_rom.sv",
+    "rtl/bfa_snr_rom.sv",
+    "rtl/bfa_rsqrt_rom.sv",
+    "rtl/bfa_trig_table.sv",
+    "rtl/bfa_givens.sv",
+    "rtl/bfa_rsqrt.sv",
+    "rtl/bfa_engine_multiply.sv",
+    "rtl/bfa_lane.sv",
+    "rtl/bfa_engine_norm.sv",
+    "rtl/bfa_engine_schedule.sv",
+    "rtl/bfa_engine.sv",
+    "rtl/bfa_parser.sv",
+    "rtl/bfa_membank.sv",
+    "rtl/bfa_snr_decode.sv",
+    "rtl/bfa_fetch.sv",
+    "rtl/bfa_formatter.sv",
+    "rtl/bfa_cfg.sv",
+    "rtl/bfa.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.7407, "target_ns": 0.7407},
+    {"port": "cfg_clk", "period_ns": 1.4814, "target_ns": 1.4814}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "bfa_tb",
+    "files": ["tb/models/fakeram_256x128.sv", "tb/models/ICGx1_ASAP7_75t_L.sv", "tb/bfa_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/bfa_model.py",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_tone_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,51 @@
+# bfa flow settings
+
+# Platform
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Liberty by corner, LVT first, SLVT second, SRAM last
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+ASAP7_USE_VT := LVT SLVT
+corner_libs = $(foreach vt,$(ASAP7_USE_VT), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+    $(LIB_DIR)/fakeram_256x128.lib
+export SLOW_LIB_FILES := $(strip $(call corner_libs,SS))
+export TYPICAL_LIB_FILES := $(strip $(call corner_libs,TT))
+export FAST_LIB_FILES := $(strip $(call corner_libs,FF))
+
+# Synthesis
+export DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+export SLVT_MAX_SHARE := 35
+
+# Floorplan
+export CORE_UTILIZATION := 66
+export CORE_ASPECT_RATIO := 0.5
+export CORE_MARGIN := 2.16
+export PLACE_SITE := asap7sc7p5t
+export MACRO_CHANNEL := 5.0
+export MACRO_ROWS_HALO_X := 0
+export MACRO_ROWS_HALO_Y := 1.08
+export ROW_MIN_WIDTH := 14
+export TAP_CELL_NAME := TAPCELL_ASAP7_75t_L
+export TAPCELL_DISTANCE := 25
+export IO_PLACER_H := M4
+export IO_PLACER_V := M5
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+
+# Scan
+export SCAN_CHAIN_COUNT := 16
+
+# Placement
+export PLACE_DENSITY := 0.72
+export PLACE_SETUP_SLACK_MIN := -37
