@@ -25,24 +25,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.7407, "target_ns": 0.7407},
-    {"port": "cfg_clk", "period_ns": 1.4814, "target_ns": 1.4814}
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.4814,
+      "target_ns": 1.4814
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bfa_tb",
-    "files": ["tb/models/fakeram_256x128.sv", "tb/models/ICGx1_ASAP7_75t_L.sv", "tb/bfa_tb.sv"],
+    "files": [
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/bfa_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=partial",
+      "+test=malformed",
+      "+test=dependent",
+      "+test=snr_extremes",
+      "+test=backpressure +seed=1",
+      "+test=axil",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bfa_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_tone_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tone_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
