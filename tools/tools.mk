@@ -23,3 +23,6 @@ EQUIV = eqcheck --config
 
 # Open tools for the layout check and pictures
 OPENROAD = openroad -threads $(THREADS) -no_splash -exit
+
+# Simulator threads of the checks
+SIM_THREADS = --threads $(THREADS) --build-threads $(THREADS)

@@ -1,0 +1,100 @@
+# Design checks
+
+CHECKS ?= build/checks
+CHECK_TIMEOUT ?= 1800
+
+.PHONY: check-xprop check-xprop-fault check-scan check-scan-fault check-slvt check-slvt-fault scan-netlist
+
+# Run a check, keep its log and end with one verdict line
+# Arguments: name, log, line that a pass prints, command.
+define run_check
+	@mkdir -p $(dir $(2))
+	@status=0; $(4) 2>&1 | tee $(2) || status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '$(3)' $(2); then echo "$(1): PASS"; \
+	else echo "$(1): FAIL (exit status $$status, log $(2))"; exit 1; fi
+endef
+
+# Run a check on a broken input and require it to fail with the given message
+# Arguments: name, log, message that the failure must print, command.
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@status=0; $(4) 2>&1 | tee $(2) || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "$(1): FAIL, the check passed the broken input (log $(2))"; exit 1; fi; \
+	if ! grep -q '$(3)' $(2); then echo "$(1): FAIL, the check failed without reporting '$(3)' (log $(2))"; exit 1; fi; \
+	echo "$(1): PASS, the check failed on the broken input as it must"
+endef
+
+# Take the simulator's thread option from tools.mk
+sim_threads = $(if $(SIM_THREADS),$(SIM_THREADS),$(error SIM_THREADS is not set in tools/tools.mk))
+CHECK_SIM = timeout $(CHECK_TIMEOUT) $(SIM) $(sim_threads) -f
+
+# Check the RTL outputs in four states after reset
+XPROP_DIR := $(CHECKS)/xprop
+XPROP_BENCH := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/xprop/bfa_xprop_tb.sv
+
+check-xprop:
+	@mkdir -p $(XPROP_DIR)
+	@printf '%s\n' $(RTL_FILES) $(XPROP_BENCH) > $(XPROP_DIR)/files.f
+	@echo "check-xprop: $(words $(RTL_FILES)) RTL files, both resets held for 4 cycles of their clocks"
+	$(call run_check,check-xprop,$(XPROP_DIR)/sim.log,^XPROP PASS,$(CHECK_SIM) $(XPROP_DIR)/files.f)
+
+# Show that the check fails on a copy of the RTL in which axil_bresp has no reset
+XPROP_FAULT_DIR := $(CHECKS)/xprop_fault
+
+check-xprop-fault:
+	@rm -rf $(XPROP_FAULT_DIR)
+	@mkdir -p $(XPROP_FAULT_DIR)/rtl
+	@cp $(RTL_FILES) $(XPROP_FAULT_DIR)/rtl/
+	sed '/^ *bresp_q *<= OKAY;$$/d' rtl/bfa_cfg.sv > $(XPROP_FAULT_DIR)/rtl/bfa_cfg.sv
+	@test "$$(diff rtl/bfa_cfg.sv $(XPROP_FAULT_DIR)/rtl/bfa_cfg.sv | grep -c '^<')" = 1 || \
+	    { echo "check-xprop-fault: FAIL, the reset of bresp_q was not found in rtl/bfa_cfg.sv"; exit 1; }
+	@printf '%s\n' $(addprefix $(XPROP_FAULT_DIR)/,$(RTL_FILES)) $(XPROP_BENCH) > $(XPROP_FAULT_DIR)/files.f
+	$(call expect_failure,check-xprop-fault,$(XPROP_FAULT_DIR)/sim.log,axil_bresp unknown,$(CHECK_SIM) $(XPROP_FAULT_DIR)/files.f)
+
+# Shift patterns through the chains of the latest layout
+SCAN_DB ?= $(OUT)/3_place.odb
+SCAN_RECORD ?= $(OUT)/scan_chains.txt
+SCAN_DIR := $(CHECKS)/scan
+SCAN_MACRO_MODELS := tb/models/fakeram_256x128.sv
+
+scan-netlist:
+	@test -f $(SCAN_DB) || { echo "check-scan: FAIL, $(SCAN_DB) is missing"; exit 1; }
+	@test -f $(SCAN_RECORD) || { echo "check-scan: FAIL, $(SCAN_RECORD) is missing"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	rm -f $(SCAN_DIR)/bfa.v $(SCAN_DIR)/cells.v
+	cp $(SCAN_RECORD) $(SCAN_DIR)/scan_chains.txt
+	DB_FILE=$(SCAN_DB) CHAINS_FILE=$(SCAN_DIR)/scan_chains.txt NETLIST=$(SCAN_DIR)/bfa.v \
+	    $(PNR) scripts/scan_netlist.tcl 2>&1 | tee $(SCAN_DIR)/netlist.log || \
+	    { echo "check-scan: FAIL, no netlist of the layout (log $(SCAN_DIR)/netlist.log)"; exit 1; }
+	python3 tb/scan/cell_models.py --netlist $(SCAN_DIR)/bfa.v --skip $(basename $(notdir $(SCAN_MACRO_MODELS))) \
+	    --out $(SCAN_DIR)/cells.v $(filter-out $(LIB_DIR)/fakeram%,$(SLOW_LIB_FILES)) || \
+	    { echo "check-scan: FAIL, no cell models"; exit 1; }
+
+check-scan: scan-netlist
+	@printf '%s\n' $(SCAN_DIR)/cells.v $(SCAN_MACRO_MODELS) $(SCAN_DIR)/bfa.v tb/scan/bfa_scan_tb.sv > $(SCAN_DIR)/files.f
+	$(call run_check,check-scan,$(SCAN_DIR)/sim.log,^SCAN PASS,$(CHECK_SIM) $(SCAN_DIR)/files.f +chains=$(SCAN_DIR)/scan_chains.txt)
+
+# Show that the check fails on a netlist copy in which two chains exchange their tails
+SCAN_FAULT_LINKS ?= 1:900 2:900
+SCAN_FAULT_DIR := $(CHECKS)/scan_fault
+
+check-scan-fault: scan-netlist
+	@mkdir -p $(SCAN_FAULT_DIR)
+	python3 tb/scan/swap_links.py --netlist $(SCAN_DIR)/bfa.v --chains $(SCAN_DIR)/scan_chains.txt \
+	    --first $(word 1,$(SCAN_FAULT_LINKS)) --second $(word 2,$(SCAN_FAULT_LINKS)) --out $(SCAN_FAULT_DIR)/bfa.v
+	@printf '%s\n' $(SCAN_DIR)/cells.v $(SCAN_MACRO_MODELS) $(SCAN_FAULT_DIR)/bfa.v tb/scan/bfa_scan_tb.sv > $(SCAN_FAULT_DIR)/files.f
+	$(call expect_failure,check-scan-fault,$(SCAN_FAULT_DIR)/sim.log,^SCAN FAIL: 2 of 16,$(CHECK_SIM) $(SCAN_FAULT_DIR)/files.f +chains=$(SCAN_DIR)/scan_chains.txt)
+
+# Count the SLVT cells of the latest layout
+SLVT_DEF ?= $(OUT)/3_place.def
+
+check-slvt:
+	$(call run_check,check-slvt,$(CHECKS)/slvt/check.log,^SLVT PASS,python3 scripts/check_slvt.py $(SLVT_DEF) --max-share $(SLVT_MAX_SHARE))
+
+# Show that the check fails on a copy in which every SDFHx1 flop is SLVT
+SLVT_FAULT_DIR := $(CHECKS)/slvt_fault
+
+check-slvt-fault:
+	@mkdir -p $(SLVT_FAULT_DIR)
+	sed 's/ SDFHx1_ASAP7_75t_L / SDFHx1_ASAP7_75t_SL /' $(SLVT_DEF) > $(SLVT_FAULT_DIR)/slvt_flops.def
+	$(call expect_failure,check-slvt-fault,$(SLVT_FAULT_DIR)/check.log,^SLVT FAIL: SLVT share,python3 scripts/check_slvt.py $(SLVT_FAULT_DIR)/slvt_flops.def --max-share $(SLVT_MAX_SHARE))
