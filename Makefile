@@ -11,6 +11,7 @@ TOP := bfa
 
 include tools/tools.mk
 include flow/config.mk
+include scripts/checks.mk
 
 # RTL files and include folders, relative to the design file
 design_key = $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); \
