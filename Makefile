@@ -26,7 +26,7 @@ LOGS := $(OUT)/logs
 REPORTS := $(OUT)/reports
 STAMPS := $(OUT)/stamps
 
-.PHONY: all synth floorplan place timing check-slack cts route final early check-floorplan check-floorplan-fault picture \
+.PHONY: all synth floorplan place timing check-slack cts groute route final views signoff early check-floorplan check-floorplan-fault picture \
     tool-names clean FORCE
 all: place
 
@@ -39,7 +39,7 @@ define content_stamp
 endef
 
 # Synthesis
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl constraints/func.sdc
 SYNTH_SETTINGS = $(SYNTH_VERSION) $(RTL_INCLUDES) $(SLOW_LIB_FILES) $(DONT_USE_CELLS) $(SLVT_MAX_SHARE)
 synth: $(OUT)/1_synth.v
 
@@ -102,9 +102,78 @@ check-slack: timing
 	          exit (slack < target) }' $(REPORTS)/3_place_timing.rpt
 	@echo "check-slack: hold is not judged before the clock tree"
 
-# Later stages
-cts route final:
-	@echo "$@: this stage has no script yet" >&2; exit 1
+# Clock trees
+CTS_VARS = $(LAYOUT_VARS) SRAM_MASTER CLOCK_MIN_LAYER CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS \
+    CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SLEW CTS_MAX_SKEW CTS_ROOT_DELAY_BUFFER CTS_ROOT_BALANCE \
+    SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD_MIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+CTS_INPUTS = $(OUT)/3_place.odb constraints/func.sdc flow/setup.tcl flow/cts.tcl flow/clock_taps.tcl
+cts: $(OUT)/4_cts.odb
+
+$(STAMPS)/cts.sum: FORCE | $(OUT)/3_place.odb
+	$(call content_stamp,$(CTS_INPUTS),$(call settings_of,$(CTS_VARS)))
+
+$(OUT)/4_cts.odb: $(STAMPS)/cts.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	SDC_FILE=constraints/func.sdc OUT=$(OUT) \
+	$(PNR) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+# Global routing and repair
+ROUTE_VARS = $(CTS_VARS) GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ADJUSTMENT_M2
+GROUTE_INPUTS = $(OUT)/4_cts.odb constraints/func.sdc flow/setup.tcl flow/groute.tcl
+groute: $(OUT)/5_1_groute.odb
+
+$(STAMPS)/groute.sum: FORCE | $(OUT)/4_cts.odb
+	$(call content_stamp,$(GROUTE_INPUTS),$(call settings_of,$(ROUTE_VARS)))
+
+$(OUT)/5_1_groute.odb: $(STAMPS)/groute.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	SDC_FILE=constraints/func.sdc OUT=$(OUT) \
+	$(PNR) flow/groute.tcl 2>&1 | tee $(LOGS)/5_1_groute.log
+
+# Fill and detailed routing
+ROUTE_INPUTS = $(OUT)/5_1_groute.odb constraints/func.sdc flow/setup.tcl flow/route.tcl
+route: $(OUT)/5_route.odb
+
+$(STAMPS)/route.sum: FORCE | $(OUT)/5_1_groute.odb
+	$(call content_stamp,$(ROUTE_INPUTS),$(call settings_of,$(ROUTE_VARS) ROUTE_ITERATIONS FILL_CELLS))
+
+$(OUT)/5_route.odb: $(STAMPS)/route.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	SDC_FILE=constraints/func.sdc OUT=$(OUT) \
+	$(PNR) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+# Final views and GDS
+# The SRAM has no layout in the platform, so its cell stays empty and is judged as a black box.
+FINAL_INPUTS = $(OUT)/5_route.odb constraints/func.sdc flow/setup.tcl flow/final.tcl flow/clock_taps.tcl
+GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+final: $(OUT)/6_final.gds
+
+$(STAMPS)/final.sum: FORCE | $(OUT)/5_route.odb
+	$(call content_stamp,$(FINAL_INPUTS),$(call settings_of,$(ROUTE_VARS) RCX_RULES))
+
+$(OUT)/6_final.def: $(STAMPS)/final.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	SDC_FILE=constraints/func.sdc OUT=$(OUT) \
+	$(PNR) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+$(OUT)/6_final.gds: $(OUT)/6_final.def scripts/def2gds.py
+	klayout -zz -r scripts/def2gds.py -rd def=$(OUT)/6_final.def -rd out=$@ \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	    -rd gds="$(GDS_FILES)" -rd empty='^$(SRAM_MASTER)$$' 2>&1 | tee $(LOGS)/6_gds.log
+
+# Hand-off views
+# GDS, netlist, SPEF and SDC come from the final stage; the Liberty of each corner and the LEF
+# abstract are written here.
+VIEW_CORNERS := slow typical fast
+views: $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/bfa_$(corner).lib)
+
+$(OUT)/views/func_views.sdc: constraints/func.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(OUT)/views/bfa_%.lib: $(OUT)/6_final.def $(OUT)/views/func_views.sdc flow/views.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(OUT)/views/func_views.sdc OUT=$(OUT) \
+	$(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/6_views_$*.log
 
 # Early sign-off on the placed layout
 early: $(OUT)/3_place.odb

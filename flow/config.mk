@@ -33,7 +33,7 @@ export CORE_ASPECT_RATIO := 0.5
 export CORE_MARGIN := 2.16
 export PLACE_SITE := asap7sc7p5t
 export MACRO_CHANNEL := 5.0
-export MACRO_ROWS_HALO_X := 0
+export MACRO_ROWS_HALO_X := 0.54
 export MACRO_ROWS_HALO_Y := 1.08
 export ROW_MIN_WIDTH := 14
 export TAP_CELL_NAME := TAPCELL_ASAP7_75t_L
@@ -49,3 +49,32 @@ export SCAN_CHAIN_COUNT := 16
 # Placement
 export PLACE_DENSITY := 0.72
 export PLACE_SETUP_SLACK_MIN := -37
+
+# Clock trees
+export SRAM_MASTER := fakeram_256x128
+export CLOCK_MIN_LAYER := M4
+export CLOCK_WIRE_LAYER := M5
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 20
+export CTS_CLUSTER_DIAMETER := 30
+export CTS_MAX_SLEW := 45
+export CTS_MAX_SKEW := 25
+export SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_LEAD_MIN := 45
+export SETUP_SLACK_MARGIN := 5
+export HOLD_SLACK_MARGIN := 2
+export CTS_ROOT_DELAY_BUFFER := BUFx4f_ASAP7_75t_L
+export CTS_ROOT_BALANCE := 10
+
+# Routing
+export GLOBAL_ROUTE_ADJUSTMENT := 0.25
+export GLOBAL_ROUTE_ADJUSTMENT_M2 := 0.4
+export ROUTE_ITERATIONS := 64
+fill_cells = DECAPx10_ASAP7_75t_$(1) DECAPx6_ASAP7_75t_$(1) DECAPx4_ASAP7_75t_$(1) DECAPx2_ASAP7_75t_$(1) \
+             DECAPx1_ASAP7_75t_$(1) FILLER_ASAP7_75t_$(1) FILLERxp5_ASAP7_75t_$(1)
+export FILL_CELLS := $(call fill_cells,L) $(call fill_cells,SL)
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Engines, as the RTL parameter NUM_ENGINES sets them
+export NUM_ENGINES := 2

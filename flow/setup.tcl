@@ -108,7 +108,7 @@ proc report_vt_share {} {
     set slvt 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
-        if {![string match *_ASAP7_75t_* $master] || [string match TAPCELL* $master]} continue
+        if {![string match *_ASAP7_75t_* $master] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
         incr cells
         if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
     }

@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         lappend macros $inst
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    } elseif {[$master isCore] && ![string match TAPCELL* [$master getName]]} {
+    } elseif {[$master isCore] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 }
