@@ -167,8 +167,10 @@ Second review
        inside the setup window of the MAC, the precoder or the other domain.
      - medium
      - Reset synchronizers without asynchronous clear, so assertion is
-       synchronous as well. The added cycles are part of the minimum reset
-       length.
+       synchronous as well. The domain reset comes from the second stage
+       alone: an earlier version asserted it from the first stage too, which
+       let a metastable first stage reach the ready and valid outputs. The
+       added cycles are part of the minimum reset length.
      - ``test=core_reset``, ``test=cfg_reset`` and ``test=both_resets`` (no
        handshake while a domain is in reset), and static timing of the reset
        paths.

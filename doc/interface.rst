@@ -108,12 +108,13 @@ Ports
      - in
      - 32
      - cfg
-     - Write data
+     - Write data. Every writable field lies in bits [15:0], so bits [31:16] are
+       ignored.
    * - ``axil_wstrb``
      - in
      - 4
      - cfg
-     - Write byte strobes
+     - Write byte strobes. Bits [3:2] are ignored.
    * - ``axil_wvalid``, ``axil_wready``
      - in, out
      - 1
@@ -531,7 +532,7 @@ low while the domain's reset is asserted.
      - ``core_rst_n`` low for 4 ``core_clk`` cycles, ``cfg_rst_n`` low for 4
        ``cfg_clk`` cycles. Both together: 4 ``cfg_clk`` cycles.
    * - Assertion
-     - The domain is in reset from the second rising edge of its clock after
+     - The domain is in reset from the third rising edge of its clock after
        the pin falls. Transfers may still complete before that edge.
    * - Release
      - The domain leaves reset at the second rising edge after the pin rises.

@@ -51,15 +51,13 @@ low, because the chains are stitched after placement.
 Resets
 ------
 
-Each reset pin enters its own ``bfa_reset_sync``. The domain reset is the AND
-of both stages, so it is asserted from the first stage and released from the
-second. The domain is therefore in reset at the second rising edge after the
+Each reset pin enters its own ``bfa_reset_sync``. The domain reset is the
+second stage alone, so a first stage that is caught between levels has a whole
+cycle to settle before anything reads it, at the fall of the pin as at its
+rise. The domain is therefore in reset from the third rising edge after the
 pin falls and leaves reset at the second rising edge after the pin rises,
 which is the timing of the interface document (section "Resets"). Every flop
-behind the synchronizer is reset synchronously. Note that a first stage that
-is caught between levels can only delay some flops' entry into reset by one
-cycle, because the pin stays low for at least four cycles. The release always
-passes both stages.
+behind the synchronizer is reset synchronously.
 
 Every ready and valid output, and ``irq``, is the AND of its register and the
 domain reset. The outputs fall one cycle before the registers behind them are

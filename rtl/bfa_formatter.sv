@@ -200,15 +200,25 @@ module bfa_formatter #(
 
   bfa_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (out_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
+  // The sideband is reset with the valid bit, so st_tuser and st_tlast are known from reset on
+  // even though they mean nothing while st_tvalid is low. The data is not reset.
   always_ff @(posedge out_clk) begin
-    data_q     <= skid_valid_q ? skid_data_q : beat_data;
-    user_out_q <= skid_valid_q ? skid_user_q : beat_user;
-    last_out_q <= skid_valid_q ? skid_last_q : beat_last;
+    data_q <= skid_valid_q ? skid_data_q : beat_data;
+  end
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      user_out_q <= '0;
+      last_out_q <= 1'b0;
+    end else begin
+      user_out_q <= skid_valid_q ? skid_user_q : beat_user;
+      last_out_q <= skid_valid_q ? skid_last_q : beat_last;
+    end
   end
 
   bfa_clock_gate u_skid_gate (

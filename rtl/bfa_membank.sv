@@ -222,7 +222,12 @@ module bfa_membank (
     assign read_average[8 * u +: 8] = average_q[read_bank_now][u];
   end
 
-  assign status = {token_q[load_bank_q], loaded_q[load_bank_q], 3'b000, load_bank_q, state_q[1], state_q[0]};
+  // The load bank's token and loaded users read zero unless that bank is loading
+  logic load_loading;
+
+  assign load_loading = state_q[load_bank_q] == LOADING;
+  assign status       = {load_loading ? token_q[load_bank_q] : 6'd0, load_loading ? loaded_q[load_bank_q] : 8'd0,
+                         3'b000, load_bank_q, state_q[1], state_q[0]};
 
   // Parser reads own the read bus, so fetch reads wait for the other cycles
   assign fetch_ready = !(parser_valid && !parser_write);
@@ -261,8 +266,14 @@ module bfa_membank (
     assign fetch_a    = fetch_hit && !fetch_bank;
     assign fetch_b    = fetch_hit && fetch_bank;
 
-    // The parser writes only the load bank and fetch reads only the bank being read
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(parser_a && fetch_a) && !(parser_b && fetch_b));
+    // The parser writes only the load bank and fetch reads only the bank being read. The check
+    // starts once the domain has been in reset, since the registers hold any value before that.
+`ifndef SYNTHESIS
+    logic reset_seen = 1'b0;
+    always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+                     !(parser_a && fetch_a) && !(parser_b && fetch_b));
+`endif
 
     // Register the request next to the pair
     always_ff @(posedge clk) begin

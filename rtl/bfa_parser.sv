@@ -114,14 +114,15 @@ module bfa_parser (
 
   // Position of the newest beat taken in its report. A delta beat is taken only once the beats
   // before it have left the FIFO, so that the delta section paces itself at one beat in 64 cycles
-  // and the header after it finds the parser at most two delta beats behind.
+  // and the header after it finds the parser at most two delta beats behind. A beat with fb_tlast
+  // ends the report, also one cut short in its delta section, so ready is steady again after it.
   logic [7:0] taken_position_q;
   logic [7:0] taken_position;
   logic       delta_next;
 
   assign taken_position = !pin_valid_q ? taken_position_q
                         : pin_user_q ? 8'd0
-                        : taken_position_q == 8'd255 ? 8'd255 : taken_position_q + 8'd1;
+                        : pin_last_q || taken_position_q == 8'd255 ? 8'd255 : taken_position_q + 8'd1;
   assign delta_next     = taken_position >= 8'd219 && taken_position <= 8'd226;
 
   always_ff @(posedge clk) begin

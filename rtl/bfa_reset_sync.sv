@@ -13,10 +13,9 @@ module bfa_reset_sync (
     sync_q <= {sync_q[0], reset_pin_n};
   end
 
-  // The domain enters reset at the second edge after the pin falls and leaves it at the second
-  // edge after the pin rises, so the reset is asserted from the first stage and released from the
-  // second. A first stage caught between levels can only delay some flops' entry into reset by a
-  // cycle, because the pin stays low for four cycles, while the release always passes both stages.
-  assign reset_n = sync_q[0] && sync_q[1];
+  // The domain reset is the second stage alone, so a first stage caught between levels has a
+  // whole cycle to settle in either direction. The domain is in reset from the third edge after
+  // the pin falls and leaves it at the second edge after the pin rises.
+  assign reset_n = sync_q[1];
 
 endmodule
