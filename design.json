@@ -70,7 +70,8 @@
       "+test=axil",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=axil +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,32 +13,26 @@ AXI4-Lite in every cycle. A run ends with ``BENCH PASS`` or with
 Most stimuli are cases written by the reference model into
 ``tests/cases/NAME``. The model has no notion of time, so every result in a
 case is one that the documents make independent of timing. The runs that
-probe timing (resets, requests that meet, clock crossings) generate their own
-traffic and check outcomes that the interface document fixes to the cycle.
+probe timing (resets, requests that meet, clock crossings) and the generated
+reports of ``malformed`` and ``snr_extremes`` make their own traffic and check
+outcomes that the interface document fixes.
 
 Running the testbench
 ---------------------
 
-You run the testbench from the repository root, once per run, with the run
-named by ``+test=NAME``. The file list is every ``rtl/*.sv``, every
-``tb/models/*.sv`` (the SRAM macro and the kit clock-gate cell) and
-``tb/bfa_tb.sv``.
+The sign-off command builds the testbench in its own simulator and runs it
+once for each plusargs entry of the bench in ``design.json``::
 
-With Verilator::
+   signoff run signoff/bfa.toml --only bench --out build/signoff-bench -j 4
 
-   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
-     --top-module bfa_tb -Mdir build/tb/obj -o bfa_tb \
-     rtl/*.sv tb/models/*.sv tb/bfa_tb.sv
-   build/tb/obj/bfa_tb +test=workload
-
-With the project's simulator, list the same files in a file list and run::
-
-   $(SIM) -f build/tb/files.f --top bfa_tb --seed 1 +test=workload   (see tools/tools.mk)
-
-For a random start state in the simulator, add
-``--two-state=random:N --two-state-module bfa``. In Verilator the plusargs
-``+verilator+rand+reset+2 +verilator+seed+N`` do the same, and the run
-``both_resets`` carries them.
+The same source also runs in the simulator of the tools layer, ``$(SIM)``
+with ``$(SIM_THREADS)`` from ``tools/tools.mk``, which compiles and runs in
+one call. Give it a file list with the RTL files of ``design.json`` in their
+order, then ``tb/models/fakeram_256x128.sv``,
+``tb/models/ICGx1_ASAP7_75t_L.sv`` and ``tb/bfa_tb.sv``, the top module
+``bfa_tb``, and the plusargs of one run. The simulator's own options (top
+module, seed, random start state) belong to ``tools/`` and are not repeated
+here.
 
 The testbench takes these plusargs:
 
@@ -55,7 +49,7 @@ The testbench takes these plusargs:
        period and rises with every second ``core_clk`` rising edge.
    * - ``+seed=N``
      - Seed of the testbench's own random numbers (gaps, ``st_tready``,
-       angle data of generated reports). Default 1.
+       angle and delta data of generated reports). Default 1.
    * - ``+cases=DIR``
      - Folder that holds the cases. Default ``tests/cases``.
 
@@ -66,11 +60,15 @@ simulated. The run ``workload`` also prints ``FIGURE tone_cycles`` and
 Runs
 ----
 
+Two runs start from a chosen state instead of zeros. Their start state is
+set by plusargs of the sign-off command's simulator, as ``design.json`` lists
+them, and the testbench itself ignores those plusargs.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
-   * - Plusargs
+   * - Run
      - What the run does
    * - ``+test=workload``
      - Case ``workload``: two eight-user soundings back to back, with
@@ -81,11 +79,19 @@ Runs
        token and by ``FLUSH``, ``STATUS`` while loading, register checks.
    * - ``+test=malformed``
      - Case ``malformed``: repeated, truncated and dropped reports with every
-       event, a mask change during loading, a stale token.
+       event, a mask change during loading, a stale token. Then generated
+       reports into one loading bank: a header with a short ``fb_tkeep`` and
+       one with ``fb_tlast``, a report cut in its delta section by the next
+       header, a repeated user whose report ends with ``fb_tlast`` on delta
+       beat 224, and a ``FLUSH`` written in the delta section of a report
+       that a header of the same token then cuts.
    * - ``+test=dependent``
      - Case ``dependent``: dependent and weak users beside strong ones.
    * - ``+test=snr_extremes``
      - Case ``snr_extremes``: average and delta SNR at both ends of the range.
+       Then two generated eight-user soundings whose exponents are checked on
+       every tone, and a third report sent while both banks hold unread
+       soundings (section "Generated soundings").
    * - ``+test=backpressure +seed=1``
      - Case ``single`` with random ``st_tready`` (high 5 cycles in 8),
        random gaps before a quarter of the feedback beats, and random delays
@@ -97,25 +103,74 @@ Runs
        ``EVENTS`` before, at and after the edge that sets the bit, every
        event, and a mask written 4 cycles before a header.
    * - ``+test=core_reset``
-     - Core reset alone: in the middle of a report and of a steering tone
-       with ``st_tready`` low, then case ``single``. Then the configuration
-       kept through a core reset, a report sent in the first allowed cycle,
-       and the reset swept over a ``HEADER`` event and over a ``FLUSH``.
+     - Core reset alone while a one-user sounding leaves and the next report
+       is at beat 100, with a steering beat of tone 1 held by ``st_tready``
+       low. The rest of the cut report is offered from the first allowed
+       cycle and must be discarded, then case ``single`` must come out whole.
+       Then the configuration and ``EVENTS`` kept and the status registers
+       cleared by a core reset, a report sent in the first allowed cycle and
+       loaded, and the reset swept over a ``HEADER`` event and over a
+       ``FLUSH``.
    * - ``+test=cfg_reset``
      - Configuration reset alone, swept over every cycle of a write (address
        and data together, address first, data first) and of a read while case
        ``single`` loads. Then the core state kept, a bank opening during the
        reset, and the reset swept over a ``HEADER`` event and over a
        ``FLUSH``.
-   * - ``+test=both_resets +verilator+rand+reset+2 +verilator+seed+7``
-     - Random start state. Both resets together in the middle of a report,
-       of a steering tone and of a write waiting for its response, then case
-       ``single``, then both resets over a ``HEADER`` event and a ``FLUSH``.
+   * - ``+test=both_resets``, random start
+     - Both resets together in the middle of a report, of a steering tone and
+       of a write waiting for its response, then case ``single``, then both
+       resets over a ``HEADER`` event and a ``FLUSH``.
+   * - ``+test=axil``, all ones
+     - The ``axil`` run from a start with every register, memory and
+       testbench variable bit at one, the start that gate-level simulation
+       also uses.
+
+You can also give ``+test=single`` to play case ``single`` alone.
 
 The three reset runs also hold the last beat of the ``single`` sounding and
 release it at a chosen edge, to check that ``SOUNDING`` changes and ``DONE``
 is raised in the cycle in which that beat is taken (odd edge in
 ``core_reset``, even edges in the other two).
+
+Design review findings covered
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Finding
+     - Covered by
+   * - R1
+     - ``FIGURE tone_cycles`` of ``workload``, which fails above 256.
+   * - R2, R16
+     - Case ``dependent``, compared beat by beat with the model.
+   * - R3
+     - The acceptance-rate monitor, in every run.
+   * - R4, R19
+     - Case ``workload`` (floor changed between soundings, the tones of
+       both soundings in the engines at once) and case ``malformed`` (mask
+       changed during loading). ``axil`` checks that a header taken 4 cycles
+       after a ``USER_MASK`` write uses the new mask.
+   * - R5
+     - The ``st_tuser`` and ``st_tlast`` checks, in every run.
+   * - R6, R17, R18
+     - Cases ``malformed`` and ``partial``, the generated length errors of
+       ``malformed``, and the events in ``axil``.
+   * - R7, R15, R20
+     - ``core_reset`` and ``both_resets``: no handshake inside the reset,
+       the rest of a cut report discarded, the first steering beat at beat
+       0 of tone 0, and a report sent in the first allowed cycle loaded.
+   * - R8
+     - Case ``snr_extremes`` and the exponent check of its generated
+       soundings.
+   * - R9, R20
+     - ``cfg_reset`` and ``both_resets``: every phase of a write and a read,
+       and the first access after the reset.
+
+The other findings concern size, floorplan and layout and are covered by
+the runs of the flow, not by this testbench.
 
 How the testbench drives and samples
 ------------------------------------
@@ -164,12 +219,10 @@ Checks made in every run
      - While ``fb_tvalid`` stays high: at most one stall in any 8 cycles of
        a report's angle section, no 64 cycles without a beat taken in its
        delta section, and a header taken in the cycle it is offered when a
-       bank is free (section "Acceptance rate", design review R3). The
-       header check applies when at most two soundings are open or unsent,
-       and allows 64 cycles after the last beat of the previous report for
-       its delta section.
+       bank is free (section "Acceptance rate", design review R3). See the
+       next section for how the testbench reads the rule across reports.
    * - Resets
-     - No handshake on a domain's ports from the second rising edge of its
+     - No handshake on a domain's ports from the third rising edge of its
        clock after the pin falls to the second after it rises, and every
        ready and valid output of the domain, ``irq`` included, low from the
        edge after the first of these to the last. ``fb_tready`` and the
@@ -197,13 +250,53 @@ Checks made in every run
      - Each run stops with ``BENCH FAIL`` after a fixed number of cycles,
        and each wait for a beat, a response or a sounding has its own limit.
 
+How the testbench reads the acceptance rate
+-------------------------------------------
+
+The interface document gives a rate for each section of a report but does
+not say how the delta processing of one report overlaps the start of the
+next. The testbench counts a beat as part of a report from its last beat
+with ``fb_tuser`` and applies these bounds, all only while ``fb_tvalid`` is
+held high and outside a core reset:
+
+* A header must be taken in the cycle it is offered, or at most 64 cycles
+  after the previous beat was taken, whichever is later. The 64 cycles leave
+  room for the processing of a last delta beat. The check applies only when
+  the header's sounding and the soundings before it, counted by token since
+  the last core reset, leave at most two that have not left the steering
+  stream, so that a bank is certainly free.
+* The angle rule (at most one cycle without a beat taken in any 8) starts
+  136 cycles after the last delta beat of the previous report. That beat is
+  held in the input register while the one before it is written back, and
+  each takes up to 64 cycles. The other 8 cycles are for ending the report
+  and taking the next header, which took 5 cycles for a report cut in its
+  delta section by that header.
+* The delta rule (no 64 cycles in a row without a beat taken) applies to
+  beats 220 to 227.
+* Reports that are dropped or cut are held to the same bounds, since the
+  document names no other reason for ``fb_tready`` to fall.
+* The report that ``snr_extremes`` sends while both banks hold unread
+  soundings is not held to the angle and delta rules, because no bank is
+  free for it.
+
+Each rule is reported once per run with a count of further violations, so
+that one slow parser does not hide other faults behind the error limit.
+
 Outcomes checked at reset and clock-crossing edges
 --------------------------------------------------
 
 The sweeps move the reset pin's fall over every ``core_clk`` cycle of a
 transfer between the clocks and check the outcome that the interface document
-allows. In the table, *f2* is the second rising edge of the domain's clock
-after the pin falls, and *r1*, *r2*, *r3* the first three after it rises.
+allows. In the table, *f3* is the third rising edge of the domain's clock
+after the pin falls, the first at which the domain is in reset, and *r1*,
+*r2*, *r3* the first three after it rises. The testbench counts *f3* to *r2*,
+both included, as inside the reset, because the interface document lets
+transfers complete only before *f3* and lets ready outputs rise only after
+*r2*. Where the document leaves the outcome at one edge open, the testbench
+accepts either and prints what it saw. A write to ``USER_MASK`` counts as made
+"4 or more cycles" before a header when the header is taken 4 cycles after
+the write's response handshake, which satisfies both readings of "write
+response".
 
 .. list-table::
    :header-rows: 1
@@ -216,8 +309,9 @@ after the pin falls, and *r1*, *r2*, *r3* the first three after it rises.
        recorded if it is *r3* or later. At *r2* either outcome is accepted
        and reported.
    * - ``HEADER`` event, core reset
-     - Recorded if it is sampled before the core's *f2*, lost if sampled at
-       *f2* + 2 or later. One cycle between is open and reported.
+     - Recorded if it is sampled before the core's *f3*, lost if sampled at
+       *f3* + 2 or later. One cycle between is open and reported. The sweep
+       starts with the pin falling before the edge that takes the header.
    * - ``HEADER`` event, both resets
      - Lost.
    * - ``FLUSH``, configuration reset
@@ -228,17 +322,71 @@ after the pin falls, and *r1*, *r2*, *r3* the first three after it rises.
        allowed cycle (or 6 cycles after the write's response, whichever is
        later) opens bank A, which stays open.
    * - Access, configuration reset
-     - The master holds every valid and ready high through the reset, and
-       a write and a read offered for *r3* are both taken there and complete
-       with the reset value of ``USER_MASK``.
+     - Until *f3* the master follows the access. From then on it holds every
+       valid and ready high through the reset, and a write and a read offered
+       for *r3* are both taken there and complete with the reset value of
+       ``USER_MASK``.
    * - W1C of ``EVENTS`` against ``HEADER``
      - Clear one ``cfg_clk`` cycle before the set: bit set. At the same edge:
        bit set. One cycle after: bit clear (section "Requests that meet").
+   * - ``FLUSH`` in the delta section of a report
+     - The report is then cut by a header of the same token. The bank closes
+       at the end of the cut report and before that header is parsed, so
+       ``EVENTS`` reads ``LENGTH`` and ``STALE``, bank A is closed or being
+       read and bank B is the empty load bank.
+   * - Header while both banks hold unread soundings
+     - ``STATUS`` shows bank A being read, bank B closed and the load bank
+       not loading (0x0000000B), and the report is not taken whole before
+       tone 240 of the first sounding has left. Once bank A is empty the
+       report loads it.
    * - Last steering beat
      - A read of ``SOUNDING`` sampled at the beat's edge returns the old
        value and one sampled later the new value, and ``irq`` for ``DONE``
        rises exactly two ``cfg_clk`` edges after the first ``cfg_clk`` edge
        following the beat.
+
+The testbench reads sounding rule 4 ("the header waits with ``fb_tready``
+low") as a stall of the stream behind the waiting header. The header and
+the beats that fit into the parser's input may be taken before a bank is
+empty, and ``STATUS`` shows that no bank has opened.
+
+Generated soundings
+-------------------
+
+After its case, ``snr_extremes`` sends two soundings of eight users with
+random angles and random delta SNR values, which the testbench keeps. User
+*u* gets the average SNR index a\ :sub:`u` = 255 - *g*\ :sub:`u`, so the
+strongest user sets R = 283 and a tone with delta *d* has the offset
+o = *g*\ :sub:`u` + 28 - 4\ *d*, one of 16 values from *g*\ :sub:`u` to
+*g*\ :sub:`u` + 60. On beat 12 of every tone the testbench compares field
+bits [15:12] of each user with e(o) = floor(o log2(10) / 80), an offset above
+315 taking the value at 315 (specification, section "SNR decoder").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 40 36
+
+   * - Sounding
+     - Token
+     - *g*\ :sub:`u` of users 0 to 7
+     - Weak users
+   * - 1
+     - 0x10
+     - 0, 152, 153, 154, 155, 216, 217, 218
+     - none
+   * - 2
+     - 0x11
+     - 0, 219, 252, 253, 254, 255, 1, 2
+     - 2 to 5
+
+Four users whose *g* differ by one fill a window of 64 offsets, so the two
+soundings reach every offset from 152 to 315 and, below 63, every offset
+that is not 3 modulo 4. After each sounding ``SOUNDING`` must read its token,
+R = 283 and the sounding count, and ``SOUNDING_USERS`` must show all eight
+users loaded, none skipped, and as weak the users whose exponent reached 12
+on some tone. The dependent bits are not checked, because the angles are
+random. A third report, with a new token, is sent at once and waits for a
+bank (previous section).
 
 Throughput figures
 ------------------
@@ -260,9 +408,241 @@ beat (at most 64 cycles).
 Results
 -------
 
-RESULTS_TABLE
+These results are for the RTL and the cases of this revision. The sign-off
+column gives the wall time of each run in the bench check of the sign-off
+command, the simulator column the wall time of one call of the simulator of
+the tools layer, compile included. Both gave the same cycle counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 30
+
+   * - Run
+     - Cycles
+     - Sign-off
+     - Simulator
+     - Result
+   * - ``test=workload``
+     - 71,747
+     - 1.8 s
+     - 2.9 s
+     - pass, ``tone_cycles`` 256, ``report_cycles`` 32,721
+   * - ``test=partial``
+     - 140,711
+     - 3.9 s
+     - 5.6 s
+     - pass
+   * - ``test=malformed``
+     - 120,320
+     - 2.2 s
+     - 3.2 s
+     - pass
+   * - ``test=dependent``
+     - 104,509
+     - 2.6 s
+     - 4.1 s
+     - pass
+   * - ``test=snr_extremes``
+     - 110,676
+     - 2.2 s
+     - 4.4 s
+     - pass
+   * - ``test=backpressure,seed=1``
+     - 40,965
+     - 1.0 s
+     - 2.3 s
+     - pass
+   * - ``test=axil``
+     - 4,452
+     - 0.1 s
+     - 0.8 s
+     - pass
+   * - ``test=core_reset``
+     - 45,964
+     - 1.4 s
+     - 1.7 s
+     - pass, also from a random start in the simulator
+   * - ``test=cfg_reset``
+     - 43,540
+     - 1.3 s
+     - 1.6 s
+     - pass
+   * - ``test=both_resets`` (random start)
+     - 42,678
+     - 1.3 s
+     - 1.8 s
+     - pass
+   * - ``test=axil`` (all ones)
+     - 4,452
+     - 0.1 s
+     - 1.0 s
+     - pass
+
+The eleven runs take 17.9 s one after another in the sign-off command's
+simulator, which reports 13.2 s of RTL simulation, against the 40 s that the
+bench may take. The bench check
+(``signoff run signoff/bfa.toml --only lock,design,bench``) took 6 min 22 s
+with 6 threads, most of it building the testbench, and passed all eleven
+runs. The simulator of the tools layer took 29.4 s for the eleven calls on
+the RTL before the two fixes below, with the random and all-ones starts set
+by its own options.
+
+At the edges that the document leaves open, the design showed these
+outcomes: a ``HEADER`` event sampled at *r2* of a configuration reset is
+lost, and one sampled at the core's *f3* is recorded while one sampled an
+edge later is lost.
+
+The checks were seen to fail on bad inputs: a changed bit in one line of
+the ``single`` case's ``expect.hex`` was reported at that beat and edge, a
+changed expected value of a ``READ`` was reported with its line, a missing
+case folder ends the run, and earlier versions of the RTL failed the
+delta-rate, angle-rate and reset-window checks described above. Against
+the present reset timing, a copy of the synchronizer that enters reset one
+edge late failed ``core_reset`` and ``cfg_reset`` with a handshake at the
+third edge after the pin fell. A copy of the SNR table with the exponent of
+offset 250 lowered by one failed the exponent check of ``snr_extremes`` at
+the first tone that reached that offset. Design faults found
+-------------------
+
+Two runs failed on an earlier revision of the RTL. Each failure was a
+difference between the design and the interface document, and the RTL was
+changed. Both runs now pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - What failed
+     - Interface document
+   * - ``malformed``
+     - After a report that ends with a length error while its next beat
+       would be a delta beat (the last beat taken is beat 219 to 226, here a
+       ``fb_tlast`` on beat 224), ``fb_tready`` toggled every cycle while the
+       stream was idle. A header offered in a low cycle was taken one cycle
+       late: "header offered at edge 119800 with a bank free was taken at
+       edge 119801". The parser derived the delta pacing from the position
+       of the newest beat taken, which a cut report left in the delta
+       section. A beat with ``fb_tlast`` now ends the pacing.
+     - Section "Acceptance rate": while a bank is free the header is taken
+       in one cycle, and ``fb_tready`` falls for other reasons only while a
+       header waits for a free bank and during reset.
+   * - ``snr_extremes``
+     - While bank A was read and bank B held a closed sounding, ``STATUS``
+       read 0x0010FF0B: the token and loaded users of load bank A, which
+       was being read, instead of zero.
+     - Section "Registers", ``STATUS``: the load bank's token and loaded
+       users read zero unless it is loading.
+
+Coverage
+--------
+
+The coverage check runs every run and merges the results::
+
+   signoff run signoff/bfa.toml --only coverage --out build/signoff-cov -j 4
+
+On the committed testbench it stops with an error after 5 min 56 s, because
+run ``malformed`` fails. On the copy it took 7 min 42 s with 4 threads. The
+first column is the testbench before the generated reports of ``malformed``
+and ``snr_extremes`` were added, with the same runs otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Measure
+     - Before
+     - Now
+     - Bar
+   * - Lines
+     - 2,153 of 2,280 (94.43%)
+     - 2,277 of 2,280 (99.87%)
+     - 90%
+   * - Branches
+     - 1,065 of 1,181 (90.18%)
+     - 1,179 of 1,181 (99.83%)
+     - 90%
+
+Before, the misses were 109 entries of the SNR table and 7 branches of the
+parser: length errors in a header and in the delta section, a header that
+waits for a bank, and a ``FLUSH`` that meets a report. Two points remain.
+The table entry for offset 87 is reached by no case and by neither
+generated sounding. Line 197 of ``bfa_parser`` marks a waiting beat for
+``FLUSH`` when the command arrives while two or more beats wait in the
+parser's input and no beat enters, which the testbench cannot time from the
+pins. No exclusion is configured.
+
+Mutants
+-------
+
+The mutant check draws its mutants and runs every run on each::
+
+   signoff run signoff/bfa.toml --only mutants --out build/signoff-mut -j 4
+
+On the committed testbench it stops with an error after 7 min 7 s, because
+run ``malformed`` fails with no mutant on. On the copy it took 13 min 51 s
+with 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - Draw
+     - Caught
+     - Bar
+     - Not counted
+   * - All modules
+     - 30 of 30
+     - 26 of 30
+     - 1 proved equivalent, 1 set aside (RAM pins only) and redrawn
+   * - Control logic
+     - 19 of 20
+     - 14 of 20
+     -
+
+The survivor, mutant 102, inverts the constant that the ``FINISH`` state of
+``bfa_parser`` gives ``next_state_valid`` while a read of the delta SNR is
+still in flight. The state register then loads ``next_state``, which is
+``FINISH`` in that state, so nothing changes. The sign-off command's proof
+did not decide it in its time. An equivalence check of ``bfa_parser``
+against a copy with this change (Yosys ``equiv_make`` and ``equiv_simple``,
+the clock-gate cell modelled as a gate) proved every register input and
+every output of the parser equal, with only ``next_state_valid`` itself
+left out of the comparison. No test can catch it.
 
 What is not covered
 -------------------
 
-NOT_COVERED
+* Outputs while their valid is low. The interface document does not say
+  what ``st_tdata``, ``st_tuser``, ``st_tlast``, ``axil_rdata`` and the
+  response codes carry while their valid is low, so the testbench does not
+  check them, and a design change that alters only those values passes.
+* Scan. ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is not
+  checked. The scan shift simulation covers the chains.
+* ``FLUSH`` written in the angle section of a report, or near the boundary
+  between two reports. In the angle section the outcome is fixed by the
+  document but depends on whether beats wait in the parser's input when the
+  command arrives, which the testbench cannot time from the pins. At the
+  boundary the two sentences of the document do not agree on where the
+  beats taken after the write response belong. The cases write ``FLUSH``
+  only between reports, and ``malformed`` writes it in the delta section.
+* ``USER_MASK`` or ``NORM_FLOOR`` written fewer than 4 cycles before a header,
+  whose outcome the document leaves open.
+* The time a header waits while both banks are busy. The testbench checks
+  that no bank opens and that the report is not taken whole before the
+  first bank has been read, not the cycle in which the header is parsed.
+* The state of the bank that is not loading in ``STATUS``, and ``DONE``
+  while a closed sounding may still finish. The cases mask them because they
+  depend on timing.
+* Arithmetic accuracy against double-precision MGS (design review R2, R8,
+  R16). The testbench compares with the bit-exact model. The model's own
+  check gives the angle errors, in each case's description. The generated
+  soundings check only the exponents, not the basis vectors.
+* Other values of ``NUM_ENGINES``. The testbench overrides no parameter, so
+  it runs the default build, and ``tone_cycles`` is measured for that
+  count only. The limit of 256 on ``tone_cycles`` has not been seen to fail,
+  since the design gives exactly 256.
+* Resets shorter than the minimum length, and clock periods other than the
+  default (every run uses the same ``+period_ns``).
+* Gate-level simulation of the synthesized and routed netlists, which the
+  sign-off command runs with these same runs.

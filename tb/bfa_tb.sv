@@ -280,6 +280,7 @@ module bfa_tb;
   bit          angle_reported = 1'b0;
   bit          delta_reported = 1'b0;
   longint      fb_beats_taken = 0;
+  bit          bank_wait = 1'b0;
   int          first_case_token = -1;
   bit          first_token_closed = 1'b0;
   longint      first_sounding_fb_end = 0;
@@ -403,11 +404,12 @@ module bfa_tb;
     end
 
     // Acceptance rate of the parser while a bank is free. The angle rule
-    // starts 128 cycles after the last delta beat of the previous report,
-    // because that beat and the one before it may still be written back.
-    angle_now = fb_tvalid && core_low == 0 && next_position >= 1 && next_position <= 219 &&
-                n >= fb_last_delta + 128;
-    delta_now = fb_tvalid && core_low == 0 && next_position >= 220 && next_position <= 227;
+    // starts 136 cycles after the last delta beat of the previous report,
+    // because that beat and the one before it may still be written back and
+    // the parser then ends the report and takes the next header.
+    angle_now = fb_tvalid && core_low == 0 && !bank_wait && next_position >= 1 && next_position <= 219 &&
+                n >= fb_last_delta + 136;
+    delta_now = fb_tvalid && core_low == 0 && !bank_wait && next_position >= 220 && next_position <= 227;
     if (angle_now) begin
       angle_eligible = {angle_eligible[6:0], 1'b1};
       angle_stalls = {angle_stalls[6:0], !fire};
@@ -465,6 +467,54 @@ module bfa_tb;
     fb_pending_beat = beat;
   endfunction
 
+  // Exponents of generated soundings, checked on the field beat of every tone
+  localparam int SWEEP_SOUNDINGS = 2;
+
+  bit         exponent_check = 1'b0;
+  int         sweep_average [SWEEP_SOUNDINGS][8];
+  logic [3:0] sweep_delta [SWEEP_SOUNDINGS][8][TONES];
+  logic [7:0] sweep_weak [SWEEP_SOUNDINGS];
+  int         exponent_tones = 0;
+  int         exponent_errors = 0;
+  longint     late_tone_edge = 0;
+
+  function automatic int exponent_of(input int offset);
+    return int'($floor(offset * $ln(10.0) / $ln(2.0) / 80.0));
+  endfunction
+
+  function automatic void check_exponents(input int sounding, input int tone, input logic [127:0] field,
+                                          input longint n);
+    int reference;
+    int delta;
+    int offset;
+    int expected;
+
+    reference = 0;
+    for (int u = 0; u < 8; u++)
+      if (sweep_average[sounding][u] > reference)
+        reference = sweep_average[sounding][u];
+    reference += 28;
+    for (int u = 0; u < 8; u++) begin
+      delta = int'(sweep_delta[sounding][u][tone]);
+      if (delta >= 8)
+        delta -= 16;
+      offset = reference - sweep_average[sounding][u] - 4 * delta;
+      offset = (offset < 0) ? 0 : (offset > 315) ? 315 : offset;
+      expected = exponent_of(offset);
+      if (expected >= 12)
+        sweep_weak[sounding][u] = 1'b1;
+      if (field[16 * u + 12 +: 4] !== 4'(expected)) begin
+        exponent_errors++;
+        if (exponent_errors <= 5)
+          fail($sformatf("sounding %0d tone %0d: user %0d has exponent %0d at offset %0d, %0d expected", sounding,
+                         tone, u, field[16 * u + 12 +: 4], offset, expected));
+      end
+    end
+    exponent_tones++;
+    if (sounding == 0 && tone == 240)
+      late_tone_edge = n;
+  endfunction
+
   // Steering stream checks for the coming edge n
   function automatic void check_steering(input longint n);
     logic [140:0] beat;
@@ -518,6 +568,8 @@ module bfa_tb;
         expect_index++;
       end
 
+      if (index == 12 && exponent_check && sent_total < SWEEP_SOUNDINGS && tone < TONES)
+        check_exponents(sent_total, tone, st_tdata, n);
       if (index == 12 && record_tones && sent_case == 0 && tone < TONES)
         tone_done[tone] = n;
       if (st_tlast) begin
@@ -697,17 +749,17 @@ module bfa_tb;
       core_low++;
       core_high = 0;
     end
-    if (core_low == 2)
+    if (core_low == 3)
       core_domain_reset();
-    core_window = core_low >= 2 || (core_high >= 1 && core_high <= 2);
+    core_window = core_low >= 3 || (core_high >= 1 && core_high <= 2);
 
     core_fire = (fb_tvalid && fb_tready === 1'b1) || (st_tvalid === 1'b1 && st_tready);
     if (core_window) begin
-      if (core_fire && (core_settled || core_low > 2 || core_high > 0))
+      if (core_fire && (core_settled || core_low > 3 || core_high > 0))
         fail_rule(3, $sformatf("handshake (fb %b st %b) at edge %0d, %0s", fb_tvalid && fb_tready, st_tvalid && st_tready, n,
                        core_low > 0 ? $sformatf("core_clk edge %0d after core_rst_n fell", core_low) :
                                       $sformatf("core_clk edge %0d after core_rst_n rose", core_high)));
-      if ((core_low > 2 || core_high > 0) && (fb_tready !== 1'b0 || st_tvalid !== 1'b0))
+      if ((core_low > 3 || core_high > 0) && (fb_tready !== 1'b0 || st_tvalid !== 1'b0))
         fail($sformatf("fb_tready %b, st_tvalid %b at edge %0d, inside the core reset", fb_tready, st_tvalid, n));
     end
     else begin
@@ -734,9 +786,9 @@ module bfa_tb;
         cfg_low++;
         cfg_high = 0;
       end
-      if (cfg_low == 2)
+      if (cfg_low == 3)
         cfg_domain_reset();
-      cfg_window = cfg_low >= 2 || (cfg_high >= 1 && cfg_high <= 2);
+      cfg_window = cfg_low >= 3 || (cfg_high >= 1 && cfg_high <= 2);
 
       cfg_fire = (axil_awvalid && axil_awready === 1'b1) || (axil_wvalid && axil_wready === 1'b1) ||
                  (axil_bready && axil_bvalid === 1'b1) || (axil_arvalid && axil_arready === 1'b1) ||
@@ -745,13 +797,13 @@ module bfa_tb;
       if (cfg_window) begin
         enable_before = '0;
         enable_now = '0;
-        if (cfg_fire && (cfg_settled || cfg_low > 2 || cfg_high > 0))
+        if (cfg_fire && (cfg_settled || cfg_low > 3 || cfg_high > 0))
           fail_rule(4, $sformatf("AXI4-Lite handshake (aw %b w %b b %b ar %b r %b) at edge %0d, %0s",
                          axil_awvalid && axil_awready, axil_wvalid && axil_wready, axil_bready && axil_bvalid,
                          axil_arvalid && axil_arready, axil_rready && axil_rvalid, n,
                          cfg_low > 0 ? $sformatf("cfg_clk edge %0d after cfg_rst_n fell", cfg_low) :
                                        $sformatf("cfg_clk edge %0d after cfg_rst_n rose", cfg_high)));
-        if ((cfg_low > 2 || cfg_high > 0) &&
+        if ((cfg_low > 3 || cfg_high > 0) &&
             ({axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid, irq} !== 6'b0))
           fail($sformatf("ready, valid or irq high at edge %0d, inside the configuration reset", n));
       end
@@ -839,23 +891,36 @@ module bfa_tb;
     send_beat(header_word(token, user, 8'h20, bad), 16'hFFFF, 1'b1, 1'b0);
   endtask
 
-  // Report of random angles and deltas, cut after the given number of beats
-  bit report_running = 1'b0;
+  // Report of random angles and deltas, cut after the given number of beats.
+  // The delta SNR of every tone is kept per user for the exponent check.
+  bit         report_running = 1'b0;
+  int         headers_sent = 0;
+  longint     report_end_edge = 0;
+  logic [3:0] report_delta [8][TONES];
 
-  task automatic send_report(input logic [5:0] token, input logic [3:0] user, input int beats);
+  task automatic send_report(input logic [5:0] token, input logic [3:0] user, input int beats,
+                             input logic [7:0] snr_code = 8'h20);
     logic [127:0] data;
     logic [15:0]  keep;
+    int           tone;
     report_running = 1'b1;
     for (int b = 0; b < beats; b++) begin
       if (b == 0) begin
-        send_beat(header_word(token, user, 8'h20, 1'b0), 16'hFFFF, 1'b1, 1'b0);
+        send_beat(header_word(token, user, snr_code, 1'b0), 16'hFFFF, 1'b1, 1'b0);
+        headers_sent++;
       end
       else begin
         data = {random_word(), random_word(), random_word(), random_word()};
         keep = (b == 219) ? 16'h0FFF : (b == REPORT_BEATS - 1) ? 16'h1FFF : 16'hFFFF;
+        for (int k = 0; k < 32 && b >= 220 && user < 4'd8; k++) begin
+          tone = 32 * (b - 220) + k;
+          if (tone < TONES)
+            report_delta[user[2:0]][tone] = data[4 * k +: 4];
+        end
         send_beat(data, keep, 1'b0, b == REPORT_BEATS - 1);
       end
     end
+    report_end_edge = last_beat_edge;
     report_running = 1'b0;
   endtask
 
@@ -1297,7 +1362,7 @@ module bfa_tb;
   task automatic axil_phase_point(input int variant, input int offset, input int pins);
     longint start;
     longint fall;
-    longint f2;
+    longint f3;
     longint r3;
     longint e;
     longint aw_at;
@@ -1316,7 +1381,7 @@ module bfa_tb;
     cfg_sync();
     start = edges + 5;
     fall = start + offset;
-    f2 = cfg_edge_from(fall) + 2;
+    f3 = cfg_edge_from(fall) + 4;
     r3 = cfg_edge_from(fall + 8) + 4;
     aw_at = -1;
     w_at = -1;
@@ -1354,7 +1419,7 @@ module bfa_tb;
           axil_wvalid = 1'b0;
         if (ar_fire)
           axil_arvalid = 1'b0;
-        if (e < f2) begin
+        if (e < f3) begin
           if (e == aw_at) begin
             axil_awaddr = ADDR_USER_MASK;
             axil_awvalid = 1'b1;
@@ -1418,7 +1483,7 @@ module bfa_tb;
   task automatic sweep_axil_phases();
     logic [1:0] response;
     for (int variant = 0; variant < 4; variant++) begin
-      for (int offset = -3; offset <= 12; offset++)
+      for (int offset = -4; offset <= 12; offset++)
         axil_phase_point(variant, offset, PINS_CFG);
       note($sformatf("configuration reset swept over %0s", variant == 0 ? "a write with address and data together" :
                      variant == 1 ? "a write with the address first" :
@@ -1437,7 +1502,7 @@ module bfa_tb;
     longint take;
     longint effect;
     longint fall;
-    longint f2;
+    longint f3;
     longint header_edge;
     longint core_r3_here;
     longint finish;
@@ -1458,7 +1523,7 @@ module bfa_tb;
     take = edges + 7;
     effect = take + 2;
     fall = effect + offset;
-    f2 = cfg_edge_from(fall) + 2;
+    f3 = cfg_edge_from(fall) + 4;
     core_r3_here = fall + ((pins == PINS_BOTH) ? 10 : 6);
     header_edge = (core_r3_here > effect + 6) ? core_r3_here : effect + 6;
     finish = (pins == PINS_CORE) ? effect + 8 : cfg_edge_from(fall + 8) + 8;
@@ -1495,12 +1560,12 @@ module bfa_tb;
             axil_wvalid = 1'b1;
           end
           axil_bready = 1'b1;
-          if (pins != PINS_CORE && e >= f2) begin
+          if (pins != PINS_CORE && e >= f3) begin
             axil_awvalid = 1'b0;
             axil_wvalid = 1'b0;
             axil_bready = 1'b0;
           end
-          if (axil_bvalid === 1'b1 && (pins == PINS_CORE || e <= f2))
+          if (axil_bvalid === 1'b1 && (pins == PINS_CORE || e <= f3))
             response_seen = 1'b1;
           aw_fire = axil_awvalid && axil_awready === 1'b1;
           w_fire = axil_wvalid && axil_wready === 1'b1;
@@ -1531,7 +1596,7 @@ module bfa_tb;
                        effect, data[1:0], fall));
       if (!response_seen && data[1:0] !== 2'd1)
         fail($sformatf("FLUSH taken at edge %0d, due to act at edge %0d, got no response because the configuration reset pin fell before edge %0d (domain in reset from edge %0d), yet bank A moved to state %0d",
-                       take, effect, fall, f2, data[1:0]));
+                       take, effect, fall, f3, data[1:0]));
     end
     else if (data !== {10'd0, token, 8'd0, 8'h01}) begin
       fail($sformatf("STATUS reads %h after a header of token %0d following a FLUSH at edge %0d cut by a reset from edge %0d",
@@ -1546,9 +1611,9 @@ module bfa_tb;
     longint take;
     longint event_edge;
     longint fall;
-    longint f2;
+    longint f3;
     longint r1;
-    longint core_f2_here;
+    longint core_f3_here;
     int     expected;
     logic [31:0] data;
 
@@ -1577,15 +1642,15 @@ module bfa_tb;
     reg_read(ADDR_EVENTS, data);
 
     // 1 recorded, 0 lost, -1 either
-    f2 = cfg_edge_from(fall) + 2;
+    f3 = cfg_edge_from(fall) + 4;
     r1 = cfg_edge_from(fall + 8);
-    core_f2_here = fall + 1;
+    core_f3_here = fall + 2;
     if (pins == PINS_CFG)
       expected = (event_edge <= r1) ? 0 : (event_edge == r1 + 2) ? -1 : 1;
     else if (pins == PINS_BOTH)
       expected = 0;
     else
-      expected = (event_edge < core_f2_here) ? 1 : (event_edge >= core_f2_here + 2) ? 0 : -1;
+      expected = (event_edge < core_f3_here) ? 1 : (event_edge >= core_f3_here + 2) ? 0 : -1;
     if (last_beat_edge != take)
       fail($sformatf("bad header taken at edge %0d, offered for edge %0d", last_beat_edge, take));
     if (expected >= 0 && data[1] !== expected[0])
@@ -1644,6 +1709,129 @@ module bfa_tb;
     $display("FIGURE report_cycles %0d", report_cycles);
     if (tone_cycles > 256)
       fail($sformatf("tone_cycles %0d exceeds the 256 of the specification", tone_cycles));
+  endtask
+
+  // Case snr_extremes, then two generated soundings whose offsets R - s cover the table. Each
+  // user's average is set a number of quarter dB below the strongest, so that its tones land in a
+  // window of 61 offsets, and four users a quarter dB apart fill the window. A third report is sent
+  // while both banks hold unread soundings, and the acceptance rate is not judged for it.
+  task automatic test_snr_extremes();
+    int          gaps [SWEEP_SOUNDINGS][8];
+    logic [31:0] expected_users;
+    longint      start;
+
+    max_edges = 160000;
+    run_case("snr_extremes");
+
+    note("snr sweep: two eight-user soundings over the offsets of the table");
+    gaps = '{'{0, 152, 153, 154, 155, 216, 217, 218}, '{0, 219, 252, 253, 254, 255, 1, 2}};
+    clean_core();
+    reg_write(ADDR_USER_MASK, 32'hFF);
+    exponent_check = 1'b1;
+    exponent_tones = 0;
+    for (int s = 0; s < SWEEP_SOUNDINGS; s++) begin
+      for (int u = 0; u < 8; u++) begin
+        sweep_average[s][u] = 255 - gaps[s][u];
+        send_report(6'h10 + 6'(s), 4'(u), REPORT_BEATS, 8'(sweep_average[s][u] - 128));
+      end
+      sweep_delta[s] = report_delta;
+      sweep_weak[s] = '0;
+    end
+
+    // The third report waits until the first bank has been read
+    bank_wait = 1'b1;
+    fork
+      send_report(6'h12, 4'd0, REPORT_BEATS);
+    join_none
+    idle_cycles(600);
+    reg_check(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0000_000B, "STATUS while a header waits for a bank");
+
+    start = edges;
+    for (int s = 0; s < SWEEP_SOUNDINGS; s++) begin
+      while (sent_total <= s && edges - start < 80000)
+        @(negedge core_clk);
+      if (sent_total <= s) begin
+        fail($sformatf("snr sweep: sounding %0d not sent after %0d cycles", s, edges - start));
+        finish_run();
+      end
+      reg_check(ADDR_SOUNDING, 32'hFFFF_FFFF, {8'(s + 1), 7'd0, 9'd283, 2'd0, 6'h10 + 6'(s)},
+                "SOUNDING after a sounding of the snr sweep");
+      expected_users = {8'd0, sweep_weak[s], 8'd0, 8'hFF};
+      reg_check(ADDR_SOUNDING_USERS, 32'h00FF_FFFF, expected_users, "SOUNDING_USERS after a sounding of the snr sweep");
+    end
+    while (report_running)
+      @(negedge core_clk);
+    bank_wait = 1'b0;
+    if (report_end_edge <= late_tone_edge)
+      fail($sformatf("snr sweep: third report taken whole by edge %0d, before tone 240 of the first sounding left at edge %0d",
+                     report_end_edge, late_tone_edge));
+    idle_cycles(200);
+    reg_check(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0012_0101, "STATUS with the third sounding loading");
+    exponent_check = 1'b0;
+    if (exponent_tones != SWEEP_SOUNDINGS * TONES)
+      fail($sformatf("snr sweep: %0d tones checked, %0d expected", exponent_tones, SWEEP_SOUNDINGS * TONES));
+    note($sformatf("snr sweep: exponents of %0d tones checked, weak users %h and %h", exponent_tones, sweep_weak[0],
+                   sweep_weak[1]));
+    clean_core();
+  endtask
+
+  // Case malformed, then length errors and a FLUSH that the case cannot time
+  task automatic test_malformed();
+    logic [31:0] data;
+    int          first_header;
+
+    max_edges = 170000;
+    run_case("malformed");
+
+    // Length errors in a header and in the delta section
+    note("malformed: length errors in a header and in the delta section");
+    clean_core();
+    reg_write(ADDR_EVENTS, 32'h3F);
+    reg_write(ADDR_USER_MASK, 32'h07);
+    send_report(6'h25, 4'd0, REPORT_BEATS);
+    idle_cycles(300);
+    for (int variant = 0; variant < 2; variant++) begin
+      send_beat(header_word(6'h25, 4'd1, 8'h20, 1'b0), variant == 0 ? 16'h7FFF : 16'hFFFF, 1'b1, variant == 1);
+      idle_cycles(40);
+      reg_check(ADDR_EVENTS, 32'hFFFF_FFFF, {26'd0, EVENT_LENGTH},
+                variant == 0 ? "EVENTS after a header with a short tkeep" : "EVENTS after a header with tlast");
+      reg_write(ADDR_EVENTS, 32'h3F);
+    end
+    send_report(6'h25, 4'd1, 223);
+    send_report(6'h25, 4'd2, REPORT_BEATS);
+    idle_cycles(300);
+    reg_check(ADDR_EVENTS, 32'hFFFF_FFFF, {26'd0, EVENT_LENGTH}, "EVENTS after a report cut in its delta section");
+    reg_check(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0025_0501, "STATUS after a report cut in its delta section");
+    reg_write(ADDR_EVENTS, 32'h3F);
+    send_report(6'h25, 4'd2, 224);
+    send_beat({4{random_word()}}, 16'hFFFF, 1'b0, 1'b1);
+    idle_cycles(300);
+    reg_check(ADDR_EVENTS, 32'hFFFF_FFFF, {26'd0, EVENT_LENGTH}, "EVENTS after tlast on delta beat 224");
+    reg_check(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0025_0101, "STATUS after a repeated user ended by a length error");
+    reg_write(ADDR_EVENTS, 32'h3F);
+
+    // FLUSH written in the delta section of a report that a header of the same token then cuts. The
+    // bank closes before that header is parsed, so the header is stale.
+    note("malformed: FLUSH in the delta section of a report");
+    first_header = headers_sent;
+    fork
+      send_report(6'h25, 4'd1, 223);
+      begin
+        while (headers_sent == first_header || fb_position < 221)
+          @(negedge core_clk);
+        reg_write(ADDR_CONTROL, 32'h1);
+      end
+    join
+    send_header(6'h25, 4'd1, 1'b0);
+    idle_cycles(100);
+    reg_check(ADDR_EVENTS, 32'hFFFF_FFFF, {26'd0, EVENT_LENGTH | EVENT_STALE},
+              "EVENTS after a FLUSH in a report cut by a header of its token");
+    reg_read(ADDR_STATUS, data);
+    if ((data & 32'hFFFF_FFFE) !== 32'h0000_0012)
+      fail($sformatf("STATUS reads %h after a FLUSH in a report, bank A closed and bank B loading next expected", data));
+    reg_write(ADDR_EVENTS, 32'h3F);
+    reg_write(ADDR_USER_MASK, 32'hFF);
+    clean_core();
   endtask
 
   task automatic test_backpressure();
@@ -1932,6 +2120,7 @@ module bfa_tb;
       fail("irq did not follow the enable of STALE");
     reg_write(ADDR_EVENTS, 32'h3F);
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
+
     clean_core();
   endtask
 
@@ -1943,7 +2132,7 @@ module bfa_tb;
 
     max_edges = 150000;
 
-    // A one-user sounding leaves while the next report loads
+    // A one-user sounding leaves, then a report starts while a tone is held
     note("core reset: a one-user sounding leaves while the next report loads");
     reg_write(ADDR_USER_MASK, 32'h01);
     send_report(6'd50, 4'd0, REPORT_BEATS);
@@ -2018,7 +2207,7 @@ module bfa_tb;
     note("core reset: swept over a HEADER event");
     measure_header_latency();
     for (int parity = 0; parity < 2; parity++)
-      for (int offset = 0; offset <= header_latency[parity] + 3; offset++)
+      for (int offset = -2; offset <= header_latency[parity] + 3; offset++)
         event_point(parity, offset, PINS_CORE);
     note("core reset: swept over a FLUSH");
     for (int offset = -4; offset <= 4; offset++)
@@ -2170,9 +2359,9 @@ module bfa_tb;
     case (test_name)
       "workload":     test_workload();
       "partial":      test_case_only("partial", 200000);
-      "malformed":    test_case_only("malformed", 160000);
+      "malformed":    test_malformed();
       "dependent":    test_case_only("dependent", 160000);
-      "snr_extremes": test_case_only("snr_extremes", 70000);
+      "snr_extremes": test_snr_extremes();
       "single":       test_case_only("single", 70000);
       "backpressure": test_backpressure();
       "axil":         test_axil();

@@ -200,15 +200,15 @@ module bfa_unit_tb;
   logic [11:0]  user_log [$];
   logic         last_log [$];
 
-  // Each domain is in reset from the second rising edge after its pin falls to the second after it
-  // rises, so its readies and valids are low from the first edge after the fall to the second after the rise
+  // Each domain is in reset from the third rising edge after its pin falls to the second after it
+  // rises, so its readies and valids are low from the second edge after the fall to the second after the rise
   logic [1:0] core_pin_q = '0;
   logic [1:0] cfg_pin_q = '0;
   logic       core_in_reset;
   logic       cfg_in_reset;
 
-  assign core_in_reset = !(core_pin_q[0] && core_pin_q[1]);
-  assign cfg_in_reset  = !(cfg_pin_q[0] && cfg_pin_q[1]);
+  assign core_in_reset = !core_pin_q[1];
+  assign cfg_in_reset  = !cfg_pin_q[1];
 
   always @(posedge core_clk) begin
     core_pin_q <= {core_pin_q[0], core_rst_n};
