@@ -40,7 +40,8 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # Constraints
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Keep the inner stages for the equivalence check. They do not change the netlist.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/1_synth_stages
 
 # Results
 write_netlist -flat -paths $out/1_synth.v

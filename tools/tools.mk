@@ -26,3 +26,6 @@ OPENROAD = openroad -threads $(THREADS) -no_splash -exit
 
 # Simulator threads of the checks
 SIM_THREADS = --threads $(THREADS) --build-threads $(THREADS)
+
+# Equivalence check
+include tools/equiv.mk
