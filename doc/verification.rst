@@ -539,12 +539,12 @@ Coverage
 
 The coverage check runs every run and merges the results::
 
-   signoff run signoff/bfa.toml --only coverage --out build/signoff-cov -j 4
+   signoff run signoff/bfa.toml --only coverage --out build/signoff-cov2 -j 4
 
-On the committed testbench it stops with an error after 5 min 56 s, because
-run ``malformed`` fails. On the copy it took 7 min 42 s with 4 threads. The
-first column is the testbench before the generated reports of ``malformed``
-and ``snr_extremes`` were added, with the same runs otherwise.
+On the RTL and testbench of this revision it took 6 min 34 s with 4 threads
+and passed. The first column is the testbench before
+the generated reports of ``malformed`` and ``snr_extremes`` were added, with
+the same runs otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +567,7 @@ Before, the misses were 109 entries of the SNR table and 7 branches of the
 parser: length errors in a header and in the delta section, a header that
 waits for a bank, and a ``FLUSH`` that meets a report. Two points remain.
 The table entry for offset 87 is reached by no case and by neither
-generated sounding. Line 197 of ``bfa_parser`` marks a waiting beat for
+generated sounding. Line 198 of ``bfa_parser`` marks a waiting beat for
 ``FLUSH`` when the command arrives while two or more beats wait in the
 parser's input and no beat enters, which the testbench cannot time from the
 pins. No exclusion is configured.
@@ -577,11 +577,10 @@ Mutants
 
 The mutant check draws its mutants and runs every run on each::
 
-   signoff run signoff/bfa.toml --only mutants --out build/signoff-mut -j 4
+   signoff run signoff/bfa.toml --only mutants --out build/signoff-mut2 -j 4
 
-On the committed testbench it stops with an error after 7 min 7 s, because
-run ``malformed`` fails with no mutant on. On the copy it took 13 min 51 s
-with 4 threads.
+On the RTL and testbench of this revision it took 13 min 33 s with 4 threads
+and passed.
 
 .. list-table::
    :header-rows: 1
@@ -596,19 +595,29 @@ with 4 threads.
      - 26 of 30
      - 1 proved equivalent, 1 set aside (RAM pins only) and redrawn
    * - Control logic
-     - 19 of 20
+     - 18 of 20
      - 14 of 20
      -
 
-The survivor, mutant 102, inverts the constant that the ``FINISH`` state of
-``bfa_parser`` gives ``next_state_valid`` while a read of the delta SNR is
-still in flight. The state register then loads ``next_state``, which is
-``FINISH`` in that state, so nothing changes. The sign-off command's proof
-did not decide it in its time. An equivalence check of ``bfa_parser``
-against a copy with this change (Yosys ``equiv_make`` and ``equiv_simple``,
-the clock-gate cell modelled as a gate) proved every register input and
-every output of the parser equal, with only ``next_state_valid`` itself
-left out of the comparison. No test can catch it.
+Two control mutants survive, and no test can catch either.
+
+Mutant 102 inverts the constant that the ``FINISH`` state of ``bfa_parser``
+gives ``next_state_valid`` while a read of the delta SNR is still in flight.
+The state register then loads ``next_state``, which is ``FINISH`` in that
+state, so nothing changes. The sign-off command's proof did not decide it in
+its time. An equivalence check of ``bfa_parser`` against a copy with this
+change (Yosys ``equiv_make`` and ``equiv_simple``, the clock-gate cell
+modelled as a gate) proved every register input and every output of the
+parser equal, with only ``next_state_valid`` itself left out of the
+comparison.
+
+Mutant 99 drops the reset of ``token_q`` in ``bfa_membank``. After a core
+reset both banks are empty, and a bank's token is read in three places
+only: ``STATUS`` while the bank loads, the fetch unit while it is read, and
+the last closed token when it closes. Each of these needs the bank to have
+opened, which loads the token of the report's header. The reset value is
+therefore never seen at the pins. This was reasoned from the RTL and was not
+proved.
 
 What is not covered
 -------------------
