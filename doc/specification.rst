@@ -395,10 +395,34 @@ with a macro grid of M5 straps over the macros' M4 pins, and M8 and M9
 straps. The M9 straps are the block's power pins. Each SRAM counts 2.5 mW,
 all sixteen active.
 
+Clock trees
+-----------
+
+Both clocks enter on the south edge, ``core_clk`` at the middle and
+``cfg_clk`` beside it, and the trees are built after placement from the
+placed registers. Clock nets are routed on M4 to M7, and the upper levels
+carry a double-spacing rule. The clock wire is estimated with M5's
+resistance, since the platform's default is that of the thin lower layers.
+
+The ``core_clk`` register tree has a BUFx12f root and eight levels of
+buffers, with leaf clusters of at most 20 registers within 30 um, which keeps
+the clock pin slew under 45 ps at the slow corner and the tree's own skew
+near 25 ps. ``cfg_clk`` drives about 110 registers and would otherwise arrive
+about 100 ps before ``core_clk`` at the slow corner. Buffers are put in series
+at its root until its mean latency is within 10 ps of that of ``core_clk``,
+because the two domains exchange configuration levels, events and status in
+both directions.
+
 The SRAMs' Liberty is typical only, with a hold requirement of 50 ps at every
-corner. Their clock pins are tapped ahead of the register tree's mean, with
-the lead sized at the fast corner, so skew rather than delay cells meets that
-hold. The address, enable and write-data paths pay for the lead in setup.
+corner. Their clock pins are taken off the register tree and driven by a tree
+of their own from the ``core_clk`` port: one trunk buffer in the middle of the
+macro row, one for each half of the row and one at the mouth of each pair's
+channel, all BUFx12f. Three stages against the register tree's eight put the
+SRAM clock pins ahead of the register mean, by at least 45 ps at the fast
+corner, so skew rather than delay cells meets the SRAM hold. The address,
+enable and write-data paths pay for the lead in setup. The flow reports the
+lead of each SRAM at every corner and the insertion delay and skew of each
+tree.
 
 Timing budgets
 --------------

@@ -73,6 +73,7 @@ proc balance_clock_roots {early_clock late_clock master bound} {
         add_clock_buffer ${early_clock}_delay_buf_$count $master $port_net $next_net $x $y
         incr count
     }
+    global_connect
     puts "Clock: $count buffers in series at the $early_clock root"
 }
 

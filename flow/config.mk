@@ -48,6 +48,7 @@ export SCAN_CHAIN_COUNT := 16
 
 # Placement
 export PLACE_DENSITY := 0.72
+export PORT_BUFFER := BUFx4_ASAP7_75t_L
 export PLACE_SETUP_SLACK_MIN := -37
 
 # Clock trees

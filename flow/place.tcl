@@ -13,6 +13,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # analysis. A free scan_en also gets its own buffer tree from repair_design.
 unset_case_analysis [get_ports scan_en]
 
+# Buffer the ports
+# Every port gets a buffer of its own beside its pin, so that the block's pins see one known load
+# and drive, whatever logic lies behind them.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
 # Place once to order the chains
 global_placement -density $::env(PLACE_DENSITY)
 stitch_scan_chains

@@ -14,6 +14,7 @@ set reports $::env(OUT)/reports
 # Fill the rows
 # Every row is filled before detailed routing, so that the router sees the final cells.
 filler_placement $::env(FILL_CELLS)
+global_connect
 check_placement
 
 # Route in detail

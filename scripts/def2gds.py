@@ -28,9 +28,13 @@ top = layout.top_cell()
 print(f"def2gds: read {def_file}, top cell {top.name}")
 
 # Clear the cells' abstracts
-# The DEF reader draws each cell from its LEF. Those shapes are dropped, so that each cell gets
+# The DEF reader draws each cell from its LEF, and the vias of the routing as cells of their own. Those shapes are dropped, so that each cell gets
 # exactly its GDS layout, or stays empty where none exists (macros without a layout).
-masters = [layout.cell(index) for index in top.each_child_cell()]
+macro_names = set()
+for lef_file in lef_files:
+    with open(lef_file) as lef:
+        macro_names.update(re.findall(r"^MACRO\s+(\S+)", lef.read(), re.MULTILINE))
+masters = [layout.cell(index) for index in top.each_child_cell() if layout.cell(index).name in macro_names]
 for cell in masters:
     cell.clear_shapes()
     cell.clear_insts()
