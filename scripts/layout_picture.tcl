@@ -7,10 +7,10 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(DEF_FILE)
 
-# Hide every layer and the tracks, so that cells show as outlines. At more than about 0.25 um a
-# pixel the renderer drops standard cells, which sets the scale.
+# Hide the tracks and the chosen layers. With every layer hidden, cells show as outlines. At more
+# than about 0.25 um a pixel the renderer drops standard cells, which sets the scale.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $::env(HIDDEN_LAYERS) {
     lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option [list Tracks/Pref false] -display_option [list "Tracks/Non Pref" false]
