@@ -52,3 +52,27 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# port drive and load of the SDC
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# stream and AXI4-Lite ports keep their functional budgets while the chains shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+# AXI4-Lite bits that the registers do not use
+[[allow]]
+what = "unread_input"
+names = [
+    "axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wdata[16]", "axil_wdata[17]",
+    "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]",
+    "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]",
+    "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[2]", "axil_wstrb[3]",
+]
+reason = "registers sit at word addresses and every writable field lies in bits 15 to 0, so the byte offset, the upper write data half and its strobes are ignored, as the interface document states"
