@@ -28,13 +28,14 @@ STAMPS := $(OUT)/stamps
 
 .PHONY: all synth floorplan place timing check-slack cts groute route final views signoff early check-floorplan check-floorplan-fault picture \
     tool-names clean FORCE
-all: place
+.DEFAULT_GOAL := all
+all: final
 
 # Content stamps
 # A stage runs again when the hash of its inputs and settings changes, not when a date does.
 define content_stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ for file in $(1); do sha256sum < "$$file"; done; echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -60,7 +61,7 @@ LAYOUT_VARS = TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL SLOW_LIB_FILES TYPICAL_
 FLOORPLAN_VARS = $(LAYOUT_VARS) MAKE_TRACKS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE \
     MACRO_CHANNEL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y ROW_MIN_WIDTH TAP_CELL_NAME TAPCELL_DISTANCE \
     IO_PLACER_H IO_PLACER_V
-PLACE_VARS = $(LAYOUT_VARS) PLACE_DENSITY
+PLACE_VARS = $(LAYOUT_VARS) PLACE_DENSITY PORT_BUFFER
 settings_of = $(PNR_VERSION) $(foreach name,$(1),$(name)=$($(name)))
 
 FLOORPLAN_INPUTS = $(OUT)/1_synth.v constraints/func.sdc flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
@@ -197,12 +198,29 @@ check-floorplan-fault: $(CHECK_DEF)
 	@echo "check-floorplan-fault: the check failed on the broken copy, as it must"
 
 # Layout picture
-PICTURE_DEF ?= $(OUT)/3_place.def
+PICTURE_DEF ?= $(OUT)/6_final.def
+PICTURE_HIDDEN_LAYERS ?= M1 M8 M9 V1 V7 V8
 picture: $(PICTURE_DEF)
 	@mkdir -p $(LOGS)
 	rm -f $(OUT)/bfa_layout.png
 	DEF_FILE=$(PICTURE_DEF) IMAGE=$(OUT)/bfa_layout.png IMAGE_RESOLUTION=0.23 QT_QPA_PLATFORM=offscreen \
+	HIDDEN_LAYERS="$(PICTURE_HIDDEN_LAYERS)" \
 	$(OPENROAD) scripts/layout_picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+# Whole sign-off and the project's own checks
+# The sign-off command reads the final netlist, DEF and GDS; the own checks cover the scan chains,
+# the lane accumulators, the floorplan, the SLVT share, the four-state outputs and equivalence.
+signoff: final
+	@status=0; \
+	signoff run signoff/bfa.toml --out build/signoff/bfa -j 4 || status=1; \
+	$(MAKE) check-floorplan CHECK_DEF=$(OUT)/6_final.def || status=1; \
+	$(MAKE) check-accumulators check-accumulators-fault || status=1; \
+	$(MAKE) check-scan check-scan-fault SCAN_DB=$(OUT)/6_final.odb || status=1; \
+	$(MAKE) check-slvt check-slvt-fault SLVT_DEF=$(OUT)/6_final.def || status=1; \
+	$(MAKE) check-xprop check-xprop-fault || status=1; \
+	$(MAKE) equiv EQUIV_NETLIST=$(OUT)/6_final.v || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
+	exit $$status
 
 tool-names:
 	@echo $(TOOL_NAMES)
