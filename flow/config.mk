@@ -1,6 +1,8 @@
 # bfa flow settings
 
 # Platform
+# The flow scripts of the installed OpenROAD flow hold the ASAP7 platform.
+FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
