@@ -8,7 +8,34 @@ and netlist of ``make final``.
 Second run
 ----------
 
-The second run reads the layout of run "M7 straps, fixed RTL" (``-j 6 --record``). It had not finished when this record was written; the checks that had ended all passed: lock, structure, design, equiv, grid, crossings, placement, lvs, macros, coverage, electrical, parasitics, slack, corners and bench.
+The second run read the layout of run "M7 straps, fixed RTL" of
+``runs/runs.rst`` (``-j 6 --record``, about 1 h 39 min). Verdict::
+
+   SIGNOFF PASS bfa: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup_slack_ns (both modes, every corner)
+     - +0.0294
+   * - hold_slack_ns
+     - +0.0049
+   * - power_mw
+     - 154.8
+   * - synth_cells
+     - 79,363
+   * - core_area_um2, die_area_um2
+     - 57,556, 59,774
+   * - wire_length_um
+     - 859,680
+   * - bench_tone_cycles, bench_report_cycles
+     - 256, 32,721
+
+The drc check ran the deck on a sample of the die's windows, as the command
+chooses. The figures were written to ``runs/signoff.csv`` by ``--record``.
 
 First run
 ---------

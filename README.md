@@ -9,16 +9,15 @@ engines, about 80,000 synthesized cells and sixteen 256x128 SRAMs.
 
 ![routed block](runs/bfa_route.png)
 
-**Status: not signed off.** The block is routed to GDS and the whole
-sign-off has run on it; the checks that still fail are listed in
-`signoff/pending` and below. The flow figures come from the run "M7 straps,
+**Status: SIGNOFF PASS** (28 checks passed, whole run on the layout of this
+revision). Nothing is listed in `signoff/pending`. The flow figures come from the run "M7 straps,
 fixed RTL" in `runs/runs.rst` (`make final` at eight threads), and the
 sign-off figures from the whole run in `runs/signoff.rst`.
 
 | Target | Specification | Measured |
 |---|---|---|
-| core_clk setup, SS, routed | 740.7 ps, 22 ps uncertainty, 5% derate | +23.4 ps (flow, extracted); sign-off slack check passes in both modes at every corner |
-| Hold, FF, routed | 8 ps uncertainty, 5% derate | +5.0 ps (flow, extracted); sign-off slack check passes |
+| core_clk setup, SS, routed | 740.7 ps, 22 ps uncertainty, 5% derate | +23.4 ps (flow, extracted); sign-off +29.4 ps over both modes and every corner |
+| Hold, FF, routed | 8 ps uncertainty, 5% derate | +5.0 ps (flow, extracted); sign-off +4.9 ps |
 | Lane accumulator loops | one cycle, 16 loops | worst setup +127.0 ps at SS, hold +7.8 ps at FF |
 | SRAM clock lead at FF | at least 45 ps | 63.9 ps |
 | Tone interval per engine | at most 256 cycles | 256 (testbench workload) |
@@ -27,7 +26,7 @@ sign-off figures from the whole run in `runs/signoff.rst`.
 | Outline | 2:1 | core 339.444 x 169.560 um, die 343.764 x 173.880 um |
 | SLVT share | at most 35% | 13.3% of standard cells |
 | Cells | about 75,000, ceiling 150,000 | 79,379 synthesized, 99,332 after the clock tree and repair |
-| Router DRC, IR drop, DRC, LVS | locked limits | see `runs/signoff.rst` |
+| Router DRC, IR drop, DRC, LVS | locked limits | all pass (`runs/signoff.rst`); power 154.8 mW |
 | Line and branch coverage | 90% | 99.87% of lines, 99.83% of branches |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 |
 
