@@ -12,6 +12,9 @@ TOP := bfa
 include tools/tools.mk
 include flow/config.mk
 include scripts/checks.mk
+include scripts/clocks.mk
+include scripts/accumulators.mk
+include flow/views.mk
 
 # RTL files and include folders, relative to the design file
 design_key = $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); \
@@ -161,20 +164,6 @@ $(OUT)/6_final.gds: $(OUT)/6_final.def scripts/def2gds.py
 	klayout -zz -r scripts/def2gds.py -rd def=$(OUT)/6_final.def -rd out=$@ \
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
 	    -rd gds="$(GDS_FILES)" -rd empty='^$(SRAM_MASTER)$$' 2>&1 | tee $(LOGS)/6_gds.log
-
-# Hand-off views
-# GDS, netlist, SPEF and SDC come from the final stage; the Liberty of each corner and the LEF
-# abstract are written here.
-VIEW_CORNERS := slow typical fast
-views: $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/bfa_$(corner).lib)
-
-$(OUT)/views/func_views.sdc: constraints/func.sdc
-	@mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $< > $@
-
-$(OUT)/views/bfa_%.lib: $(OUT)/6_final.def $(OUT)/views/func_views.sdc flow/views.tcl
-	VIEW_CORNER=$* VIEW_SDC=$(OUT)/views/func_views.sdc OUT=$(OUT) \
-	$(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/6_views_$*.log
 
 # Early sign-off on the placed layout
 early: $(OUT)/3_place.odb

@@ -69,3 +69,9 @@ output_ns = [0.0, 0.740]
 [[goal]]
 figure = "bench_tone_cycles"
 max = 256
+
+# outline fixed at RTL freeze: die 343.764 x 173.880 um around a core of 339.444 x 169.560 um,
+# 2:1 at 66% utilization of the synthesized cells, their scan flops and the sixteen SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 59774
