@@ -29,7 +29,7 @@ LOGS := $(OUT)/logs
 REPORTS := $(OUT)/reports
 STAMPS := $(OUT)/stamps
 
-.PHONY: all synth floorplan place timing check-slack cts groute route final views signoff early check-floorplan check-floorplan-fault picture \
+.PHONY: all synth floorplan place timing check-slack cts groute route eco final views signoff early check-floorplan check-floorplan-fault check-floorplan-leaf-fault bench-engine picture \
     tool-names clean FORCE
 .DEFAULT_GOAL := all
 all: final
@@ -109,8 +109,8 @@ check-slack: timing
 # Clock trees
 CTS_VARS = $(LAYOUT_VARS) SRAM_MASTER CLOCK_MIN_LAYER CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS \
     CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SLEW CTS_MAX_SKEW CTS_ROOT_DELAY_BUFFER CTS_ROOT_BALANCE \
-    SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD_MIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
-CTS_INPUTS = $(OUT)/3_place.odb constraints/func.sdc flow/setup.tcl flow/cts.tcl flow/clock_taps.tcl
+    SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD_MIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_CELLS
+CTS_INPUTS = $(OUT)/3_place.odb constraints/func.sdc flow/setup.tcl flow/cts.tcl flow/clock_taps.tcl flow/scan.tcl
 cts: $(OUT)/4_cts.odb
 
 $(STAMPS)/cts.sum: FORCE | $(OUT)/3_place.odb
@@ -146,13 +146,26 @@ $(OUT)/5_route.odb: $(STAMPS)/route.sum
 	SDC_FILE=constraints/func.sdc OUT=$(OUT) \
 	$(PNR) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
+# ECO on the routed layout
+# The cfg_clk root is balanced again and the last hold misses are repaired on extracted wires.
+ECO_INPUTS = $(OUT)/5_route.odb constraints/func.sdc flow/setup.tcl flow/clock_taps.tcl flow/eco.tcl
+eco: $(OUT)/5_2_eco.odb
+
+$(STAMPS)/eco.sum: FORCE | $(OUT)/5_route.odb
+	$(call content_stamp,$(ECO_INPUTS),$(call settings_of,$(ROUTE_VARS) ROUTE_ITERATIONS FILL_CELLS RCX_RULES ECO_HOLD_SLACK_MARGIN))
+
+$(OUT)/5_2_eco.odb: $(STAMPS)/eco.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	SDC_FILE=constraints/func.sdc OUT=$(OUT) \
+	$(PNR) flow/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log
+
 # Final views and GDS
 # The SRAM has no layout in the platform, so its cell stays empty and is judged as a black box.
-FINAL_INPUTS = $(OUT)/5_route.odb constraints/func.sdc flow/setup.tcl flow/final.tcl flow/clock_taps.tcl
+FINAL_INPUTS = $(OUT)/5_2_eco.odb constraints/func.sdc flow/setup.tcl flow/final.tcl flow/clock_taps.tcl
 GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 final: $(OUT)/6_final.gds
 
-$(STAMPS)/final.sum: FORCE | $(OUT)/5_route.odb
+$(STAMPS)/final.sum: FORCE | $(OUT)/5_2_eco.odb
 	$(call content_stamp,$(FINAL_INPUTS),$(call settings_of,$(ROUTE_VARS) RCX_RULES))
 
 $(OUT)/6_final.def: $(STAMPS)/final.sum
@@ -185,6 +198,22 @@ check-floorplan-fault: $(CHECK_DEF)
 	    echo "check-floorplan-fault: the check passed a macro in N orientation" >&2; exit 1; fi
 	@grep "FAIL.*orientation" $(OUT)/fault/check.log
 	@echo "check-floorplan-fault: the check failed on the broken copy, as it must"
+
+# Show that the check fails on a copy of the final layout in which one scan flop of chain 0 hangs on
+# another clock leaf, so that the chain returns to a leaf that it has left.
+check-floorplan-leaf-fault: $(OUT)/6_final.def
+	@mkdir -p $(OUT)/fault
+	python3 scripts/move_clock_pin.py --def $(OUT)/6_final.def --chains $(OUT)/scan_chains.txt --out $(OUT)/fault/moved_flop.def
+	@if DEF_FILE=$(OUT)/fault/moved_flop.def $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/fault/leaf_check.log 2>&1; then \
+	    echo "check-floorplan-leaf-fault: the check passed a chain that returns to a clock leaf" >&2; exit 1; fi
+	@grep "FAIL.*returns to clock leaf" $(OUT)/fault/leaf_check.log
+	@echo "check-floorplan-leaf-fault: the check failed on the broken copy, as it must"
+
+# Tone engine unit bench
+ENGINE_TONES ?= 300
+ENGINE_SEED ?= 1
+bench-engine:
+	SIM="$(SIM) $(SIM_THREADS)" TONES=$(ENGINE_TONES) SEED=$(ENGINE_SEED) tb/engine/run.sh
 
 # Layout picture
 PICTURE_DEF ?= $(OUT)/6_final.def

@@ -363,12 +363,25 @@ Test
 
 Full scan uses the ASAP7 SDFH flip-flops, which have only an inverted output,
 so chains invert. Sixteen chains are stitched by location after the first
-global placement. Chain 15 holds only ``cfg_clk`` registers and chains 0 to
-14 only ``core_clk`` registers, so no lockup latch is needed. The four reset
-synchronizer flip-flops are the only registers outside the chains, so no chain
-ends on a synchronizer's first stage. Registers with enables are clock-gated
-through ``bfa_clock_gate``, whose test enable is ``scan_en``. In the shift
-mode both clocks run at 100 MHz.
+global placement, which gives placement its wires, and stitched again by
+clock leaf once the trees are built. Chain 15 holds only ``cfg_clk`` registers
+and chains 0 to 14 only ``core_clk`` registers, so no lockup latch is needed.
+
+A scan link between registers on two leaf buffers pays the skew between them
+and the 5% derate of both unshared clock paths, and at the fast corner most of
+those links missed hold. Each chain therefore takes the registers of one leaf
+buffer or clock gate together and visits each leaf once. The leaves are cut
+into fifteen strips of nearly equal register count from west to east, each
+chain climbs the west half of its strip and comes back down the east half, so
+both ends lie near the pins on the south edge, and within a leaf each link goes
+to the nearest register left. Leaves of one parent buffer follow each other,
+so most links between leaves share the tree down to its last stage. The chains
+differ in length by up to one leaf.
+
+The four reset synchronizer flip-flops are the only registers outside the
+chains, so no chain ends on a synchronizer's first stage. Registers with
+enables are clock-gated through ``bfa_clock_gate``, whose test enable is
+``scan_en``. In the shift mode both clocks run at 100 MHz.
 
 Floorplan
 ---------
@@ -447,3 +460,18 @@ Timing budgets
 
 Each interface's outside delay applies in both directions. The base threshold
 voltage is LVT, and SLVT, limited to 35% of cells, goes to the lanes first.
+
+Margins for chip timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip times its four blocks flat, and flat timing reads hold inside a block
+4 to 6 ps worse than the block alone, because the chip's clock network and
+extraction replace the block's ideal port and its own view of the wires. The
+block therefore keeps at least 6 ps of hold slack at the fast corner in both
+modes at sign-off, and at least 15 ps of setup slack at the slow corner, so
+that the chip's own clock skew and wiring have room. The flow repairs hold to a
+margin of 6 ps (``HOLD_SLACK_MARGIN``) and setup to 5 ps on estimated wires,
+and an ECO on the routed layout repairs hold again to 7 ps on extracted wires
+(``ECO_HOLD_SLACK_MARGIN``), 1 ps above the target for what sign-off's own
+extraction may read differently. Hold is repaired with the ASAP7 delay cells
+(HB1xp67 to HB4xp67), which give the most delay for their area.

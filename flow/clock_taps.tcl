@@ -45,19 +45,32 @@ proc add_clock_buffer {name master_name input_net output_net x y} {
 # Delay the cfg_clk tree to the core_clk tree
 # The two clocks exchange data through the configuration registers and events, and both trees start
 # at the south edge, but the cfg_clk tree has a hundredth of the sinks and so fewer levels. Buffers
-# are put in series at its root until its mean latency at the slow corner is within the bound of
-# that of core_clk.
+# are put in series at its root while that brings the two mean latencies closer at the corner where
+# they lie furthest apart. The buffer delay scales less from the slow to the fast corner than the
+# deep core_clk tree, so the last buffer is taken back when it makes the worst corner worse.
+proc clock_root_gap {early_clock late_clock} {
+    set gaps {}
+    foreach scene {slow typical fast} {
+        lappend gaps [expr {[lindex [register_latency $late_clock $scene] 2] - [lindex [register_latency $early_clock $scene] 2]}]
+    }
+    return $gaps
+}
+
+proc worst_gap {gaps} {
+    tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }]
+}
+
 proc balance_clock_roots {early_clock late_clock master bound} {
     set block [ord::get_db_block]
     set port_net [[$block findBTerm $early_clock] getNet]
     set dbu [$block getDefUnits]
     set count 0
+    estimate_parasitics -placement
+    set gaps [clock_root_gap $early_clock $late_clock]
     while {1} {
-        estimate_parasitics -placement
-        set late_mean [lindex [register_latency $late_clock slow] 2]
-        set early_mean [lindex [register_latency $early_clock slow] 2]
-        puts [format "Clock: %s mean %.1f ps, %s mean %.1f ps at the slow corner" $early_clock $early_mean $late_clock $late_mean]
-        if {$early_mean >= $late_mean - $bound || $count >= 24} break
+        puts [format "Clock: %s trails %s by %.1f, %.1f and %.1f ps at the slow, typical and fast corners" \
+            $late_clock $early_clock {*}$gaps]
+        if {[worst_gap $gaps] <= $bound || $count >= 24} break
 
         # Move every load of the port net behind one more buffer beside the port
         set loads [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
@@ -70,7 +83,23 @@ proc balance_clock_roots {early_clock late_clock master bound} {
         set port_box [[lindex [[$block findBTerm $early_clock] getBPins] 0] getBBox]
         set x [expr {[$port_box xMin] / double($dbu) + 1.0 + 1.2 * $count}]
         set y [expr {[$port_box yMax] / double($dbu) + 2.0}]
-        add_clock_buffer ${early_clock}_delay_buf_$count $master $port_net $next_net $x $y
+        set buffer [add_clock_buffer ${early_clock}_delay_buf_$count $master $port_net $next_net $x $y]
+        estimate_parasitics -placement
+        set next_gaps [clock_root_gap $early_clock $late_clock]
+
+        # Take the buffer back if it made the worst corner worse
+        if {[worst_gap $next_gaps] >= [worst_gap $gaps]} {
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $port_net
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $next_net
+            estimate_parasitics -placement
+            puts [format "Clock: one more buffer would leave %.1f, %.1f and %.1f ps, so it is taken back" {*}$next_gaps]
+            break
+        }
+        set gaps $next_gaps
         incr count
     }
     global_connect
@@ -171,4 +200,77 @@ proc report_clock_trees {file} {
         }
     }
     close $out
+}
+
+# Trim the delay buffers at a clock root
+# The number of buffers to take out (or put in, if negative) is the one that leaves the smallest
+# gap at the worst corner, from each buffer's own delay at each corner. Returns the nets whose
+# pins changed.
+proc trim_clock_root {early_clock late_clock master} {
+    set block [ord::get_db_block]
+    set buffers {}
+    for {set index 0} {[set inst [$block findInst ${early_clock}_delay_buf_$index]] ne "NULL"} {incr index} {
+        lappend buffers $inst
+    }
+    if {![llength $buffers]} {
+        puts "Clock: no delay buffers at the $early_clock root"
+        return {}
+    }
+    set last [lindex $buffers end]
+    set delays [lmap scene {slow typical fast} {
+        expr {[clock_arrival [get_pins [$last getName]/Y] $early_clock $scene] - [clock_arrival [get_pins [$last getName]/A] $early_clock $scene]}
+    }]
+    set gaps [clock_root_gap $early_clock $late_clock]
+    puts [format "Clock: %s trails %s by %.1f, %.1f and %.1f ps at the slow, typical and fast corners" $late_clock $early_clock {*}$gaps]
+    puts [format "Clock: each delay buffer gives %.1f, %.1f and %.1f ps" {*}$delays]
+
+    # Choose how many buffers to take out
+    set best 0
+    set best_gap [worst_gap $gaps]
+    for {set removed -3} {$removed <= [llength $buffers]} {incr removed} {
+        set worst [worst_gap [lmap gap $gaps delay $delays { expr {$gap + $removed * $delay} }]]
+        if {$worst < $best_gap - 0.5} {
+            set best $removed
+            set best_gap $worst
+        }
+    }
+    puts [format "Clock: %d delay buffers taken out, which leaves %.1f ps at the worst corner" $best $best_gap]
+
+    # Take buffers out from the end of the chain
+    set changed {}
+    for {set count 0} {$count < $best} {incr count} {
+        set inst [lindex $buffers end]
+        set buffers [lrange $buffers 0 end-1]
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm Y] getNet]
+        set loads [lmap iterm [$output_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        odb::dbInst_destroy $inst
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+        odb::dbNet_destroy $output_net
+        set changed [lsearch -all -inline -not -exact $changed $output_net]
+        lappend changed $input_net
+    }
+
+    # Or add buffers at the end of the chain
+    set dbu [$block getDefUnits]
+    for {set count 0} {$count < -$best} {incr count} {
+        set index [llength $buffers]
+        set previous [[[lindex $buffers end] findITerm Y] getNet]
+        set loads [lmap iterm [$previous getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set next_net [odb::dbNet_create $block ${early_clock}_delay_$index]
+        $next_net setSigType CLOCK
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $next_net
+        }
+        lassign [[lindex $buffers end] getLocation] x y
+        lappend buffers [add_clock_buffer ${early_clock}_delay_buf_$index $master $previous $next_net \
+            [expr {$x / double($dbu) + 1.2}] [expr {$y / double($dbu)}]]
+        lappend changed $previous $next_net
+    }
+    global_connect
+    return [lsort -unique $changed]
 }

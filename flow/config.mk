@@ -26,7 +26,11 @@ export TYPICAL_LIB_FILES := $(strip $(call corner_libs,TT))
 export FAST_LIB_FILES := $(strip $(call corner_libs,FF))
 
 # Synthesis
+# DFFHQx4 has no scan twin, and the scan flops come in after the floorplan. The fractional
+# drives (*x1p*, *xp*) are barred as in the platform, whose router setup was not tried on them,
+# except that the hold cells are freed for hold repair alone.
 export DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export SLVT_MAX_SHARE := 35
 
 # Floorplan
@@ -57,16 +61,17 @@ export PLACE_SETUP_SLACK_MIN := -37
 export SRAM_MASTER := fakeram_256x128
 export CLOCK_MIN_LAYER := M4
 export CLOCK_WIRE_LAYER := M5
-export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
-export CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE := 20
-export CTS_CLUSTER_DIAMETER := 30
-export CTS_MAX_SLEW := 45
+export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 60
+export CTS_CLUSTER_DIAMETER := 40
+export CTS_MAX_SLEW := 55
 export CTS_MAX_SKEW := 25
 export SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_LEAD_MIN := 45
 export SETUP_SLACK_MARGIN := 5
-export HOLD_SLACK_MARGIN := 2
+export HOLD_SLACK_MARGIN := 6
+export ECO_HOLD_SLACK_MARGIN := 7
 export CTS_ROOT_DELAY_BUFFER := BUFx4f_ASAP7_75t_L
 export CTS_ROOT_BALANCE := 10
 

@@ -1,6 +1,7 @@
 # bfa clock trees
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan.tcl
 
 read_libraries
 read_db $::env(OUT)/3_place.odb
@@ -29,8 +30,8 @@ puts "Clock: [llength $sram_pins] SRAM clock pins taken off the tree"
 
 # Build the register trees
 # core_clk enters at the middle of the south edge, and cfg_clk beside it, so both trees grow from
-# the same point and share their latency to within the skew bound. Leaf clusters are kept small
-# enough that the clock pin slew stays under 60 ps at the typical corner.
+# the same point. The leaf clusters, the slew aim and the buffers are sized in the specification's
+# section on clock trees.
 clock_tree_synthesis \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -buf_list $::env(CTS_BUFFERS) \
@@ -40,6 +41,9 @@ clock_tree_synthesis \
     -max_skew $::env(CTS_MAX_SKEW)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Stitch the chains by clock leaf
+restitch_scan_chains
 save_stage 4_cts_tree
 
 # Tap the SRAM clocks early
@@ -59,10 +63,17 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair slew, setup and hold
-# Hold is repaired with a small margin at every corner, since the flow times on estimated wires.
+# Repair slew and setup
 repair_design
-repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# Repair hold with the delay cells
+# The hold cells are freed for this repair alone, since sizing would otherwise take them for
+# small buffers on paths with slack. The margin is sized in the specification's timing budgets.
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
+report_hold_cells
 detailed_placement
 check_placement
 estimate_parasitics -placement

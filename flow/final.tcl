@@ -3,7 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_libraries
-read_db $::env(OUT)/5_route.odb
+read_db $::env(OUT)/5_2_eco.odb
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]

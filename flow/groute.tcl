@@ -25,7 +25,11 @@ report_worst_slack -min -digits 1
 # New and moved cells are routed again incrementally.
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
+report_hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -116,3 +116,15 @@ proc report_vt_share {} {
     puts [format "SLVT cells: %d of %d (%.1f%%, limit %s%%)" $slvt $cells $share $::env(SLVT_MAX_SHARE)]
     return $share
 }
+
+# Count the hold cells and the buffers
+proc report_hold_cells {} {
+    set hold 0
+    set buffers 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match HB* $master]} { incr hold }
+        if {[string match BUF* $master]} { incr buffers }
+    }
+    puts "Cells: $hold hold cells, $buffers buffers"
+}

@@ -286,6 +286,8 @@ if {$stitched == 0} {
         set clocks {}
         set end ""
         set faults {}
+        set leaves {}
+        set leaf ""
         while {$end eq ""} {
             set next [next_in_chain $net]
             if {[llength $next] != 1} {
@@ -307,6 +309,16 @@ if {$stitched == 0} {
                 lappend faults "holds the synchroniser flop [plain_name $object]"
             }
             dict incr clocks [clock_port $object]
+
+            # Require each clock leaf to be visited in one run
+            set next_leaf [[[$object findITerm CLK] getNet] getName]
+            if {$next_leaf ne $leaf} {
+                if {[dict exists $leaves $next_leaf]} {
+                    lappend faults "returns to clock leaf [string map {\\ ""} $next_leaf] after $length flops"
+                }
+                dict set leaves $next_leaf 1
+                set leaf $next_leaf
+            }
             set net [[$object findITerm QN] getNet]
         }
         incr seen $length
@@ -317,7 +329,7 @@ if {$stitched == 0} {
         if {$end ne "scan_out\[$chain\]"} {
             lappend faults "ends at '$end'"
         }
-        check [expr {[llength $faults] == 0}] "chain $chain: $length flops of $wanted_clock to scan_out\[$chain\] [join $faults {, }]"
+        check [expr {[llength $faults] == 0}] "chain $chain: $length flops of $wanted_clock on [dict size $leaves] clock leaves to scan_out\[$chain\] [join $faults {, }]"
     }
     check [expr {$seen == $scan_flops}] "chains hold $seen of $scan_flops scan flops"
 }

@@ -52,7 +52,7 @@ check-xprop-fault:
 	$(call expect_failure,check-xprop-fault,$(XPROP_FAULT_DIR)/sim.log,axil_bresp unknown,$(CHECK_SIM) $(XPROP_FAULT_DIR)/files.f)
 
 # Shift patterns through the chains of the latest layout
-SCAN_DB ?= $(OUT)/3_place.odb
+SCAN_DB ?= $(OUT)/6_final.odb
 SCAN_RECORD ?= $(OUT)/scan_chains.txt
 SCAN_DIR := $(CHECKS)/scan
 SCAN_MACRO_MODELS := tb/models/fakeram_256x128.sv

@@ -1,0 +1,52 @@
+# bfa routed-layout ECO
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_taps.tcl
+
+read_libraries
+read_db $::env(OUT)/5_route.odb
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+set reports $::env(OUT)/reports
+
+# Extract the routed wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OUT)/5_2_eco_routed.spef
+read_spef $::env(OUT)/5_2_eco_routed.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Balance cfg_clk to core_clk on extracted wires
+# The tree step balances the two roots on estimated wires, which put the deep core_clk tree about
+# 6% late against extraction. The delay buffers at the cfg_clk root are now taken out or added
+# where that brings the worst corner closer.
+remove_fillers
+global_route -start_incremental
+trim_clock_root cfg_clk core_clk $::env(CTS_ROOT_DELAY_BUFFER)
+
+# Repair the last hold misses on extracted wires
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
+report_hold_cells
+detailed_placement
+check_placement
+
+# Route the changes
+# The incremental session takes the detailed wires off every net whose pins changed, and the
+# router wires those again around the rest.
+global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+detailed_route \
+    -output_drc $reports/5_2_eco_drc.rpt \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+check_antennas -report_file $reports/5_2_eco_antenna.rpt
+
+save_stage 5_2_eco
