@@ -59,7 +59,8 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# stream and AXI4-Lite ports keep their functional budgets while the chains shift
+# while the chains shift, the shift SDC keeps the functional budgets of the stream and AXI4-Lite
+# ports (300 to 740 ps); this entry asks every port for at least the smallest of them, 0.3 ns
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Tone engine unit bench in Verilator
+# Tone engine unit bench
 set -e
 cd "$(dirname "$0")/../.."
 tones=${TONES:-300}
@@ -19,12 +19,6 @@ fi
 echo "run: $tones tones of vectors, seed $seed"
 python3 model/engine_vectors.py --tones "$tones" --seed "$seed" --out $out
 
-echo "run: build in $out/verilator"
-mkdir -p $out/verilator
-sed "s#^#$PWD/#" tb/engine/files.f > $out/verilator/files.f
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb_engine \
-  --Mdir $out/verilator/obj_dir -f $out/verilator/files.f \
-  -o tb_engine > $out/verilator/build.log 2>&1 || { tail -20 $out/verilator/build.log; exit 1; }
-
 echo "run: simulate"
-$out/verilator/obj_dir/tb_engine +vectors=$out +verilator+seed+"$seed"
+sed "s#^#$PWD/#" tb/engine/files.f > $out/files.f
+${SIM:?the simulator command is given by make bench-engine} -f $out/files.f --top tb_engine --seed "$seed" +vectors=$out
