@@ -3,23 +3,75 @@
 # Time the lane accumulators on the extracted layout
 ACC_DEF ?= $(OUT)/6_final.def
 ACC_SPEF ?= $(OUT)/6_final.spef
+ACC_SPEF_slow ?= $(ACC_SPEF)
+ACC_SPEF_typical ?= $(ACC_SPEF)
+ACC_SPEF_fast ?= $(ACC_SPEF)
+ACC_LIBS_slow = $(SLOW_LIB_FILES)
+ACC_LIBS_typical = $(TYPICAL_LIB_FILES)
+ACC_LIBS_fast = $(FAST_LIB_FILES)
+ACC_DIR ?= $(CHECKS)/accumulators
+ACC_SESSIONS ?= func-slow func-typical func-fast shift-slow shift-typical shift-fast
+ACC_TIMEOUT ?= 900
 
-.PHONY: check-accumulators check-accumulators-fault
+.PHONY: accumulator-report accumulator-sessions check-accumulators check-accumulators-fault
 
 export NUM_ENGINES
 
-check-accumulators:
-	@mkdir -p $(CHECKS)/accumulators
-	$(call run_check,check-accumulators,$(CHECKS)/accumulators/check.log,^Accumulators: .* 0 failures$$,\
-	    DEF_FILE=$(ACC_DEF) SPEF_FILE=$(ACC_SPEF) SDC_FILE=constraints/func.sdc REPORT=$(CHECKS)/accumulators/accumulators.rpt \
-	    $(OPENROAD) scripts/check_accumulators.tcl)
+# Session names are MODE-CORNER
+acc_mode = $(word 1,$(subst -, ,$(1)))
+acc_corner = $(word 2,$(subst -, ,$(1)))
+acc_sdc = constraints/$(call acc_mode,$(1)).sdc
+acc_spef = $(ACC_SPEF_$(call acc_corner,$(1)))
+acc_libs = $(ACC_LIBS_$(call acc_corner,$(1)))
 
-# Show that the check fails on a copy in which one bit of one accumulator has another name
+# Hash the inputs of a session, so that a later run reuses its result only while they stand
+.PRECIOUS: $(ACC_DIR)/%.key
+$(ACC_DIR)/%.key: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ACC_DEF) $(call acc_spef,$*) $(call acc_sdc,$*) $(call acc_libs,$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Time one mode at one corner in an openroad session of its own
+$(ACC_DIR)/%.tsv: $(ACC_DIR)/%.key scripts/check_accumulators.tcl flow/setup.tcl
+	@echo "accumulator-report: session $* started"
+	@start=$$SECONDS; status=0; \
+	MODE=$(call acc_mode,$*) CORNER=$(call acc_corner,$*) DEF_FILE=$(ACC_DEF) SPEF_FILE=$(call acc_spef,$*) \
+	SDC_FILE=$(call acc_sdc,$*) LIB_FILES="$(call acc_libs,$*)" RESULT=$@ \
+	timeout $(ACC_TIMEOUT) $(OPENROAD) scripts/check_accumulators.tcl > $(ACC_DIR)/$*.log 2>&1 || status=$$?; \
+	echo "accumulator-report: session $* ended with status $$status after $$((SECONDS - start)) s"; \
+	exit $$status
+
+accumulator-sessions: $(foreach session,$(ACC_SESSIONS),$(ACC_DIR)/$(session).tsv)
+
+# Run the sessions side by side and merge them into one table
+# Each session runs on one thread, so THREADS of them run at once.
+accumulator-report:
+	@mkdir -p $(ACC_DIR)
+	@echo "accumulator-report: $(words $(ACC_SESSIONS)) sessions into $(ACC_DIR), $(THREADS) at a time"
+	@$(MAKE) --no-print-directory -k -j$(THREADS) THREADS=1 accumulator-sessions || \
+	    echo "accumulator-report: a session failed, see its log in $(ACC_DIR)"
+	python3 scripts/accumulator_report.py --dir $(ACC_DIR) --sessions "$(ACC_SESSIONS)" \
+	    --registers $$((8 * $(NUM_ENGINES))) --text $(ACC_DIR)/accumulators.rpt --csv $(ACC_DIR)/accumulators.csv
+
+check-accumulators:
+	$(call run_check,check-accumulators,$(ACC_DIR)/check.log,^Accumulators: .* 0 failures$$,\
+	    $(MAKE) --no-print-directory accumulator-report)
+
+# Show that the check fails on a copy in which bit 7 of acc_im_q in lane 1 of each engine has
+# another name, on a missing session and on negative slack
 ACC_FAULT_DIR := $(CHECKS)/accumulators_fault
+ACC_MERGE_FAULT = python3 scripts/accumulator_report.py --registers $$((8 * $(NUM_ENGINES))) \
+    --text $(ACC_FAULT_DIR)/merge.rpt --csv $(ACC_FAULT_DIR)/merge.csv
 
 check-accumulators-fault:
-	@mkdir -p $(ACC_FAULT_DIR)
+	@mkdir -p $(ACC_FAULT_DIR)/negative
 	sed 's/g_lane\\\[1\\\]\.u_lane\.acc_im_q\\\[7\\\]/g_lane\\[1\\].u_lane.acc_im_bit7/g' $(ACC_DEF) > $(ACC_FAULT_DIR)/renamed_bit.def
 	$(call expect_failure,check-accumulators-fault,$(ACC_FAULT_DIR)/check.log,FAIL .*acc_im_q has 27 register bits,\
-	    DEF_FILE=$(ACC_FAULT_DIR)/renamed_bit.def SPEF_FILE=$(ACC_SPEF) SDC_FILE=constraints/func.sdc \
-	    REPORT=$(ACC_FAULT_DIR)/accumulators.rpt $(OPENROAD) scripts/check_accumulators.tcl)
+	    $(MAKE) --no-print-directory accumulator-report ACC_DIR=$(ACC_FAULT_DIR) \
+	    ACC_DEF=$(ACC_FAULT_DIR)/renamed_bit.def ACC_SESSIONS=func-typical)
+	$(call expect_failure,check-accumulators-fault,$(ACC_FAULT_DIR)/missing.log,FAIL shift-typical: no result,\
+	    $(ACC_MERGE_FAULT) --dir $(ACC_FAULT_DIR) --sessions "func-typical shift-typical")
+	awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$3 == "setup" && !done { $$5 = -$$5; done = 1 } { print }' \
+	    $(ACC_FAULT_DIR)/func-typical.tsv > $(ACC_FAULT_DIR)/negative/func-typical.tsv
+	$(call expect_failure,check-accumulators-fault,$(ACC_FAULT_DIR)/negative.log,FAIL .* setup slack -,\
+	    $(ACC_MERGE_FAULT) --dir $(ACC_FAULT_DIR)/negative --sessions func-typical)

@@ -1,67 +1,117 @@
-# Lane accumulator check
+# Lane accumulator timing session
 
-# Each lane accumulator (acc_re_q and acc_im_q of every lane of every engine) must stand in the
-# layout as one 28-bit register that feeds itself through its select and saturating add, and
-# meet setup and hold at every corner on the extracted wires.
 source [file dirname [info script]]/../flow/setup.tcl
 
-set expected_loops [expr {2 * 4 * $::env(NUM_ENGINES)}]
-set width 28
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set started [clock milliseconds]
+proc elapsed {} { format "%.0f s" [expr {([clock milliseconds] - $::started) / 1000.0}] }
+puts "Accumulators $mode $corner: [file tail $::env(DEF_FILE)] with [file tail $::env(SPEF_FILE)]"
 
+# Read the layout with the Liberty of this corner alone
+suppress_message STA 1212
 read_lefs
-read_libraries
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
 read_def $::env(DEF_FILE)
-set ::clock_tree_built 1
-read_timing
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF_FILE)
 
-# Collect the register bits of each loop
-set loops {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
-    if {[regexp {^(g_engine\[\d+\]\.u_engine\.g_lane\[\d+\]\.u_lane\.acc_(re|im)_q)\[(\d+)\]} $name -> loop kind bit]} {
-        dict lappend loops $loop [$inst getName]
+# Read the extracted wires, then the constraints
+# The SDC counts the port budgets from the mean clock arrival, which it measures on the wires read
+# here. The scan inputs start paths to the first accumulator bit of some chains.
+read_spef $::env(SPEF_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+puts "Accumulators $mode $corner: design read in [elapsed]"
+
+set result [open $::env(RESULT).part w]
+puts $result [join [list session $mode $corner $::env(DEF_FILE) $::env(SPEF_FILE) $::env(SDC_FILE)] \t]
+
+# Record the derates as the timer holds them
+set written $::env(RESULT).sdc
+write_sdc -no_timestamp $written
+set sdc [open $written]
+foreach line [split [read $sdc] \n] {
+    if {[string match set_timing_derate* $line]} {
+        puts $result "derate\t[regsub -all { +} $line { }]"
     }
 }
+close $sdc
 
-# Judge each loop
-set failures 0
-set report [open $::env(REPORT) w]
-puts $report [format "%-48s %5s %8s %8s %8s %8s %8s %8s" loop bits "setup s" "setup t" "setup f" "hold s" "hold t" "hold f"]
-dict for {loop names} $loops {
+# Collect the register bits of each accumulator
+set registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^(g_engine\[\d+\]\.u_engine\.g_lane\[\d+\]\.u_lane\.acc_(?:re|im)_q)\[(\d+)\]} $name -> register bit]} {
+        dict lappend registers $register [list $bit [$inst getName]]
+    }
+}
+set flops {}
+foreach cell [all_registers -edge_triggered -cells] {
+    dict set flops [get_full_name $cell] 1
+}
+set clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set clock_pins [get_full_name $pin] 1
+}
+
+# Keep the worst path of a query
+proc worst {args} {
+    set found {}
+    foreach path [find_timing_paths {*}$args -group_path_count 1] {
+        if {![llength $found] || [$path slack] < [lindex $found 0]} {
+            set found [list [$path slack] [get_full_name [get_property $path startpoint]] [get_full_name [$path pin]]]
+        }
+    }
+    if {![llength $found]} { return {} }
+    lset found 0 [format %.3f [sta::time_sta_ui [lindex $found 0]]]
+    return $found
+}
+
+dict for {register bits} $registers {
     set cells {}
-    foreach name $names {
-        lappend cells {*}[get_cells $name]
+    set closed 0
+    puts $result [join [list register $register [llength $bits] [lsort -integer -unique [lmap bit $bits { lindex $bit 0 }]]] \t]
+
+    # Check that each bit is a flip-flop that feeds itself through logic alone
+    foreach bit $bits {
+        lassign $bit index name
+        set cell [get_cells $name]
+        lappend cells $cell
+        set label [get_full_name $cell]
+        if {![dict exists $flops $label]} {
+            puts $result "not_flop\t$register\t$label"
+        }
+        set own_clock {}
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[dict exists $clock_pins [get_full_name $pin]]} { lappend own_clock [get_full_name $pin] }
+        }
+        set data [get_pins -quiet $name/D]
+        if {![llength $data] || ![llength $own_clock]} {
+            puts $result "no_pins\t$register\t$label"
+            continue
+        }
+        set starts [lmap pin [get_fanin -to $data -flat -startpoints_only] { get_full_name $pin }]
+        if {[lindex $own_clock 0] in $starts} { incr closed } else { puts $result "open_bit\t$register\t$label" }
     }
-    set row [list $loop [llength $names]]
-    if {[llength $names] != $width} {
-        puts "FAIL $loop has [llength $names] register bits, not $width (split or retimed)"
-        incr failures
-    }
-    foreach side {max min} {
-        foreach scene {slow typical fast} {
-            set paths [find_timing_paths -from $cells -to $cells -path_delay $side -scenes $scene -group_path_count 1]
-            if {![llength $paths]} {
-                puts "FAIL $loop has no path from itself to itself at $scene"
-                incr failures
-                lappend row none
-                continue
-            }
-            set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
-            lappend row [format %.1f $slack]
-            if {$slack < 0} {
-                puts "FAIL $loop [expr {$side eq "max" ? "setup" : "hold"}] slack $slack ps at $scene"
-                incr failures
+    puts $result "closed\t$register\t$closed"
+
+    # Time all paths to the register and its own loop
+    foreach side {max min} check {setup hold} {
+        foreach {scope from} [list all {} loop [list -from $cells]] {
+            set path [worst {*}$from -to $cells -path_delay $side]
+            if {[llength $path]} {
+                puts $result [join [list slack $register $check $scope {*}$path] \t]
+            } else {
+                puts $result [join [list no_path $register $check $scope] \t]
             }
         }
     }
-    puts $report [format "%-48s %5s %8s %8s %8s %8s %8s %8s" {*}$row]
+    puts "Accumulators $mode $corner: $register, [llength $bits] bits, $closed closed on themselves ([elapsed])"
 }
-close $report
-if {[dict size $loops] != $expected_loops} {
-    puts "FAIL [dict size $loops] accumulator loops found, $expected_loops expected"
-    incr failures
-}
-puts "Accumulators: [dict size $loops] loops checked, $failures failures"
-if {$failures} { exit 1 }
+
+puts $result "end\t[dict size $registers]\t[elapsed]"
+close $result
+file rename -force $::env(RESULT).part $::env(RESULT)
+puts "Accumulators $mode $corner: [dict size $registers] registers timed in [elapsed]"
