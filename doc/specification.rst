@@ -417,25 +417,92 @@ placed registers. Clock nets are routed on M4 to M7, and the upper levels
 carry a double-spacing rule. The clock wire is estimated with M5's
 resistance, since the platform's default is that of the thin lower layers.
 
-The ``core_clk`` register tree has a BUFx12f root and eight levels of
-buffers, with leaf clusters of at most 20 registers within 30 um, which keeps
-the clock pin slew under 45 ps at the slow corner and the tree's own skew
-near 25 ps. ``cfg_clk`` drives about 110 registers and would otherwise arrive
-about 100 ps before ``core_clk`` at the slow corner. Buffers are put in series
-at its root until its mean latency is within 10 ps of that of ``core_clk``,
-because the two domains exchange configuration levels, events and status in
-both directions.
+The ``core_clk`` register tree has a BUFx16f root and seven to nine stages
+of BUFx4f to BUFx16f buffers. Its 26,660 registers sit about one to the square
+micron in the logic band, so a leaf cluster of 60 registers spans under 10 um
+and the 40 um diameter does not bind. The leaves are held to a clock pin slew
+of 55 ps at the slow corner, which is about 40 ps at the typical corner, where
+sign-off holds 60 ps, and the tree's own skew is held to 25 ps. Two thirds of
+the registers hang behind 250 clock gates, whose branches are two or three
+stages deeper than the free ones, and the tree balances every branch to them,
+which sets the insertion delay near 280 ps at the slow corner. The trunk runs
+74 um north from the pin to the root and then fans out in stages of about
+100 um whose delay is mostly wire, so BUFx16f drives it. Trials of the sizes
+are in the runs record (Runs, section Closure).
+
+``cfg_clk`` drives about 110 registers, and its tree is shallower. Buffers
+(BUFx4f) are put in series at its root while that brings the two mean
+latencies closer at the corner where they lie furthest apart, until they are
+within 10 ps, because the two domains exchange configuration levels, events
+and status in both directions. The tree stage judges this on estimated wires,
+which put the deep ``core_clk`` tree about 6% later than extraction, so the
+ECO stage on the routed layout takes delay buffers out of the root chain, or
+adds them, on extracted wires where that brings the worst corner closer.
 
 The SRAMs' Liberty is typical only, with a hold requirement of 50 ps at every
 corner. Their clock pins are taken off the register tree and driven by a tree
 of their own from the ``core_clk`` port: one trunk buffer in the middle of the
 macro row, one for each half of the row and one at the mouth of each pair's
-channel, all BUFx12f. Three stages against the register tree's eight put the
-SRAM clock pins ahead of the register mean, by at least 45 ps at the fast
-corner, so skew rather than delay cells meets the SRAM hold. The address,
+channel, all BUFx12f. Three stages against the register tree's seven to nine
+put the SRAM clock pins ahead of the register mean, by at least 45 ps at the
+fast corner, so skew rather than delay cells meets the SRAM hold. The address,
 enable and write-data paths pay for the lead in setup. The flow reports the
 lead of each SRAM at every corner and the insertion delay and skew of each
 tree.
+
+Clock tree bounds
+~~~~~~~~~~~~~~~~~
+
+The routed trees are measured on the extracted layout in both modes, with
+each corner timed in a session of its own, because with several corners
+loaded the propagated latencies mix them. An arrival is that of the rising
+edge at a register's clock pin, midway between its early and late values.
+Clock gates and SRAMs are not register sinks. A crossing pair is a
+``cfg_clk`` register and a ``core_clk`` register joined through
+combinational logic from an output to a data pin, in either direction. Scan
+pins are left out, because each chain holds the registers of one clock. You
+run the check with ``make check-clocks``, which reads the bounds below from
+the make variables ``CLOCK_SKEW_MAX``, ``CLOCK_CROSSING_MAX`` and
+``CLOCK_SRAM_LEAD_MIN``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Register skew of each clock (latest less earliest arrival)
+     - 40 ps at most, at every corner
+     - The tree builder is held to 25 ps on estimated wires. Routing moves
+       each sink by a share of its insertion delay, which may be as large as
+       the 5% on-chip variation derate, or 15 ps of the 300 ps insertion
+       delay at the slow corner. The slow corner has the longest delays, so
+       the sum also covers the typical and fast corners.
+   * - Crossing difference (launch arrival less capture arrival of each
+       crossing pair)
+     - 35 ps at most in magnitude, at every corner
+     - The ``cfg_clk`` root is balanced to within 10 ps of the ``core_clk``
+       mean latency at the worst corner, and a crossing register can lie
+       anywhere in the ``core_clk`` tree, whose own skew is 25 ps. The two
+       clocks leave the divider in phase, so the bound holds at every corner.
+   * - SRAM clock lead (register mean less the SRAM clock pin's arrival)
+     - 45 ps at least, at every corner
+     - The lead given above for the SRAM hold. The fast corner has the
+       smallest lead.
+
+The setup uncertainty of 22 ps and the hold uncertainty of 8 ps are not spent
+on these bounds. Once the clocks are propagated the skew is timed directly,
+and the uncertainties stay for the clock source and its jitter. The bounds
+catch a tree that is out of shape, and the sign-off timing still judges every
+path.
+
+In the shift mode the check takes the case analysis off ``scan_en`` before it
+measures. The shift constraints hold ``scan_en`` at 1, which opens every clock
+gate, but the gates' Liberty has the rising arc from clock to gated clock only
+without a condition, and the timer disables that arc under a constant, so no
+rising edge would reach the gated registers. The enables are data, so this
+changes no clock arrival.
 
 Timing budgets
 --------------
