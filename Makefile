@@ -226,19 +226,31 @@ picture: $(PICTURE_DEF)
 	$(OPENROAD) scripts/layout_picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
 # Whole sign-off and the project's own checks
-# The sign-off command reads the final netlist, DEF and GDS; the own checks cover the scan chains,
-# the lane accumulators, the floorplan, the SLVT share, the four-state outputs and equivalence.
+# The sign-off command reads the final netlist, DEF and GDS, and runs in the background while the
+# own checks run: scan chains, lane accumulators and their report, clock trees, floorplan, SLVT
+# share, four-state outputs, equivalence, each with the fault target that shows it failing once,
+# and the hand-off views with their read-back. SIGNOFF_FLAGS takes --release and --record.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 6
+CHECK_THREADS ?= 4
+OWN_CHECKS = check-floorplan check-floorplan-fault check-floorplan-leaf-fault \
+    check-accumulators check-accumulators-fault accumulator-report check-clocks check-clocks-fault \
+    check-scan check-scan-fault check-slvt check-slvt-fault check-xprop check-xprop-fault \
+    equiv equiv-fault views views-check views-check-fault picture
+
 signoff: final
-	@status=0; \
-	signoff run signoff/bfa.toml --out build/signoff/bfa -j 4 || status=1; \
-	$(MAKE) check-floorplan CHECK_DEF=$(OUT)/6_final.def || status=1; \
-	$(MAKE) check-accumulators check-accumulators-fault || status=1; \
-	$(MAKE) check-scan check-scan-fault SCAN_DB=$(OUT)/6_final.odb || status=1; \
-	$(MAKE) check-slvt check-slvt-fault SLVT_DEF=$(OUT)/6_final.def || status=1; \
-	$(MAKE) check-xprop check-xprop-fault || status=1; \
-	$(MAKE) equiv EQUIV_NETLIST=$(OUT)/6_final.v || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
-	exit $$status
+	@mkdir -p build/signoff
+	signoff run signoff/bfa.toml --out build/signoff/bfa -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/bfa.log 2>&1 & \
+	signoff_pid=$$!; \
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check THREADS=$(CHECK_THREADS) CHECK_DEF=$(OUT)/6_final.def SCAN_DB=$(OUT)/6_final.odb \
+	        SLVT_DEF=$(OUT)/6_final.def EQUIV_NETLIST=$(OUT)/6_final.v || failed="$$failed $$check"; \
+	done; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	tail -40 build/signoff/bfa.log; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and every own check passed"
 
 tool-names:
 	@echo $(TOOL_NAMES)
