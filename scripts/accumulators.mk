@@ -13,7 +13,8 @@ ACC_DIR ?= $(CHECKS)/accumulators
 ACC_SESSIONS ?= func-slow func-typical func-fast shift-slow shift-typical shift-fast
 ACC_TIMEOUT ?= 900
 
-.PHONY: accumulator-report accumulator-sessions check-accumulators check-accumulators-fault
+.PHONY: accumulator-report accumulator-sessions check-accumulators check-accumulators-fault \
+    accumulator-compare accumulator-compare-slacks accumulator-compare-fault
 
 export NUM_ENGINES
 
@@ -75,3 +76,43 @@ check-accumulators-fault:
 	    $(ACC_FAULT_DIR)/func-typical.tsv > $(ACC_FAULT_DIR)/negative/func-typical.tsv
 	$(call expect_failure,check-accumulators-fault,$(ACC_FAULT_DIR)/negative.log,FAIL .* setup slack -,\
 	    $(ACC_MERGE_FAULT) --dir $(ACC_FAULT_DIR)/negative --sessions func-typical)
+
+# Compare the report, made with the sign-off command's parasitics, with its endpoint slacks
+# Only the modes in ACC_COMPARE_MODES must agree. In the shift mode the sign-off command times
+# the clock gates from a Liberty copy without the 'when' condition on the falling CLK to GCLK arc,
+# so the shift figures are shown for information.
+SIGNOFF_DIR ?= build/signoff/bfa
+ACC_SIGNOFF_DIR ?= $(CHECKS)/accumulators_signoff
+ACC_COMPARE_SLACKS ?= $(SIGNOFF_DIR)/timing/{mode}/{corner}/sta.tsv
+ACC_COMPARE_MODES ?= func
+ACC_COMPARE_OPTIONS ?=
+ACC_COMPARE = python3 scripts/compare_accumulators.py --signoff '$(ACC_COMPARE_SLACKS)' \
+    --spef '$(SIGNOFF_DIR)/parasitics/{corner}.spef' --agree '$(ACC_COMPARE_MODES)' \
+    --registers $$((8 * $(NUM_ENGINES))) $(ACC_COMPARE_OPTIONS)
+
+accumulator-compare:
+	@status=0; $(MAKE) --no-print-directory accumulator-report ACC_DIR=$(ACC_SIGNOFF_DIR) \
+	    ACC_SPEF_slow=$(SIGNOFF_DIR)/parasitics/SS.spef ACC_SPEF_typical=$(SIGNOFF_DIR)/parasitics/TT.spef \
+	    ACC_SPEF_fast=$(SIGNOFF_DIR)/parasitics/FF.spef || status=$$?; \
+	$(MAKE) --no-print-directory accumulator-compare-slacks || exit 1; \
+	if [ $$status -ne 0 ]; then echo "FAIL the accumulator report failed, see $(ACC_SIGNOFF_DIR)/accumulators.rpt"; exit 1; fi
+
+# Compare a report folder that exists, without timing it again
+accumulator-compare-slacks:
+	$(call run_check,accumulator-compare,$(ACC_SIGNOFF_DIR)/compare.log,^Accumulator compare: .* 0 failures$$,\
+	    $(ACC_COMPARE) --report $(ACC_SIGNOFF_DIR) --sessions "$(ACC_SESSIONS)")
+
+# Show that the comparison fails on a copy in which the first functional setup figure at the
+# typical corner is 2 ps larger, and on a missing session
+ACC_COMPARE_FAULT_DIR := $(CHECKS)/accumulators_compare_fault
+
+accumulator-compare-fault:
+	@mkdir -p $(ACC_COMPARE_FAULT_DIR)
+	awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$3 == "setup" && $$4 == "all" && !done { $$5 = sprintf("%.3f", $$5 + 2); done = 1 } { print }' \
+	    $(ACC_SIGNOFF_DIR)/func-typical.tsv > $(ACC_COMPARE_FAULT_DIR)/func-typical.tsv
+	@test "$$(diff $(ACC_SIGNOFF_DIR)/func-typical.tsv $(ACC_COMPARE_FAULT_DIR)/func-typical.tsv | grep -c '^>')" = 1 || \
+	    { echo "accumulator-compare-fault: FAIL, no setup figure in $(ACC_SIGNOFF_DIR)/func-typical.tsv"; exit 1; }
+	$(call expect_failure,accumulator-compare-fault,$(ACC_COMPARE_FAULT_DIR)/changed.log,^FAIL func-typical setup .* ps apart .more than 1,\
+	    $(ACC_COMPARE) --report $(ACC_COMPARE_FAULT_DIR) --sessions func-typical)
+	$(call expect_failure,accumulator-compare-fault,$(ACC_COMPARE_FAULT_DIR)/missing.log,^FAIL func-fast: no report,\
+	    $(ACC_COMPARE) --report $(ACC_COMPARE_FAULT_DIR) --sessions func-fast)
