@@ -229,7 +229,8 @@ picture: $(PICTURE_DEF)
 # The sign-off command reads the final netlist, DEF and GDS, and runs in the background while the
 # own checks run: scan chains, lane accumulators and their report, clock trees, floorplan, SLVT
 # share, four-state outputs, equivalence, each with the fault target that shows it failing once,
-# and the hand-off views with their read-back. SIGNOFF_FLAGS takes --release and --record.
+# and the hand-off views with their read-back. Once the sign-off command ends, the accumulator
+# report is compared with its timing. SIGNOFF_FLAGS takes --release and --record.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 CHECK_THREADS ?= 4
@@ -248,6 +249,7 @@ signoff: final
 	        SLVT_DEF=$(OUT)/6_final.def EQUIV_NETLIST=$(OUT)/6_final.v || failed="$$failed $$check"; \
 	done; \
 	wait $$signoff_pid || failed="$$failed signoff"; \
+	$(MAKE) accumulator-compare accumulator-compare-fault THREADS=$(CHECK_THREADS) || failed="$$failed accumulator-compare"; \
 	tail -40 build/signoff/bfa.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every own check passed"
