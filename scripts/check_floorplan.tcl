@@ -280,6 +280,22 @@ if {$stitched == 0} {
 } else {
     set chain_count $::env(SCAN_CHAIN_COUNT)
     set seen 0
+
+    # Judge the leaf order only behind a built tree
+    # Before the tree, the registers hang on the clock port and the clock gates, and the chains
+    # are still stitched by location.
+    set tree_built 0
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set driver [driver_of [[$inst findITerm CLK] getNet]]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set tree_built 1
+            break
+        }
+    }
+    if {!$tree_built} {
+        puts "SKIP: clock leaf order of the chains, because no clock tree is built yet (the chains are stitched again by leaf once it is)"
+    }
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set length 0
@@ -312,7 +328,7 @@ if {$stitched == 0} {
 
             # Require each clock leaf to be visited in one run
             set next_leaf [[[$object findITerm CLK] getNet] getName]
-            if {$next_leaf ne $leaf} {
+            if {$tree_built && $next_leaf ne $leaf} {
                 if {[dict exists $leaves $next_leaf]} {
                     lappend faults "returns to clock leaf [string map {\\ ""} $next_leaf] after $length flops"
                 }
@@ -329,7 +345,8 @@ if {$stitched == 0} {
         if {$end ne "scan_out\[$chain\]"} {
             lappend faults "ends at '$end'"
         }
-        check [expr {[llength $faults] == 0}] "chain $chain: $length flops of $wanted_clock on [dict size $leaves] clock leaves to scan_out\[$chain\] [join $faults {, }]"
+        set leaf_text [expr {$tree_built ? " on [dict size $leaves] clock leaves" : ""}]
+        check [expr {[llength $faults] == 0}] "chain $chain: $length flops of $wanted_clock$leaf_text to scan_out\[$chain\] [join $faults {, }]"
     }
     check [expr {$seen == $scan_flops}] "chains hold $seen of $scan_flops scan flops"
 }
