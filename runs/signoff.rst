@@ -1,9 +1,121 @@
 Sign-off runs
 =============
 
-Both runs are ``signoff run signoff/bfa.toml`` whole, in the ``func`` and
+The whole runs are ``signoff run signoff/bfa.toml``, in the ``func`` and
 ``shift`` modes at every corner that the limits name, on the final DEF, GDS
 and netlist of ``make final``.
+
+Release 1.0
+-----------
+
+Release 1.0 is layout run bfa7 (``runs/runs.rst``, section Closure), judged
+by ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
+f0ab53a with ``build/`` linked to the build folder that held that layout
+(1 h 52 min, the sign-off command at ``-j 6`` beside the own checks at four
+threads). Every stage's inputs had the same content, so no stage ran again
+but the GDS merge. Verdict::
+
+   SIGNOFF PASS bfa: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+   signoff: the sign-off command and every own check passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup_slack_ns (both modes, every corner; SS)
+     - +0.0283
+   * - hold_slack_ns (FF)
+     - +0.0090
+   * - power_mw (clock 11.2, SRAMs 100.2)
+     - 153.7
+   * - ir_drop_pct, VDD and VSS
+     - 1.24 (8.66 mV) and 1.09 (7.64 mV)
+   * - utilisation_pct, placed_cells
+     - 68.5, 91,012
+   * - wire_length_um
+     - 854,777
+   * - drc_violations, router_violations
+     - 0, 0
+   * - lines_percent, branches_percent
+     - 99.87, 99.83
+   * - mutants_percent, control_mutants_percent
+     - 100 (30 of 30), 90 (18 of 20)
+   * - clock_arrival core_clk, cfg_clk at SS (ns)
+     - 0.2841, 0.2812
+   * - die_area_um2 (goal at most 59,774)
+     - 59,773.7
+
+From the report::
+
+   PASS  ir           2 of 2 items passed, 3729 s
+   drop/VDD  1.2374 % (at most 3), 8.66 mV at clkbuf_leaf_224_core_clk (119.34, 4.59)
+   drop/VSS  1.0917 % (at most 3), 7.64 mV at clkbuf_leaf_217_core_clk (119.34, 15.12)
+   PASS  drc          3 of 3 items passed, 5975 s
+         note: the deck ran on 126 of the die's 630 windows; --seed draws others
+   PASS  record       18 of 18 items passed, 0 s
+
+The record check compared the run with the figures of the record run below.
+The own checks of the same ``make signoff``: the floorplan and chain leaf
+order with both fault targets, the accumulator report (16 single stages,
+worst setup +65.2 ps at SS and hold +12.0 ps at FF on the flow's SPEF) and
+its fault target, its comparison with the sign-off timing (192 figures, the
+functional ones equal to 0.000 ps, the shift ones within 0.96 ps) and that
+comparison's fault target, the clock report (both modes, every corner) and its
+fault target, the scan flush, SLVT share, four-state outputs and equivalence
+of the routed netlist with their fault targets, the views with their
+read-back and fault target, and the picture in ``runs/bfa_route.png``.
+
+Record of layout run bfa7
+-------------------------
+
+The layout of run bfa7 (``runs/runs.rst``, section Closure) moved the
+figures that the record check compares, and the sign-off command refuses to
+write the record in a release run. The record was therefore renewed first in
+a run of its own of the checks that give those figures::
+
+   signoff run signoff/bfa.toml --only placement,routing,slack,power,constrained,exceptions,sdc --record -j 6
+
+It took 50 minutes beside the own checks and a CI run. Verdict::
+
+   SIGNOFF PARTIAL bfa (not signed off): 7 passed; not applicable: record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout bfa4 (second run)
+     - Layout bfa7 (record run)
+   * - setup_slack_ns (both modes, every corner)
+     - +0.0294
+     - +0.0283
+   * - hold_slack_ns
+     - +0.0049
+     - +0.0090
+   * - power_mw
+     - 154.8
+     - 153.7
+   * - clock_power_mw
+     - 12.0
+     - 11.2
+   * - cell_area_um2
+     - 17,556
+     - 16,858
+   * - utilisation_pct
+     - 69.7
+     - 68.5
+   * - placed_cells
+     - 99,332
+     - 91,012
+   * - wire_length_um
+     - 859,676
+     - 854,777
+
+A first attempt at the release ran ``make signoff`` with both ``--release``
+and ``--record``, which the command refuses ("CI and releases compare figures
+with the record; write it in a run of your own"). Its own checks ran to the
+end and passed, and the sign-off command did not run.
 
 Second run
 ----------

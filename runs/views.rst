@@ -5,8 +5,8 @@ The block is handed to the chip as the views below. ``make views`` writes
 them from the final database of the layout in ``OUT`` (``build/bfa`` by
 default) into ``$(OUT)/views``, and ``make views-check`` reads each of them
 back with the open tools. The views of this record come from the run
-"M7 straps, fixed RTL" of the run record (Runs, section Grid and RTL fixes),
-which was ``build/bfa`` when they were written. After a new layout you renew
+bfa7 of the run record (Runs, section Closure), the layout of release 1.0,
+written by ``make signoff`` in the release run. After a new layout you renew
 the record with ``make views``, ``make views-check`` and
 ``make views-check-fault``, and you replace the comparison table below with
 the output of ``make views-table``.
@@ -23,34 +23,34 @@ Views
      - Size (bytes)
    * - ``bfa.gds``
      - Merged layout of the final stage
-     - 159,460,476
+     - 155,074,398
    * - ``bfa.lef``
      - Abstract: die, pins, obstructions
      - 67,723
    * - ``bfa.v``
      - Final netlist
-     - 32,698,813
+     - 31,979,732
    * - ``bfa_logic.v``
      - Final netlist without the 20 tap, filler and decap masters
-     - 28,212,451
+     - 27,433,141
    * - ``bfa.spef``
      - Parasitics of the final layout, one extraction for every corner
-     - 139,730,403
+     - 136,647,672
    * - ``bfa_func.sdc``
      - Functional constraints at the block's ports
-     - 4,103
+     - 4,120
    * - ``bfa_shift.sdc``
      - Scan shift constraints at the block's ports
-     - 4,030
+     - 4,047
    * - ``bfa_slow.lib``
      - Timing model, SS, functional mode
-     - 1,108,006
+     - 1,074,688
    * - ``bfa_typical.lib``
      - Timing model, TT, functional mode
-     - 1,116,930
+     - 1,069,458
    * - ``bfa_fast.lib``
      - Timing model, FF, functional mode
-     - 1,104,242
+     - 1,063,463
 
 The 16 SRAM instances are empty cells (``fakeram_256x128``) in the GDS,
 because the platform provides the SRAM as an abstract and a timing view only.
@@ -98,14 +98,14 @@ From this run::
    Views: die 343.764 x 173.880 um in the abstract, 343.764 x 173.880 um in the DEF
    Views: 429 pins in the abstract (427 signal, 2 supply), 429 in the DEF
    Views: obstructions LVTN 1, LVTP 1, SLVTN 1, SLVTP 1, M1 1, M2 1, M3 1, M4 1, M5 1, M6 1, M7 1, M8 16
-   Views: func, 310 drivers without parasitics, 0 of them with loads
+   Views: func, 365 drivers without parasitics, 0 of them with loads
    Views: func, 0 unconstrained endpoints
-   Views: func, typical worst setup slack 127.2 ps at u_parser.u_pin_gate.u_icg/ENA
-   Views: func, typical worst hold slack 9.4 ps at g_engine[1].u_engine.g_lane[3].u_lane.g_product[0].u_multiply.product[20]$_DFF_P_/SI
+   Views: func, typical worst setup slack 121.0 ps at u_parser.u_pin_gate.u_icg/ENA
+   Views: func, typical worst hold slack 14.9 ps at g_engine[1].u_engine.out_q[112]$_DFF_P_/SI
    Views: slow Liberty has all 427 port bits of the netlist
-   Compare: PASS, largest difference 0.53 ps (st_tvalid output_max, slow), limit 2.0 ps
+   Compare: PASS, largest difference 0.62 ps (fb_tready output_max, slow), limit 2.0 ps
 
-The 310 drivers without parasitics are outputs that drive nothing (unused
+The 365 drivers without parasitics are outputs that drive nothing (unused
 adder carries), for which the extraction writes no net. The slack lines are
 the typical corner only and show that the constraint views time the netlist.
 They are no sign-off figure. The read-back marks a worst path that runs
@@ -116,7 +116,7 @@ fail with its message: an abstract without the pin ``st_tvalid`` ("the
 abstract's pin count differs from the DEF's"), a typical Liberty without the
 port ``fb_tvalid`` ("lacks 1 of 427 port bits: fb_tvalid"), a slow model
 10 ps slower at ``st_tvalid`` than the block ("Compare: FAIL, largest
-difference 10.53 ps") and a shift constraint view without the output delays
+difference 10.23 ps") and a shift constraint view without the output delays
 of ``scan_out[0]`` to ``scan_out[14]`` ("have an arrival but no
 constraint").
 
@@ -128,7 +128,7 @@ ports of the routed block, counted from the clock edge at the block's clock
 pin, and the Liberty read-back writes the same figures of the model. The check
 fails where the two differ by more than 2.0 ps.
 
-A first reading timed the model with ideal clocks. Its outputs then came out
+On the earlier layout, a first reading timed the model with ideal clocks. Its outputs then came out
 about 300 ps early for the maximum and 119 ps early for the minimum at the
 slow corner, with the maximum below the minimum, because the timer took the
 model's clock tree insertion delay (282.9 ps maximum, 138.1 ps minimum for a
@@ -163,184 +163,184 @@ only. No figure of the table does.
      - Largest difference
    * - ``fb_tvalid``
      - Setup
-     - -29.0
-     - -29.0
-     - -31.9
-     - -31.9
-     - -32.2
-     - -32.2
+     - -11.5
+     - -11.5
+     - -24.0
+     - -24.0
+     - -28.9
+     - -28.9
      - 0.0
    * - ``fb_tvalid``
      - Hold
-     - 162.7
-     - 162.7
-     - 130.5
-     - 130.5
-     - 111.3
-     - 111.3
+     - 154.4
+     - 154.4
+     - 129.8
+     - 129.8
+     - 115.2
+     - 115.2
      - 0.0
    * - ``fb_tdata[0]``
      - Setup
-     - -72.1
-     - -72.1
-     - -66.8
-     - -66.8
-     - -60.8
-     - -60.8
+     - -40.6
+     - -40.6
+     - -49.2
+     - -49.2
+     - -52.4
+     - -52.4
      - 0.0
    * - ``fb_tdata[0]``
      - Hold
-     - 152.0
-     - 152.0
-     - 125.3
-     - 125.3
-     - 109.8
-     - 109.8
+     - 125.9
+     - 125.9
+     - 111.4
+     - 111.4
+     - 103.9
+     - 103.9
      - 0.0
    * - ``fb_tready``
      - Clock to output, max
-     - 508.8
-     - 508.5
-     - 378.9
-     - 378.5
-     - 306.3
-     - 306.0
-     - 0.4
+     - 473.1
+     - 472.5
+     - 354.9
+     - 354.5
+     - 289.1
+     - 288.8
+     - 0.6
    * - ``fb_tready``
      - Clock to output, min
-     - 365.0
-     - 365.3
-     - 272.6
-     - 272.7
-     - 219.3
-     - 219.4
+     - 349.2
+     - 349.5
+     - 266.0
+     - 266.1
+     - 217.7
+     - 217.8
      - 0.3
    * - ``st_tvalid``
      - Clock to output, max
-     - 554.4
-     - 553.9
-     - 414.3
-     - 413.9
-     - 335.2
-     - 334.9
-     - 0.5
+     - 512.8
+     - 512.5
+     - 381.3
+     - 380.9
+     - 308.7
+     - 308.4
+     - 0.4
    * - ``st_tvalid``
      - Clock to output, min
-     - 369.8
-     - 369.9
-     - 270.4
-     - 270.4
-     - 213.5
-     - 213.6
+     - 387.6
+     - 387.8
+     - 284.3
+     - 284.4
+     - 225.1
+     - 225.2
      - 0.1
    * - ``st_tdata[0]``
      - Clock to output, max
+     - 467.2
+     - 466.8
+     - 338.6
+     - 338.4
+     - 265.8
+     - 265.6
+     - 0.4
+   * - ``st_tdata[0]``
+     - Clock to output, min
+     - 394.2
+     - 394.5
+     - 289.6
+     - 289.8
+     - 229.6
+     - 229.8
+     - 0.3
+   * - ``st_tready``
+     - Setup
+     - 66.8
+     - 66.8
+     - 45.8
+     - 45.8
+     - 37.2
+     - 37.2
+     - 0.0
+   * - ``st_tready``
+     - Hold
+     - 184.2
+     - 184.2
+     - 143.7
+     - 143.7
+     - 120.9
+     - 120.9
+     - 0.0
+   * - ``axil_awvalid``
+     - Setup
+     - -70.5
+     - -70.5
+     - -57.2
+     - -57.3
+     - -48.4
+     - -48.4
+     - 0.1
+   * - ``axil_awvalid``
+     - Hold
+     - 199.0
+     - 199.0
+     - 150.2
+     - 150.2
+     - 121.4
+     - 121.4
+     - 0.0
+   * - ``axil_rvalid``
+     - Clock to output, max
+     - 488.2
+     - 488.2
+     - 356.9
+     - 356.6
+     - 282.1
+     - 282.1
+     - 0.3
+   * - ``axil_rvalid``
+     - Clock to output, min
      - 410.4
-     - 410.2
-     - 298.2
-     - 297.9
-     - 234.3
-     - 233.9
-     - 0.3
-   * - ``st_tdata[0]``
-     - Clock to output, min
-     - 350.3
-     - 350.4
-     - 256.9
-     - 257.0
-     - 203.3
-     - 203.4
-     - 0.1
-   * - ``st_tready``
-     - Setup
-     - 68.7
-     - 68.7
-     - 46.6
-     - 46.6
-     - 30.4
-     - 30.4
-     - 0.0
-   * - ``st_tready``
-     - Hold
-     - 192.8
-     - 192.8
-     - 146.7
-     - 146.7
-     - 120.8
-     - 120.8
-     - 0.0
-   * - ``axil_awvalid``
-     - Setup
-     - -79.2
-     - -79.2
-     - -63.3
-     - -63.3
-     - -52.5
-     - -52.5
-     - 0.0
-   * - ``axil_awvalid``
-     - Hold
-     - 244.2
-     - 244.2
-     - 181.5
-     - 181.5
-     - 144.6
-     - 144.6
-     - 0.0
-   * - ``axil_rvalid``
-     - Clock to output, max
-     - 516.9
-     - 516.8
-     - 375.1
-     - 374.6
-     - 293.6
-     - 293.4
-     - 0.4
-   * - ``axil_rvalid``
-     - Clock to output, min
-     - 428.2
-     - 428.4
-     - 306.5
-     - 306.8
-     - 235.9
-     - 235.9
-     - 0.3
-   * - ``axil_rdata[0]``
-     - Clock to output, max
-     - 449.1
-     - 448.9
-     - 323.9
-     - 323.5
-     - 251.6
-     - 251.5
-     - 0.3
-   * - ``axil_rdata[0]``
-     - Clock to output, min
-     - 382.9
-     - 383.2
-     - 279.6
-     - 279.8
-     - 219.3
-     - 219.5
-     - 0.3
-   * - ``irq``
-     - Clock to output, max
-     - 483.1
-     - 483.0
-     - 351.8
-     - 351.5
-     - 276.6
-     - 276.6
-     - 0.3
-   * - ``irq``
-     - Clock to output, min
-     - 384.1
-     - 384.3
-     - 277.4
-     - 277.6
-     - 215.9
-     - 216.0
+     - 410.6
+     - 295.6
+     - 295.8
+     - 229.4
+     - 229.6
      - 0.2
+   * - ``axil_rdata[0]``
+     - Clock to output, max
+     - 429.2
+     - 429.2
+     - 311.8
+     - 311.6
+     - 245.3
+     - 245.3
+     - 0.2
+   * - ``axil_rdata[0]``
+     - Clock to output, min
+     - 366.0
+     - 366.2
+     - 269.0
+     - 269.1
+     - 213.3
+     - 213.4
+     - 0.1
+   * - ``irq``
+     - Clock to output, max
+     - 459.0
+     - 459.0
+     - 335.9
+     - 335.5
+     - 266.4
+     - 266.3
+     - 0.4
+   * - ``irq``
+     - Clock to output, min
+     - 370.8
+     - 371.0
+     - 268.9
+     - 269.0
+     - 210.7
+     - 210.8
+     - 0.3
 
 Shift constraints
 -----------------
@@ -354,17 +354,17 @@ what it could not time, and it fails on any other untimed endpoint that has
 an arrival, because that one lacks a constraint. Every input except the two
 resets must have an input delay. From this run::
 
-   Views: shift, 31795 unconstrained endpoints
+   Views: shift, 31956 unconstrained endpoints
    Views: shift, 250 clock gates with 17657 registers and gates behind them
-   Views: shift, untimed: 28207 endpoints on gated registers
+   Views: shift, untimed: 29698 endpoints on gated registers
    Views: shift, untimed: 173 port endpoints off the gated registers
-   Views: shift, untimed: 1431 register endpoints off the gated registers
+   Views: shift, untimed: 101 register endpoints off the gated registers
    Views: shift, untimed: 1984 SRAM endpoints off the gated registers
-   Views: shift, none of the 3588 untimed endpoints off the gated registers has an arrival
-   Views: shift, typical worst setup slack 711.5 ps at u_core_reset_sync.sync_q[0]$_DFF_P_/D
-   Views: shift, typical worst hold slack 10.6 ps at g_engine[1].u_engine.g_lane[0].u_lane.g_product[0].u_multiply.part_q[0][15]$_DFF_P_/SI
+   Views: shift, none of the 2258 untimed endpoints off the gated registers has an arrival
+   Views: shift, typical worst setup slack 712.5 ps at u_core_reset_sync.sync_q[0]$_DFF_P_/D
+   Views: shift, typical worst hold slack 16.4 ps at g_engine[0].u_engine.u_norm.element_q[10]$_DFF_P_/SI
 
-Because every input but the two resets has a delay, the 3,588 untimed
+Because every input but the two resets has a delay, the 2,258 untimed
 endpoints without an arrival are fed only from gated registers or from
 constants (a tied SRAM write-data bit, for example). They include 173 output
 ports, ``axil_rdata`` and ``st_tlast`` among them. The scan chain links
@@ -375,13 +375,16 @@ meets the same limit.
 Run
 ---
 
-On the layout above, ``make views THREADS=2`` took 2 min 46 s,
-``make views-check THREADS=2`` took 3 min 27 s and ended on::
+In the release run, ``make signoff`` ran ``make views``, ``make views-check``
+and ``make views-check-fault`` at four threads beside the sign-off command.
+The read-back ended on::
 
-   views-check: PASS, with 31795 shift endpoints untimed behind the clock gates
+   views-check: PASS, with 31956 shift endpoints untimed behind the clock gates
 
-and ``make views-check-fault THREADS=2`` took 2 min 6 s, with each of its four
-broken inputs failing as it must.
+and each of the four broken inputs of the fault target failed as it must.
+The first record of this file, on the earlier layout "M7 straps, fixed RTL",
+took 2 min 46 s for the views, 3 min 27 s for the read-back and 2 min 6 s
+for the fault target at two threads.
 
 Not checked
 -----------

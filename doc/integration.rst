@@ -1,0 +1,518 @@
+Integration notes
+=================
+
+These notes are for the chip that places four Mender-BFA blocks, one for each
+80 MHz segment. The block is flat and hardened: a die of 343.764 x 173.880 um
+with its signal pins on the west, east and south edges, its supplies on M9
+straps, and two clocks that the chip delivers in phase. Every figure below
+names the run that made it. The layout is run bfa7 of the runs record (Runs,
+section Closure), signed off in the whole sign-off run of the release
+(Sign-off runs, section Release 1.0).
+
+Views
+-----
+
+``make views`` writes every view into ``build/bfa/views`` from the final
+database, and ``make views-check`` reads each back with the open tools. The
+run record of the views gives their sizes, what the read-back printed, and the
+Liberty against the block's own timing at ten ports (Hand-off views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - File
+     - View
+     - Target
+   * - ``bfa.gds``
+     - Merged layout. The sixteen ``fakeram_256x128`` cells are left empty, as
+       the platform provides them, so you merge the SRAM layout at the chip.
+     - ``make views``
+   * - ``bfa.lef``
+     - Abstract: die, signal pins on their edges and layers, VDD and VSS on
+       their M9 straps, obstructions over M1 to M7 and on the M8 straps
+     - ``make views``
+   * - ``bfa_slow.lib``, ``bfa_typical.lib``, ``bfa_fast.lib``
+     - Timing models of the functional mode, each written in a session with
+       only its corner loaded, from constraints without a driving cell
+     - ``make views``
+   * - ``bfa.v``
+     - Final netlist, with fill, decap and tap cells
+     - ``make views``
+   * - ``bfa_logic.v``
+     - Final netlist without fill, decap and tap cells, for chip timing and
+       equivalence
+     - ``make views``
+   * - ``bfa.spef``
+     - Parasitics of the final layout, one extraction for every corner
+     - ``make views``
+   * - ``bfa_func.sdc``, ``bfa_shift.sdc``
+     - Constraints of each mode at the block's ports
+     - ``make views``
+   * - ``accumulators.rpt``, ``accumulators.csv``
+     - Lane accumulator slack report (below)
+     - ``make accumulator-report``
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 62
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - West
+     - M4
+     - 247
+     - Feedback stream (``fb_*``), AXI4-Lite (``axil_*``) and ``irq``
+   * - East
+     - M4
+     - 143
+     - Steering stream (``st_*``)
+   * - South
+     - M5
+     - 37
+     - ``core_clk`` (171.9 um from the west edge, the middle), ``cfg_clk``
+       beside it, ``core_rst_n``, ``cfg_rst_n``, ``scan_en``, ``scan_in``
+       and ``scan_out``
+   * - Top
+     - M9
+     - 2 nets
+     - ``VDD`` and ``VSS``, 17 straps each
+
+The interface document lists each port with its width and protocol.
+
+Clocks
+------
+
+``core_clk`` runs at 740.7 ps (1.35 GHz). ``cfg_clk`` is ``core_clk``
+divided by two outside the block and must arrive in phase with it: it rises
+with every second ``core_clk`` edge, and the block times the two as one
+synchronous pair. In the shift mode the tester drives both at 100 MHz from one
+edge. Both pins lie on the south edge, and each has its own tree inside the
+block. The ``cfg_clk`` tree is delayed at its root so that both arrive at the
+registers together.
+
+Balance the chip's clock to the insertion delay below, the mean arrival at
+the registers from the pin, which is the same in both modes. The figures come
+from ``make check-clocks`` on run bfa7 (the flow's extraction). The sign-off
+command's own extraction reads the ``core_clk`` mean about 3 ps later (284.1,
+212.3 and 172.8 ps) and the ``cfg_clk`` mean under 1 ps later (281.2, 207.6
+and 165.8 ps) in the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Registers
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew (ps)
+   * - ``core_clk``, slow
+     - 26,660
+     - 267.5
+     - 280.7
+     - 297.8
+     - 30.3
+   * - ``cfg_clk``, slow
+     - 114
+     - 278.8
+     - 280.8
+     - 282.5
+     - 3.7
+   * - ``core_clk``, typical
+     - 26,660
+     - 196.6
+     - 209.2
+     - 223.8
+     - 27.2
+   * - ``cfg_clk``, typical
+     - 114
+     - 204.6
+     - 207.2
+     - 208.0
+     - 3.4
+   * - ``core_clk``, fast
+     - 26,660
+     - 157.9
+     - 170.0
+     - 182.9
+     - 25.1
+   * - ``cfg_clk``, fast
+     - 114
+     - 162.4
+     - 165.3
+     - 167.3
+     - 4.9
+
+The SRAM clock pins are clocked from the ``core_clk`` pin by a tree of their
+own, ahead of the register mean by at least 61.3 ps at the fast corner,
+so they need no balancing from the chip. The block's own check bounds the
+register skew at 40 ps and the difference between the two clocks at crossing
+registers at 35 ps (Specification, section Clock tree bounds).
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and reach only
+a two-flop synchronizer in their own domain. Hold ``core_rst_n`` low for at
+least 4 ``core_clk`` cycles and ``cfg_rst_n`` for at least 4 ``cfg_clk``
+cycles, or both together for 4 ``cfg_clk`` cycles. A domain is in reset from
+the third rising edge of its clock after the pin falls and leaves it at the
+second rising edge after the pin rises. The pins are timed as a path of at
+most one ``core_clk`` period to the synchronizer, with no hold check.
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the block's registers (the insertion delay above), not from the
+clock pin. A chip path that launches at a register of another block therefore
+meets this block's registers at its own arrival plus the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay, both modes
+   * - Feedback stream inputs, ``fb_tready``
+     - ``core_clk``
+     - 400 ps
+   * - Steering stream outputs, ``st_tready``
+     - ``core_clk``
+     - 300 ps
+   * - AXI4-Lite and ``irq``
+     - ``cfg_clk``
+     - 740 ps of 1,481 ps
+   * - ``scan_in``, ``scan_out`` (shift mode)
+     - ``core_clk``, ``cfg_clk`` for chain 15
+     - 4 ns of 10 ns
+
+The block was signed off with a BUFx4 driving every input and 4 fF on every
+output. Each input is registered next to its pin and each steering output
+comes straight from a register behind a port buffer.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on the block's M9 straps (1.6 um, 17 each),
+which run north to south over the die. Connect the chip's grid to them from
+above. The block's own grid runs M1 and M2 rails, M5 and M6 straps with a
+macro grid over the SRAMs, M7 straps that feed M8, and M8 and M9 straps.
+
+The block draws 153.7 mW on the sign-off workload at 1.35 GHz (the
+sign-off record of run bfa7): 100.2 mW in the sixteen SRAMs, 11.2 mW in the
+clock network and 2.3 mW of leakage at the typical corner. The SRAM figure is
+an estimate from their Liberty and the 2.5 mW for every SRAM that the
+specification counts, and glitch power is left out.
+
+The static drop inside the block at that power, with the supplies ideal at the
+M9 pins, is 1.24% (8.66 mV) on ``VDD`` and 1.09% (7.64 mV) on ``VSS`` (release
+run), both at clock leaf buffers near the south edge at x = 119.3 um (y = 4.6
+and 15.1 um), below the middle of the logic band. The specification allows 3%
+on each rail from the bumps to the cells, so 1.76% of the 3% remains for the
+chip's grid and bumps on the worst rail.
+
+Scan
+----
+
+Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]``, with ``scan_en``
+high for shifting at 100 MHz. Chains 0 to 14 hold ``core_clk`` registers and
+chain 15 the ``cfg_clk`` registers, so no chain crosses a clock and no lockup
+latch is needed. The four reset synchronizer flip-flops are the only registers
+outside the chains. Every scan flip-flop drives its next scan input from its
+inverted output, so a chain of odd length inverts. ``scan_en`` also holds every
+clock gate open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Length (flip-flops)
+     - Inverts
+   * - 0
+     - 1,774
+     - no
+   * - 1
+     - 1,788
+     - no
+   * - 2
+     - 1,756
+     - no
+   * - 3
+     - 1,802
+     - no
+   * - 4
+     - 1,763
+     - yes
+   * - 5
+     - 1,775
+     - yes
+   * - 6
+     - 1,783
+     - yes
+   * - 7
+     - 1,783
+     - yes
+   * - 8
+     - 1,772
+     - no
+   * - 9
+     - 1,773
+     - yes
+   * - 10
+     - 1,786
+     - no
+   * - 11
+     - 1,779
+     - yes
+   * - 12
+     - 1,779
+     - yes
+   * - 13
+     - 1,772
+     - no
+   * - 14
+     - 1,773
+     - yes
+   * - 15
+     - 112
+     - no
+
+The chains were flushed through the final netlist in the simulator
+(``make check-scan``) with these lengths and polarities.
+
+SRAM model
+----------
+
+The ``fakeram_256x128`` Liberty has a typical corner only, and the block
+uses it at every corner with a 10% derate on its delays and setup checks
+(0.90 early, 1.10 late). Its hold requirement of 50 ps at every corner is met
+by clocking the SRAMs ahead of the registers. Every figure on a path that
+touches an SRAM is therefore an estimate: the read data paths, the address,
+enable and write data paths and the SRAM clock lead. The sign-off command
+marks them so. None of the port timing in the views record passes an SRAM.
+
+Margins for chip timing
+-----------------------
+
+The chip times the four blocks flat, where hold inside a block reads 4 to
+6 ps worse than the block alone. The block therefore keeps at least 6 ps of
+hold slack at the fast corner and 15 ps of setup slack at the slow corner
+(Specification, section Margins for chip timing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack at sign-off (ps)
+     - SS
+     - TT
+     - FF
+   * - Setup, functional mode
+     - +28.3
+     - +122.0
+     - +167.0
+   * - Setup, shift mode
+     - +700.7
+     - +712.4
+     - +720.2
+   * - Hold, both modes
+     - +25.9
+     - +14.7
+     - +9.0
+
+These are the sign-off command's figures on its own extraction in the release
+run, equal to those of the record run of bfa7. Of the 9.0 ps of hold at FF,
+3.0 ps are left over after the 6 ps that flat timing may take, and of the 28.3
+ps of setup at SS, 13.3 ps are left after the 15 ps kept for the chip.
+
+Accumulator slack report
+------------------------
+
+Each of the eight lanes holds two 28-bit accumulator registers, ``acc_re_q``
+and ``acc_im_q``, which feed themselves through the clear-or-load select and
+the saturating add in one cycle. The report gives the slack of these sixteen
+registers on the extracted layout, at every corner, and confirms that each one
+is still a single register stage. You make it with::
+
+    make accumulator-report THREADS=4
+
+The target times the functional mode for setup and hold and the shift mode for
+hold, at the slow, typical and fast corners. Each mode and corner is timed in
+an openroad session of its own, in which only that corner's Liberty is loaded
+and the SPEF is read, so that no figure mixes corners. The sessions run on one
+thread each, THREADS of them at a time, and a session takes four to six
+minutes. Most of that time goes into reading the SPEF and into the first full
+timing update. The layout is ``6_final.def`` with ``6_final.spef`` of the build. You
+can name others with ACC_DEF and ACC_SPEF, or give each corner its own SPEF
+with ACC_SPEF_slow, ACC_SPEF_typical and ACC_SPEF_fast.
+
+A session reads the SPEF before the constraints and marks the clock tree as
+built, so that the port budgets count from the mean clock arrival, as they do
+at sign-off. This matters for the accumulators because the scan inputs start
+paths to the first bit of some scan chains. Clocks are propagated, and the
+uncertainties and derates are those of the functional and shift constraints,
+with nothing added. The report lists the derates as the timer holds them.
+
+The results are written to ``build/checks/accumulators``: the report as text
+(``accumulators.rpt``) and as CSV (``accumulators.csv``), and a result file and
+log for each session (``func-slow.tsv``, ``func-slow.log`` and so on). A
+session is run again only when its DEF, SPEF, constraints, Liberty or script
+have changed, so ``make check-accumulators`` after the report reuses its
+sessions and only merges them again.
+
+Figures
+~~~~~~~
+
+The text report holds one table for each check below. Each table has a row for
+each accumulator, named by its hierarchy (for example
+``g_engine[0].u_engine.g_lane[1].u_lane.acc_re_q``), and a column pair for each
+corner. Slack is given in ps, to 0.1 ps in the text and to 0.001 ps in the CSV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Table
+     - Column
+     - Slack covered
+   * - Functional setup
+     - all
+     - Worst setup slack of every path that ends at a bit of the register:
+       its own loop, the product sum, the load operand, the clear and load
+       controls, and the scan input (SI) of each bit
+   * -
+     - loop
+     - Worst setup slack of the paths from the register's own bits to its own
+       bits
+   * - Functional hold
+     - all, loop
+     - As for setup, with hold checks
+   * - Shift hold
+     - all, loop
+     - As for functional hold, with ``scan_en`` held at 1
+
+The scan input of each bit is timed in both modes, as at sign-off, and the
+worst hold path of most registers ends there. The text report closes with the
+worst figure of each table at each corner, together with the start and end of
+its path.
+
+The register stage table gives two counts for each accumulator. The count of
+bits is the number of flip-flops named ``acc_re_q[n]`` or ``acc_im_q[n]``,
+which must be 28, with n running from 0 to 27. The count of closed bits is the
+number of those bits whose D input is reached from their own clock pin through
+combinational logic alone. A register that is split, retimed or renamed, or
+that has a pipeline register inside its loop, fails one of the two counts.
+
+The CSV file has one row per accumulator, with the columns ``accumulator``,
+``bits`` and ``closed``, followed by one column per corner, table and scope,
+such as ``slow_func_setup_all_ps`` or ``fast_shift_hold_loop_ps``.
+
+Verdict
+~~~~~~~
+
+The last line of the report reads ``Accumulators: 16 registers, 6 of 6
+sessions, 0 failures`` when everything passes. Each failure is printed on a
+line that starts with ``FAIL`` and names the session, and the target then
+exits with status 1. A failure is any of the following:
+
+- negative slack in any figure,
+- a register with other than 28 bits, or a bit that does not close on itself,
+- a register without a path in one of the figures, or other than sixteen
+  registers,
+- a session that has no result, whose result ends early, or whose timer holds
+  no derate.
+
+``make check-accumulators`` runs the same report and passes only on the
+line above. ``make check-accumulators-fault`` shows that it fails on a copy of
+the DEF in which bit 7 of ``acc_im_q`` in lane 1 of each engine is renamed, on a
+missing session and on a result with negative slack.
+
+Agreement with sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make accumulator-compare`` times the accumulators again with the SPEF that
+the sign-off command extracted for each corner, and compares every figure
+with the worst endpoint slack of the register's D and SI pins in the sign-off
+timing of the same mode and corner. It fails where a functional figure
+differs by more than 1 ps, and ``make accumulator-compare-fault`` shows it
+failing on a figure moved by 2 ps and on a missing session. ``make signoff``
+runs both once the sign-off command ends. In the release run every one of the
+192 figures agreed, the functional ones to 0.000 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, report = sign-off (ps)
+     - Hold, report (ps)
+     - Hold, sign-off (ps)
+   * - functional, slow
+     - 69.730
+     - 29.805
+     - 29.805
+   * - functional, typical
+     - 216.807
+     - 17.266
+     - 17.266
+   * - functional, fast
+     - 245.063
+     - 11.500
+     - 11.500
+   * - shift, fast
+     - (shift setup within 0.4 ps)
+     - 11.500
+     - 11.500
+
+In the shift mode the largest difference of any register was 0.96 ps (hold at
+the fast corner). The sign-off command times the clock gates from its own copy
+of the cell Liberty without the ``when`` condition on the falling CLK to GCLK
+arc, so on a layout whose worst shift hold path starts behind a clock gate
+the report can read more slack than sign-off. On the earlier layout "M7
+straps, fixed RTL" that reached 13.8 ps, which is why only the functional
+mode must agree. The worst figures at typical and fast setup are set by the
+budget of a scan input port (``scan_in[4]``), not by the accumulator logic.
+With the flow's own ``6_final.spef`` the report reads a few ps less setup at
+the slow corner (65.2 against 69.7 ps), because sign-off extracts the layout
+again with its own via resistances.
+
+What was checked and what was not
+---------------------------------
+
+Checked, on the layout of release 1.0:
+
+- The whole sign-off command with ``--release`` (Sign-off runs, section
+  Release 1.0):
+  bench, coverage and mutants on the RTL, the bench on the synthesized and
+  final netlists, equivalence and RTL checks, crossings, placement, grid,
+  routing, power, static IR drop, DRC on the windows that the command samples,
+  LVS by tracing the GDS to the cells' pins, and setup, hold, slew,
+  capacitance and port skew in both modes at every corner.
+- The project's own checks in ``make signoff``: scan flush of all sixteen
+  chains on the final netlist, the floorplan and the chains' clock leaf order,
+  the lane accumulator report and its agreement with the sign-off timing, the
+  clock tree bounds, the SLVT share, the four-state outputs after reset and
+  the equivalence of the routed netlist, each with a fault target that was
+  seen to fail.
+- The views, read back with the open tools, and the Liberty against the
+  block's own timing at ten ports within 2 ps.
+
+Not checked:
+
+- The SRAM's timing at the slow and fast corners, which has no view; those
+  figures are estimates.
+- Flat timing of four blocks in a chip, which is the chip's. The margins
+  above are for it.
+- The shift mode in the Liberty views, which cover the functional mode only,
+  and the shift-mode read-back of the gated registers, which the open timer
+  cannot clock with ``scan_en`` held (the views record says so).
+- The accumulator report's agreement with sign-off in the shift mode is
+  shown, not required, for the reason given above (within 0.96 ps here).
+- The GDS against a DRC deck outside the sampled windows, and device-level
+  LVS, for which ASAP7 has no deck.
+- Glitch power, and power at corners other than the typical one.
