@@ -285,9 +285,13 @@ if {$stitched == 0} {
     # Before the tree, the registers hang on the clock port and the clock gates, and the chains
     # are still stitched by location.
     set tree_built 0
+    set clock_nets [dict create]
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
-        set driver [driver_of [[$inst findITerm CLK] getNet]]
+        set net [[$inst findITerm CLK] getNet]
+        if {[dict exists $clock_nets [$net getName]]} continue
+        dict set clock_nets [$net getName] 1
+        set driver [driver_of $net]
         if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
             set tree_built 1
             break
