@@ -417,3 +417,11 @@ layouts pass. The rebuilt tree is 11 ps shorter at SS, with 2 to 5 ps more
 skew from its larger leaves, which still leaves 10 ps to the bound. Its means
 of the two clocks lie within 5 ps at every corner, where the old root chain
 left 7 ps at SS.
+
+A second CI run, of commit f0ab53a in a clean clone with an empty HOME on an
+otherwise idle machine, passed all 22 steps in 29 min 34 s. The longest were
+the layout sign-off subset (973 s, begun after the final stage at about
+13 minutes), the mutants (805 s) and the early sign-off (993 s), both in the
+background. The floorplan check of the placement took 225 s there, from
+reading the clock port's net once for each scan flop; commit 3605efd reads
+each net once (24 s on the same DEF).

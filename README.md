@@ -44,7 +44,7 @@ names.
 
 ## Using it
 
-    .ci/run                         # the project's test, as CI runs it (about 30 minutes)
+    .ci/run                         # the project's test, as CI runs it (29.6 minutes, commit f0ab53a)
     make final                      # full-size flow to GDS (about 15 minutes at eight threads)
     make signoff                    # sign-off command beside every own check, its fault target,
                                     # the clock and accumulator reports and the views
