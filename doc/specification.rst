@@ -358,6 +358,42 @@ reset synchronously and gates the ready and valid outputs, so no handshake
 completes while a domain is in reset. The interface document gives each
 reset's minimum length and what each side sees of the other's reset.
 
+SRAM clocks
+-----------
+
+Each SRAM's clock passes a clock gate of its own (``bfa_clock_gate`` inside
+``bfa_sram``), because the macro's Liberty charges 1.345 pJ on every clock
+edge whether ``ce_in`` is high or not, and the sixteen free-running clocks
+cost about 58 mW of the 1.0 workload. The parser writes one bank of one user
+at a time and the fetch unit reads one user at a time, and the two never meet
+in a pair (an assertion in ``bfa_membank`` checks it), so no two macros are
+always selected together and no group could share a gate.
+
+The gate's enable is the pair's request register (``select_a_q`` or
+``select_b_q``), which also drives ``ce_in``. It loads at one clock edge, the
+gate's latch follows it while the clock is low, and the gate passes the next
+edge, which is the edge at which the macro samples ``ce_in`` high. The macro
+therefore sees exactly its access edges. The enable comes from a register one
+full cycle ahead of the gate, less the SRAM clock lead, and the gate's own
+hold is met by that lead. Over the workload run each macro is accessed on
+1,003 of 71,747 cycles (503 reads and 500 writes), or 1.4%.
+
+In the shift mode ``scan_en`` opens every gate, so the SRAM clocks run every
+cycle as they did in release 1.0, and the macros take whatever the chains
+shift through their request registers. The macros are not part of the chains
+and their contents are not kept through a scan test. Keeping the test enable
+on ``scan_en``, as for every other gate, leaves the shift-mode timing of the
+SRAM pins as it was and needs no further test control. In capture cycles
+``scan_en`` is low and the selects gate the clocks as in function.
+
+Behind its gate the macro holds its last word through the cycles without an
+access, so a read of stale data no longer turns to X in simulation. An
+assertion beside each pair in ``bfa_membank`` checks instead that every
+``taken`` flag follows a read that reached the macro on its gated clock.
+``make check-sram-read`` runs the unit bench with it, and
+``make check-sram-read-fault`` shows it firing on a copy of the RTL whose gates
+pass write cycles only.
+
 Test
 ----
 

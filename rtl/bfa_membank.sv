@@ -273,6 +273,20 @@ module bfa_membank (
     always @(posedge clk) if (rst_n === 1'b0) reset_seen <= 1'b1;
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                      !(parser_a && fetch_a) && !(parser_b && fetch_b));
+
+    // Check that read data is taken only from a read that reached the macro
+    // Behind its clock gate the macro holds its last word through cycles without an access, so a
+    // read of stale data no longer turns to X. Each macro's last read is kept as a count of clock
+    // edges, taken on the macro's own gated clock.
+    longint unsigned clock_edges = 0;
+    longint unsigned read_edge_a = 0;
+    longint unsigned read_edge_b = 0;
+    always @(posedge clk) clock_edges <= clock_edges + 1;
+    always @(posedge u_sram_a.macro_clk) if (select_a_q === 1'b1 && write_a_q === 1'b0) read_edge_a <= clock_edges + 1;
+    always @(posedge u_sram_b.macro_clk) if (select_b_q === 1'b1 && write_b_q === 1'b0) read_edge_b <= clock_edges + 1;
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+                     (!taken_a_q || read_edge_a == clock_edges) && (!taken_b_q || read_edge_b == clock_edges))
+      else $error("stale SRAM read of user %0d", u);
 `endif
 
     // Register the request next to the pair
@@ -315,6 +329,7 @@ module bfa_membank (
 
     bfa_sram u_sram_a (
       .clk        (clk),
+      .scan_en    (scan_en),
       .select     (select_a_q),
       .write      (write_a_q),
       .address    (address_a_q),
@@ -324,6 +339,7 @@ module bfa_membank (
 
     bfa_sram u_sram_b (
       .clk        (clk),
+      .scan_en    (scan_en),
       .select     (select_b_q),
       .write      (write_b_q),
       .address    (address_b_q),

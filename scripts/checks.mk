@@ -3,7 +3,7 @@
 CHECKS ?= build/checks
 CHECK_TIMEOUT ?= 1800
 
-.PHONY: check-xprop check-xprop-fault check-scan check-scan-fault check-slvt check-slvt-fault scan-netlist
+.PHONY: check-xprop check-xprop-fault check-sram-read check-sram-read-fault check-scan check-scan-fault check-slvt check-slvt-fault scan-netlist
 
 # Run a check, keep its log and end with one verdict line
 # Arguments: name, log, line that a pass prints, command.
@@ -50,6 +50,31 @@ check-xprop-fault:
 	    { echo "check-xprop-fault: FAIL, the reset of bresp_q was not found in rtl/bfa_cfg.sv"; exit 1; }
 	@printf '%s\n' $(addprefix $(XPROP_FAULT_DIR)/,$(RTL_FILES)) $(XPROP_BENCH) > $(XPROP_FAULT_DIR)/files.f
 	$(call expect_failure,check-xprop-fault,$(XPROP_FAULT_DIR)/sim.log,axil_bresp unknown,$(CHECK_SIM) $(XPROP_FAULT_DIR)/files.f)
+
+# Run the unit bench with the stale-read assertion of the SRAM pairs
+# Behind their clock gates the SRAM models hold their last word, so a read of stale data is caught
+# by the assertion beside each pair and not by X at the outputs.
+SRAM_READ_DIR := $(CHECKS)/sram_read
+UNIT_FILES = $(shell cat tb/unit/bfa_unit.f)
+
+check-sram-read:
+	@mkdir -p $(SRAM_READ_DIR)
+	@printf '%s\n' $(UNIT_FILES) > $(SRAM_READ_DIR)/files.f
+	$(call run_check,check-sram-read,$(SRAM_READ_DIR)/sim.log,^PASS,$(CHECK_SIM) $(SRAM_READ_DIR)/files.f --top bfa_unit_tb)
+
+# Show that the assertion fires on a copy of the RTL whose SRAM gates pass writes only
+SRAM_READ_FAULT_DIR := $(CHECKS)/sram_read_fault
+
+check-sram-read-fault:
+	@rm -rf $(SRAM_READ_FAULT_DIR)
+	@mkdir -p $(SRAM_READ_FAULT_DIR)/rtl
+	@cp $(RTL_FILES) $(SRAM_READ_FAULT_DIR)/rtl/
+	sed 's/^\( *\.enable *\)(select),$$/\1(select \&\& write),/' rtl/bfa_sram.sv > $(SRAM_READ_FAULT_DIR)/rtl/bfa_sram.sv
+	@test "$$(diff rtl/bfa_sram.sv $(SRAM_READ_FAULT_DIR)/rtl/bfa_sram.sv | grep -c '^<')" = 1 || \
+	    { echo "check-sram-read-fault: FAIL, the gate enable was not found in rtl/bfa_sram.sv"; exit 1; }
+	@printf '%s\n' $(foreach file,$(UNIT_FILES),$(if $(filter rtl/%,$(file)),$(SRAM_READ_FAULT_DIR)/$(file),$(file))) \
+	    > $(SRAM_READ_FAULT_DIR)/files.f
+	$(call expect_failure,check-sram-read-fault,$(SRAM_READ_FAULT_DIR)/sim.log,stale SRAM read,$(CHECK_SIM) $(SRAM_READ_FAULT_DIR)/files.f --top bfa_unit_tb)
 
 # Shift patterns through the chains of the latest layout
 SCAN_DB ?= $(OUT)/6_final.odb
