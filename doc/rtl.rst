@@ -44,9 +44,11 @@ the rules of the interface document.
 
 Register groups that load under an enable are clocked through
 ``bfa_clock_gate``, which wraps the kit cell ``ICGx1_ASAP7_75t_L`` as
-``u_icg`` and takes ``scan_en`` as its test enable. Control registers with a
-reset run on the free clock. ``scan_in`` is not read and ``scan_out`` is tied
-low, because the chains are stitched after placement.
+``u_icg`` and takes ``scan_en`` as its test enable. The pipeline stages of the
+lanes and of the norm stage are gated the same way on the valids of their
+stages, so they hold while idle. The lane accumulators and the control
+registers with a reset run on the free clock. ``scan_in`` is not read and
+``scan_out`` is tied low, because the chains are stitched after placement.
 
 Resets
 ------

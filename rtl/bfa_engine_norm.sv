@@ -116,7 +116,35 @@ module bfa_engine_norm (
 
   assign element = sq_source[2] ? side_bus : lane_result[24 * sq_source[1:0] +: 24];
 
-  always_ff @(posedge clk) begin
+  // Stage clocks of the squaring
+  // A stage loads only while the stage before it is valid. The squares span two stages and take
+  // the union.
+  logic element_clk;
+  logic square_clk;
+  logic sum_clk;
+
+  bfa_clock_gate u_element_gate (
+    .clk         (clk),
+    .enable      (sq_active),
+    .test_enable (scan_en),
+    .gated_clk   (element_clk)
+  );
+
+  bfa_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (e_valid || s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  bfa_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge element_clk) begin
     element_q <= element;
     e_first <= sq_count == 3'd0;
     e_last <= sq_count == 3'd7;
@@ -127,7 +155,7 @@ module bfa_engine_norm (
     .A_WIDTH (12),
     .B_WIDTH (12)
   ) u_re_square (
-    .clk     (clk),
+    .clk     (square_clk),
     .a       (element_q[11:0]),
     .b       (element_q[11:0]),
     .addend  (24'd0),
@@ -138,14 +166,14 @@ module bfa_engine_norm (
     .A_WIDTH (12),
     .B_WIDTH (12)
   ) u_im_square (
-    .clk     (clk),
+    .clk     (square_clk),
     .a       (element_q[23:12]),
     .b       (element_q[23:12]),
     .addend  (24'd0),
     .product (im_square)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge square_clk) begin
     s1_first <= e_first;
     s1_last <= e_last;
     s1_phase <= e_phase;
@@ -160,7 +188,7 @@ module bfa_engine_norm (
   logic        s3_last;
   logic        s3_phase;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     norm_q <= (s2_first ? 27'd0 : norm_q) + 27'(re_square[22:0]) + 27'(im_square[22:0]);
     s3_last <= s2_last;
     s3_phase <= s2_phase;
@@ -210,6 +238,26 @@ module bfa_engine_norm (
     end
   end
 
+  // Result clock
+  // The reciprocal square root, the threshold and the norm delay advance together for the ten
+  // cycles that follow a norm, and hold outside them.
+  logic result_clk;
+  logic result_window;
+
+  always_comb begin
+    result_window = norm_start;
+    for (int i = 1; i < 10; i++) begin
+      result_window = result_window || norm_valid[i];
+    end
+  end
+
+  bfa_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_window),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   // Dependent test: N 2^10 < F msq, or N = 0
   logic [15:0] floor_q;
   logic [15:0] msq_q;
@@ -224,16 +272,19 @@ module bfa_engine_norm (
     .A_SIGNED (1'b0),
     .B_SIGNED (1'b0)
   ) u_threshold (
-    .clk     (clk),
+    .clk     (result_clk),
     .a       (floor_q),
     .b       (msq_q),
     .addend  (32'd0),
     .product (threshold)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     floor_q <= user_floor_q[s2_phase];
     msq_q <= user_msq_q[s2_phase];
+  end
+
+  always_ff @(posedge result_clk) begin
     norm_1_q <= norm_q;
     norm_2_q <= norm_1_q;
   end
@@ -253,7 +304,7 @@ module bfa_engine_norm (
   logic [15:0] x16;
 
   bfa_rsqrt u_rsqrt (
-    .clk (clk),
+    .clk (result_clk),
     .n   ({1'b0, norm_q}),
     .y   (y),
     .t   (t),
@@ -311,6 +362,15 @@ module bfa_engine_norm (
   logic        rkk_dep3_q;
   logic        rkk_phase3_q;
   logic        rkk_valid3_q;
+  logic        rkk_clk;
+
+  // Advance r_kk for the three cycles after the scale
+  bfa_clock_gate u_rkk_gate (
+    .clk         (clk),
+    .enable      (norm_valid[10] || rkk_valid1_q || rkk_valid2_q),
+    .test_enable (scan_en),
+    .gated_clk   (rkk_clk)
+  );
 
   bfa_engine_multiply #(
     .A_WIDTH  (16),
@@ -319,14 +379,14 @@ module bfa_engine_norm (
     .B_SIGNED (1'b0),
     .P_WIDTH  (31)
   ) u_rkk (
-    .clk     (clk),
+    .clk     (rkk_clk),
     .a       (x16),
     .b       (y),
     .addend  (31'd1 << (15 + rkk_t1_q)),
     .product (rkk_sum)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rkk_clk) begin
     rkk_t1_q <= t;
     rkk_zero1_q <= zero;
     rkk_dep1_q <= norm_dependent[10];

@@ -192,12 +192,87 @@ module bfa_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage clocks
+  // A stage loads only in the cycle that the stage before it holds a valid element, so an idle
+  // lane keeps its last values. The multipliers span two stages and take the union.
+  logic read_clk;
+  logic op_clk;
+  logic mul_clk;
+  logic sum_clk;
+  logic acc_clk;
+  logic rnd_clk;
+  logic multiply_clk;
+
+  bfa_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (rd_active),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  bfa_clock_gate u_op_gate (
+    .clk         (clk),
+    .enable      (v_op),
+    .test_enable (scan_en),
+    .gated_clk   (op_clk)
+  );
+
+  bfa_clock_gate u_mul_gate (
+    .clk         (clk),
+    .enable      (v_mul),
+    .test_enable (scan_en),
+    .gated_clk   (mul_clk)
+  );
+
+  bfa_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (v_sum),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  bfa_clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (v_acc),
+    .test_enable (scan_en),
+    .gated_clk   (acc_clk)
+  );
+
+  bfa_clock_gate u_rnd_gate (
+    .clk         (clk),
+    .enable      (v_rnd),
+    .test_enable (scan_en),
+    .gated_clk   (rnd_clk)
+  );
+
+  bfa_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (v_op || v_mul),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     c_op <= c_read;
+  end
+
+  always_ff @(posedge op_clk) begin
     c_mul <= c_op;
+  end
+
+  always_ff @(posedge mul_clk) begin
     c_sum <= c_mul;
+  end
+
+  always_ff @(posedge sum_clk) begin
     c_acc <= c_sum;
+  end
+
+  always_ff @(posedge acc_clk) begin
     c_rnd <= c_acc;
+  end
+
+  always_ff @(posedge rnd_clk) begin
     c_wb <= c_rnd;
   end
 
@@ -219,12 +294,26 @@ module bfa_lane (
   assign r_forward = v_rnd && c_rnd.last && !c_rnd.update && c_rnd.phase == rd_phase && c_rnd.slot == rd_slot;
   assign r_read = r_forward ? rounded : r_q[{rd_phase, rd_slot}];
 
+  // b_q also feeds the pushes to the chains, which the engine times apart from the
+  // pass, so it loads every cycle.
   always_ff @(posedge clk) begin
+    b_q <= basis;
+  end
+
+  always_ff @(posedge read_clk) begin
     a_op_q <= head[{rd_set, rd_slot}];
     y_q <= rd_update ? r_read : head[{rd_set, rd_slot}];
-    b_q <= basis;
+  end
+
+  always_ff @(posedge op_clk) begin
     a_d1_q <= a_op_q;
+  end
+
+  always_ff @(posedge mul_clk) begin
     a_d2_q <= a_d1_q;
+  end
+
+  always_ff @(posedge sum_clk) begin
     a_d3_q <= a_d2_q;
   end
 
@@ -248,7 +337,7 @@ module bfa_lane (
       .B_WIDTH (12),
       .SLICE   (6)
     ) u_multiply (
-      .clk     (clk),
+      .clk     (multiply_clk),
       .a       (x_part[i]),
       .b       (y_part[i]),
       .addend  (24'd0),
@@ -261,7 +350,7 @@ module bfa_lane (
   logic signed [24:0] sum_re_q;
   logic signed [24:0] sum_im_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     if (c_sum.update) begin
       sum_re_q <= 25'($signed(product[1])) - 25'($signed(product[0]));
       sum_im_q <= -25'($signed(product[2])) - 25'($signed(product[3]));
@@ -310,7 +399,7 @@ module bfa_lane (
 
   assign rounded = {round_element(acc_im_q), round_element(acc_re_q)};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rnd_clk) begin
     res_q <= rounded;
   end
 
