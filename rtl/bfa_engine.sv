@@ -41,6 +41,7 @@ module bfa_engine (
   // Sets pass from the rebuild to a schedule phase to the output drain, each
   // stage taking them in turn, so tones keep their order.
   set_state_t set_state_q [3];
+  set_state_t set_state [4];
   logic [1:0] build_set_q;
   logic [1:0] compute_set_q;
   logic [1:0] drain_set_q;
@@ -52,7 +53,10 @@ module bfa_engine (
   logic [1:0] done_set;
   logic       drain_finish;
 
-  assign build_start = !building_q && set_state_q[build_set_q] == FREE;
+  // Set numbers run modulo 3. Entry 3 of each per-set array repeats set 2, so
+  // a read by a two-bit set number never leaves the array.
+  assign set_state = '{set_state_q[0], set_state_q[1], set_state_q[2], set_state_q[2]};
+  assign build_start = !building_q && set_state[build_set_q] == FREE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,7 +216,7 @@ module bfa_engine (
 
   assign slot_start = frame_q[7:0] == 8'd0;
   assign slot_phase = frame_q[8];
-  assign slot_take = slot_start && set_state_q[compute_set_q] == READY;
+  assign slot_take = slot_start && set_state[compute_set_q] == READY;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -320,14 +324,14 @@ module bfa_engine (
   end
 
   // Per-user data of each working set
-  logic [15:0] info_msq[3][8];
-  logic        info_active[3][8];
-  logic [3:0]  info_exp[3][8];
-  logic        info_dependent[3][8];
-  logic [10:0] info_rkk[3][8];
-  logic [15:0] info_floor [3];
-  logic [7:0]  info_tone [3];
-  logic        info_last [3];
+  logic [15:0] info_msq [4][8];
+  logic        info_active [4][8];
+  logic [3:0]  info_exp [4][8];
+  logic        info_dependent [4][8];
+  logic [10:0] info_rkk [4][8];
+  logic [15:0] info_floor [4];
+  logic [7:0]  info_tone [4];
+  logic        info_last [4];
   logic        take;
   logic        field_write;
   logic [1:0]  field_set;
@@ -361,6 +365,13 @@ module bfa_engine (
     assign info_tone[s] = tone_q;
     assign info_last[s] = last_q;
 
+    // repeat set 2 as set 3
+    if (s == 2) begin : g_repeat
+      assign info_floor[3] = floor_q;
+      assign info_tone[3] = tone_q;
+      assign info_last[3] = last_q;
+    end
+
     for (genvar u = 0; u < 8; u++) begin : g_user
       logic user_clk;
       logic field_clk;
@@ -389,6 +400,15 @@ module bfa_engine (
       assign info_exp[s][u] = exp_q;
       assign info_dependent[s][u] = dependent_q;
       assign info_rkk[s][u] = rkk_q;
+
+      // repeat set 2 as set 3
+      if (s == 2) begin : g_repeat
+        assign info_msq[3][u] = msq_q;
+        assign info_active[3][u] = active_q;
+        assign info_exp[3][u] = exp_q;
+        assign info_dependent[3][u] = dependent_q;
+        assign info_rkk[3][u] = rkk_q;
+      end
 
       bfa_clock_gate u_field_gate (
         .clk         (clk),
@@ -488,7 +508,7 @@ module bfa_engine (
       drain_count_q <= 3'd0;
       out_valid <= 1'b0;
     end else begin
-      if (!drain_active_q && set_state_q[drain_set_q] == DONE) begin
+      if (!drain_active_q && set_state[drain_set_q] == DONE) begin
         drain_active_q <= 1'b1;
         drain_user_q <= 3'd0;
         drain_count_q <= 3'd0;

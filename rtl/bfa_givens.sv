@@ -114,18 +114,17 @@ module bfa_givens (
   logic       look_psi;
   logic       look_user;
   logic [2:0] look_step;
-  logic [2:0] psi_index;
   logic [8:0] code;
 
   assign look_valid = state_q == RUN && (count_q < 5'd14 || count_q >= 5'd16);
   assign look_psi = count_q < 5'd14;
   assign look_user = count_q[0];
   assign look_step = count_q[3:1];
-  assign psi_index = 3'd6 - look_step;
 
   always_comb begin
+    // read psi field 6 - look_step, counting down from bit 105
     if (look_psi) begin
-      code = {2'b00, angles_q[look_user][63 + 7 * psi_index +: 7]};
+      code = {2'b00, angles_q[look_user][105 - 7 * look_step +: 7]};
     end else if (look_step == 3'd7) begin
       code = 9'd0;
     end else begin
@@ -147,18 +146,16 @@ module bfa_givens (
   // Rotator input ahead of the issue
   // Every input but the r of a psi step is known a cycle early, so only that
   // one is selected in front of the multipliers.
-  logic [11:0] v1_q [2];
   logic [11:0] v_q [2][7];
+  logic [11:0] phi_x [2][8];
   logic [11:0] x_early;
   logic [11:0] x_early_q;
 
   always_comb begin
     if (look_psi) begin
       x_early = {1'b0, mant_q[look_user]};
-    end else if (look_step == 3'd0) begin
-      x_early = v1_q[look_user];
     end else begin
-      x_early = v_q[look_user][look_step - 3'd1];
+      x_early = phi_x[look_user][look_step];
     end
   end
 
@@ -318,7 +315,9 @@ module bfa_givens (
       last_r_q <= out_re;
     end
 
-    assign v1_q[w] = last_r_q;
+    // order the phi inputs by step
+    assign phi_x[w] = '{last_r_q, chain_q[0], chain_q[1], chain_q[2], chain_q[3], chain_q[4], chain_q[5],
+                        chain_q[6]};
   end
 
   // Elements to the working set

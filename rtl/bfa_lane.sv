@@ -52,7 +52,7 @@ module bfa_lane (
   // Working vectors
   // Chain 2*set+slot holds user lane+4*slot of that working set, element 0 at
   // the head. Every access shifts the whole chain, so no element is muxed.
-  logic [23:0] head [6];
+  logic [23:0] head [8];
   logic [23:0] rounded;
   logic [23:0] b_q;
   logic [23:0] res_q;
@@ -125,6 +125,11 @@ module bfa_lane (
 
     assign head[c] = ~element_q[0];
   end
+
+  // Set 3 never occurs. Its chains read as those of set 2, so that the heads
+  // are selected without an index past the end.
+  assign head[6] = head[4];
+  assign head[7] = head[5];
 
   assign side_head = head[{side_set, side_slot}];
   assign drain_head = head[{drain_set, drain_slot}];
