@@ -181,6 +181,10 @@ next to their pins. Both streams follow the AXI4-Stream handshake: a beat
 moves in a cycle in which valid and ready are both high, and a valid beat is
 held unchanged until it moves.
 
+``st_tdata``, ``st_tuser``, ``st_tlast``, ``axil_bresp``, ``axil_rdata``
+and ``axil_rresp`` are defined only while their valid is high. While it is
+low they may carry any value, and the receiver must ignore them.
+
 Feedback stream
 ---------------
 
@@ -497,11 +501,15 @@ Requests that meet
      - That sounding keeps the values that its bank captured at its first
        header. A header accepted 4 or more ``core_clk`` cycles after the
        write response uses the new value.
-   * - ``FLUSH`` written while a report is being received
-     - The command waits for the end of that report, whatever its outcome,
-       and the load bank closes before the next header is parsed. ``FLUSH``
-       written between reports closes the load bank before any header that
-       is accepted 4 or more ``core_clk`` cycles after the write response.
+   * - ``FLUSH`` written during a report or between reports
+     - The command reaches the feedback stream at the first ``core_clk``
+       edge after the ``cfg_clk`` edge that raises ``axil_bvalid``. Beats
+       taken up to and including that edge come before the command, and
+       later beats after it. The load bank closes once the last report
+       whose header was taken by then has ended, whatever its outcome, and
+       before the next header is parsed. Note that a header with a new token
+       taken by then closes the load bank itself, so the command closes the
+       bank that this header opens, at the end of its report.
    * - A header arrives while both banks hold unread soundings
      - It waits with ``fb_tready`` low until a bank is empty.
    * - A repeated user in one sounding

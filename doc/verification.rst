@@ -133,6 +133,69 @@ release it at a chosen edge, to check that ``SOUNDING`` changes and ``DONE``
 is raised in the cycle in which that beat is taken (odd edge in
 ``core_reset``, even edges in the other two).
 
+``FLUSH`` at a report boundary
+------------------------------
+
+Two runs check where the beats around a ``FLUSH`` belong (interface
+document, section "Requests that meet"). Neither is part of the sign-off
+command's bench check.
+
+The folder ``tests/flush`` holds one case, written by the reference model
+under the name ``partial`` so that the testbench plays it with
+``+test=partial +cases=tests/flush``. With ``USER_MASK`` 0x03 it writes
+``FLUSH`` at three points:
+
+* right after the last beat of a report, while the parser still processes
+  that beat. The next header, with the same token, must be dropped with
+  ``STALE``.
+* after the header of a report and before its other 227 beats. The report
+  must load, and the bank must close at its end.
+* after a header with a new token, which closes the load bank. The bank
+  that this header opens must close at the end of its report.
+
+A last sounding closes by its mask, to show that no ``FLUSH`` is left over.
+Steering beats, ``SOUNDING_USERS`` and ``EVENTS`` are checked as in the
+other cases. Because a ``WRITE`` of the case waits for its response and 8
+more cycles, each header is taken either before the write begins or 8 or
+more cycles after its response.
+
+The edge itself is swept by a second testbench, ``tb/flush/bfa_flush_tb.sv``.
+For each offset from -2 to 4 it applies a core reset, opens bank A with a
+cut report of user 0, writes ``FLUSH`` and has a header of user 1 with the
+same token taken that many ``core_clk`` edges after the edge that raises
+``axil_bvalid``, followed by a beat with ``fb_tlast``. It then requires
+``EVENTS`` to read ``LENGTH`` up to offset 1 (the header joined the closing
+sounding) and ``STALE`` from offset 2, and bank A closed in both cases.
+
+``make check-flush`` runs both in the simulator of the tools layer, and
+``make check-flush-fault`` runs them on bad inputs. On the RTL of this
+revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Target
+     - Cycles
+     - Wall time, compile included
+     - Result
+   * - ``check-flush-case``
+     - 167,755
+     - 3.9 s
+     - pass, 5 soundings
+   * - ``check-flush-edge``
+     - 1,311
+     - 1.2 s
+     - pass, 7 offsets
+
+``check-flush-case-fault`` plays a copy of the case that expects
+``SOUNDING_USERS`` 0x00000003 after token 33, the outcome if the header
+taken after the ``FLUSH`` had joined that sounding, and failed with "case
+partial line 466: address 20 reads 00000201, expected 00000003".
+``check-flush-edge-fault`` sweeps a copy of the parser that acts on the
+falling edge of the command, two cycles late, and failed at offsets 2 and
+3 with "offset 2: EVENTS 08, expected 10 (header after the FLUSH)".
+
 Design review findings covered
 ------------------------------
 
@@ -501,7 +564,9 @@ the present reset timing, a copy of the synchronizer that enters reset one
 edge late failed ``core_reset`` and ``cfg_reset`` with a handshake at the
 third edge after the pin fell. A copy of the SNR table with the exponent of
 offset 250 lowered by one failed the exponent check of ``snr_extremes`` at
-the first tone that reached that offset. Design faults found
+the first tone that reached that offset.
+
+Design faults found
 -------------------
 
 Two runs failed on an earlier revision of the RTL. Each failure was a
@@ -622,19 +687,18 @@ proved.
 What is not covered
 -------------------
 
-* Outputs while their valid is low. The interface document does not say
-  what ``st_tdata``, ``st_tuser``, ``st_tlast``, ``axil_rdata`` and the
-  response codes carry while their valid is low, so the testbench does not
-  check them, and a design change that alters only those values passes.
+* Outputs while their valid is low. The interface document lets them carry
+  any value, which the receiver ignores, so the testbench does not look at
+  them.
 * Scan. ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is not
   checked. The scan shift simulation covers the chains.
-* ``FLUSH`` written in the angle section of a report, or near the boundary
-  between two reports. In the angle section the outcome is fixed by the
-  document but depends on whether beats wait in the parser's input when the
-  command arrives, which the testbench cannot time from the pins. At the
-  boundary the two sentences of the document do not agree on where the
-  beats taken after the write response belong. The cases write ``FLUSH``
-  only between reports, and ``malformed`` writes it in the delta section.
+* ``FLUSH`` written in the angle section of a report. The document fixes
+  the outcome, but the parser takes one of two paths depending on whether
+  beats wait in its input when the command arrives, which the testbench
+  cannot time from the pins.
+* ``FLUSH`` against a header of a new token at the edge itself. The edge
+  sweep uses one token, and the case takes its headers well before or after
+  the write.
 * ``USER_MASK`` or ``NORM_FLOOR`` written fewer than 4 cycles before a header,
   whose outcome the document leaves open.
 * The time a header waits while both banks are busy. The testbench checks

@@ -431,6 +431,7 @@ class Block:
         self.load = Bank(0)
         self.last_closed = None
         self.state = "discard"
+        self.flush_pending = False
         self.report = []
         self.closed = []
         self.sent = 0
@@ -500,6 +501,7 @@ class Block:
     def _length_error(self):
         self.events |= LENGTH
         self.state = "discard"
+        self._end_report()
 
     def _complete(self):
         bank = self.load
@@ -512,6 +514,14 @@ class Block:
         self.state = "header"
         if bank.loaded == bank.mask:
             self._close()
+        self._end_report()
+
+    def _end_report(self):
+        # act on a FLUSH held back by the report
+        if self.flush_pending:
+            self.flush_pending = False
+            if self.load.open:
+                self._close()
 
     def _close(self):
         bank = self.load
@@ -538,11 +548,12 @@ class Block:
             self.events &= ~data
 
     def _flush(self):
-        # A FLUSH during a report closes the bank at a time that depends on
-        # the write's timing, so the model refuses it.
+        # A FLUSH written after a header waits for the end of that report. The testbench
+        # takes a header before it starts a write or 8 cycles after the response, so the
+        # order of commands fixes the outcome.
         if self.state == "report":
-            raise ModelError("FLUSH written while a report is being received")
-        if self.load.open:
+            self.flush_pending = True
+        elif self.load.open:
             self._close()
 
     def read(self, address):

@@ -18,6 +18,7 @@ from double_check import check_sounding, describe
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
+FLUSH_CASES = os.path.join(ROOT, "tests", "flush")
 SETTLE = 1000
 
 
@@ -472,17 +473,89 @@ flags dependent left out of both.
     return case
 
 
+# FLUSH at a report boundary, played by the bench as its case "partial"
+def flush_boundary():
+    case = Case("partial", 40, """
+FLUSH written at the boundary between two reports, with USER_MASK 0x03.
+Token 33: user 0 loads and FLUSH is written as soon as its last beat is
+taken, while the parser still inserts the delta SNR of that beat. The bank
+closes before the next header, so a report of user 1 with token 33 is
+dropped (STALE) and user 1 is skipped. Token 34: the header of user 0 is
+taken, then FLUSH is written, then the other 227 beats follow. The report
+belongs to the sounding that the command closes, so user 0 loads and the
+bank closes at its end, and a report of user 1 with token 34 is again
+dropped (STALE). Token 35: user 1 loads, then the header of user 0 with
+token 36 is taken, which closes token 35, and FLUSH is written before the
+rest of that report. The command closes token 36 at the end of the report,
+and a report of user 1 with token 36 is dropped (STALE). Token 37: users 1
+and 0 load and the bank closes by its mask, which shows that no FLUSH is
+left over.
+""")
+    rng = case.rng
+
+    def station():
+        return random_station(rng, rng.integer(code_of_db(10), code_of_db(50)))
+
+    def expect(events):
+        case.settle()
+        case.read_events()
+        if case.block.events & bm.ALL_EVENTS & ~bm.DONE != events:
+            raise ModelError(f"flush_boundary: events {case.block.events:#x}, wanted {events:#x}")
+        case.clear_events()
+
+    case.clear_events()
+    case.write(USER_MASK, 0x03)
+    case.write(NORM_FLOOR, bm.NORM_FLOOR_RESET)
+
+    # token 33, FLUSH after the last beat of a report
+    case.send(station().report(33, 0))
+    case.write(CONTROL, 1)
+    case.send(station().report(33, 1))
+    expect(bm.STALE)
+    case.finish_sounding()
+
+    # token 34, FLUSH after the header of a report
+    beats = station().report(34, 0)
+    case.send(beats[:1])
+    case.write(CONTROL, 1)
+    case.send(beats[1:])
+    case.send(station().report(34, 1))
+    expect(bm.STALE)
+    case.finish_sounding()
+
+    # token 36 opened by a header taken before the FLUSH
+    case.send(station().report(35, 1))
+    beats = station().report(36, 0)
+    case.send(beats[:1])
+    case.write(CONTROL, 1)
+    case.send(beats[1:])
+    case.send(station().report(36, 1))
+    expect(bm.STALE)
+    case.finish_sounding()
+    case.finish_sounding()
+
+    # token 37, loads by its mask
+    case.send(station().report(37, 1))
+    case.send(station().report(37, 0))
+    case.finish_sounding()
+
+    case.write(USER_MASK, bm.USER_MASK_RESET)
+    return case
+
+
 BUILDERS = [workload, single, partial, malformed, dependent, snr_extremes]
+FLUSH_BUILDERS = [flush_boundary]
 
 
 # Generation and check
 
-def generate(folder):
-    for builder in BUILDERS:
+def generate(folder, builders):
+    for builder in builders:
         start = time.time()
         print(f"case {builder.__name__}: generating", flush=True)
         case = builder()
         case.summarize()
+        shutil.rmtree(os.path.join(folder, case.name), ignore_errors=True)
         case.write_files(os.path.join(folder, case.name))
         print(f"case {case.name}: {len(case.commands)} commands, "
               f"{len(case.block.closed)} soundings, "
@@ -508,10 +581,10 @@ def replay(folder):
     return errors
 
 
-def check(folder):
+def check(folder, builders):
     failures = 0
     with tempfile.TemporaryDirectory() as scratch:
-        generate(scratch)
+        generate(scratch, builders)
         names = sorted(os.listdir(scratch))
         present = sorted(n for n in os.listdir(folder) if os.path.isdir(os.path.join(folder, n)))
         for extra in set(present) - set(names):
@@ -541,14 +614,16 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare")
     parser.add_argument("--cases", default=CASES, help="case folder (default tests/cases)")
+    parser.add_argument("--flush-cases", default=FLUSH_CASES,
+                        help="folder of the FLUSH boundary case (default tests/flush)")
     args = parser.parse_args()
+    sets = [(args.cases, BUILDERS), (args.flush_cases, FLUSH_BUILDERS)]
 
     if not args.check:
-        for builder in BUILDERS:
-            shutil.rmtree(os.path.join(args.cases, builder.__name__), ignore_errors=True)
-        generate(args.cases)
+        for folder, builders in sets:
+            generate(folder, builders)
         return 0
-    failures = check(args.cases)
+    failures = sum(check(folder, builders) for folder, builders in sets)
     if failures:
         print(f"cases check FAILED: {failures} differences")
         return 1

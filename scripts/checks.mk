@@ -3,7 +3,8 @@
 CHECKS ?= build/checks
 CHECK_TIMEOUT ?= 1800
 
-.PHONY: check-xprop check-xprop-fault check-sram-read check-sram-read-fault check-scan check-scan-fault check-slvt check-slvt-fault scan-netlist
+.PHONY: check-xprop check-xprop-fault check-sram-read check-sram-read-fault check-scan check-scan-fault check-slvt check-slvt-fault scan-netlist \
+    check-flush check-flush-fault check-flush-case check-flush-case-fault check-flush-edge check-flush-edge-fault
 
 # Run a check, keep its log and end with one verdict line
 # Arguments: name, log, line that a pass prints, command.
@@ -123,3 +124,51 @@ check-slvt-fault:
 	@mkdir -p $(SLVT_FAULT_DIR)
 	sed 's/ SDFHx1_ASAP7_75t_L / SDFHx1_ASAP7_75t_SL /' $(SLVT_DEF) > $(SLVT_FAULT_DIR)/slvt_flops.def
 	$(call expect_failure,check-slvt-fault,$(SLVT_FAULT_DIR)/check.log,^SLVT FAIL: SLVT share,python3 scripts/check_slvt.py $(SLVT_FAULT_DIR)/slvt_flops.def --max-share $(SLVT_MAX_SHARE))
+
+# FLUSH at a report boundary, the model's case and the edge sweep
+FLUSH_DIR := $(CHECKS)/flush
+FLUSH_MODELS := tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv
+
+check-flush: check-flush-case check-flush-edge
+check-flush-fault: check-flush-case-fault check-flush-edge-fault
+
+# Play the case of tests/flush, which the testbench reads as its case "partial"
+check-flush-case:
+	@mkdir -p $(FLUSH_DIR)/case
+	@printf '%s\n' $(RTL_FILES) $(FLUSH_MODELS) tb/bfa_tb.sv > $(FLUSH_DIR)/case/files.f
+	@echo "check-flush-case: tests/flush/partial, FLUSH after the last beat and after the header of a report"
+	$(call run_check,check-flush-case,$(FLUSH_DIR)/case/sim.log,^BENCH PASS,$(CHECK_SIM) $(FLUSH_DIR)/case/files.f +test=partial +cases=tests/flush)
+
+# Show that the case fails when token 33 is expected to load user 1, as it would if the header
+# taken after the FLUSH had joined the closing sounding
+check-flush-case-fault:
+	@rm -rf $(FLUSH_DIR)/case_fault
+	@mkdir -p $(FLUSH_DIR)/case_fault/partial
+	cp tests/flush/partial/expect.hex $(FLUSH_DIR)/case_fault/partial/
+	awk '!done && /^0320.*00000201$$/ { sub(/00000201$$/, "00000003"); done = 1 } { print }' \
+	    tests/flush/partial/stim.hex > $(FLUSH_DIR)/case_fault/partial/stim.hex
+	@test "$$(diff tests/flush/partial/stim.hex $(FLUSH_DIR)/case_fault/partial/stim.hex | grep -c '^<')" = 1 || \
+	    { echo "check-flush-case-fault: FAIL, the SOUNDING_USERS read of token 33 was not found"; exit 1; }
+	@printf '%s\n' $(RTL_FILES) $(FLUSH_MODELS) tb/bfa_tb.sv > $(FLUSH_DIR)/case_fault/files.f
+	$(call expect_failure,check-flush-case-fault,$(FLUSH_DIR)/case_fault/sim.log,address 20 reads 00000201,$(CHECK_SIM) $(FLUSH_DIR)/case_fault/files.f +test=partial +cases=$(FLUSH_DIR)/case_fault)
+
+# Sweep the header's edge around the write response of a FLUSH
+check-flush-edge:
+	@mkdir -p $(FLUSH_DIR)/edge
+	@printf '%s\n' $(RTL_FILES) $(FLUSH_MODELS) tb/flush/bfa_flush_tb.sv > $(FLUSH_DIR)/edge/files.f
+	@echo "check-flush-edge: headers taken 2 cycles before to 4 cycles after the edge that raises bvalid"
+	$(call run_check,check-flush-edge,$(FLUSH_DIR)/edge/sim.log,^FLUSH EDGE PASS,$(CHECK_SIM) $(FLUSH_DIR)/edge/files.f)
+
+# Show that the sweep fails on a copy of the parser that acts on the falling edge of the command,
+# two cycles late
+check-flush-edge-fault:
+	@rm -rf $(FLUSH_DIR)/edge_fault
+	@mkdir -p $(FLUSH_DIR)/edge_fault/rtl
+	@cp $(RTL_FILES) $(FLUSH_DIR)/edge_fault/rtl/
+	sed 's/flush_request_q <= flush \&\& !flush_seen_q;/flush_request_q <= !flush \&\& flush_seen_q;/' \
+	    rtl/bfa_parser.sv > $(FLUSH_DIR)/edge_fault/rtl/bfa_parser.sv
+	@test "$$(diff rtl/bfa_parser.sv $(FLUSH_DIR)/edge_fault/rtl/bfa_parser.sv | grep -c '^<')" = 1 || \
+	    { echo "check-flush-edge-fault: FAIL, the FLUSH request was not found in rtl/bfa_parser.sv"; exit 1; }
+	@printf '%s\n' $(addprefix $(FLUSH_DIR)/edge_fault/,$(RTL_FILES)) $(FLUSH_MODELS) tb/flush/bfa_flush_tb.sv \
+	    > $(FLUSH_DIR)/edge_fault/files.f
+	$(call expect_failure,check-flush-edge-fault,$(FLUSH_DIR)/edge_fault/sim.log,^FLUSH EDGE FAIL,$(CHECK_SIM) $(FLUSH_DIR)/edge_fault/files.f)
