@@ -109,8 +109,12 @@ check-slack: timing
 # Clock trees
 CTS_VARS = $(LAYOUT_VARS) SRAM_MASTER CLOCK_MIN_LAYER CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS \
     CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SLEW CTS_MAX_SKEW CTS_ROOT_DELAY_BUFFER CTS_ROOT_BALANCE \
-    SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD_MIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_CELLS
-CTS_INPUTS = $(OUT)/3_place.odb constraints/func.sdc flow/setup.tcl flow/cts.tcl flow/clock_taps.tcl flow/scan.tcl
+    CTS_GATE_CELL CTS_SMALL_GATE_CELL CTS_SMALL_GATE_SINKS CTS_GATE_BUFFER GATE_MAX_SINKS GATE_MAX_SPAN \
+    SRAM_GATE_CELL SRAM_ROOT_BUFFER \
+    SRAM_CLOCK_BUFFER SRAM_CLOCK_PARTS SRAM_CLOCK_WIDTH SRAM_CLOCK_SPACING SRAM_TRUNK_LAYERS \
+    SRAM_CLOCK_LEAD_MIN SRAM_CLOCK_LEAD_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_CELLS
+CTS_INPUTS = $(OUT)/3_place.odb constraints/func.sdc flow/setup.tcl flow/cts.tcl flow/clock_taps.tcl \
+    flow/clock_gates.tcl flow/scan.tcl
 cts: $(OUT)/4_cts.odb
 
 $(STAMPS)/cts.sum: FORCE | $(OUT)/3_place.odb
@@ -237,6 +241,7 @@ CHECK_THREADS ?= 4
 OWN_CHECKS = check-floorplan check-floorplan-fault check-floorplan-leaf-fault \
     check-accumulators check-accumulators-fault accumulator-report check-clocks check-clocks-fault \
     check-scan check-scan-fault check-slvt check-slvt-fault check-xprop check-xprop-fault \
+    check-sram-read check-sram-read-fault check-flush check-flush-fault \
     equiv equiv-fault views views-check views-check-fault picture
 
 signoff: final

@@ -174,3 +174,51 @@ Second review
      - ``test=core_reset``, ``test=cfg_reset`` and ``test=both_resets`` (no
        handshake while a domain is in reset), and static timing of the reset
        paths.
+
+Release 1.1
+-----------
+
+The power job of release 1.1 gates the SRAM clocks and changes the clock
+trees, so the SRAM clock gates and trees were reviewed again against the
+requirements, the plan and the landed design of release 1.0. No functional
+fault was found in gating the SRAMs by their selects: read data is used only
+under the ``taken`` flags, and the selects reset to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The wrapper's ICGx1 cannot drive an SRAM clock pin of 25 fF within the
+       60 ps clock-pin slew at TT, and the SRAM taps of the clock step would
+       wire the macro pins straight to the channel buffers, past the gate.
+     - high
+     - The layout sizes each SRAM gate to ICGx8DC and places it under its
+       macro's clock pin, and the SRAM tree taps the gates' clock pins.
+     - Sign-off clocks and electrical checks (slew at every SRAM and gate
+       pin, every corner, routed layout); ``make check-clocks`` (SRAM lead).
+   * - P2
+     - The SRAM clock lead, the gate and a shallower register tree pull
+       against each other. Losing the lead would move the 50 ps SRAM hold
+       onto about 2,000 input pins as delay cells.
+     - high
+     - The SRAM path is budgeted in the specification (pin arrival with the
+       gate at most the register mean less 45 ps at every corner), and the
+       clock step delays the register trees at their root until the lead
+       holds, with a margin for routing.
+     - ``make check-clocks`` (SRAM lead at every corner on extracted wires).
+   * - P3
+     - Gates of more than about 100 registers cannot drive them in one stage
+       within 60 ps of slew, and balancing a gate's clock pin with the free
+       leaves puts the gated registers a gate stage late.
+     - medium
+     - Gates are sized in the layout, gates of more than 64 registers or
+       wider than 40 um drive one level of buffers, and the tree builder
+       balances each gate with the time behind it.
+     - ``make check-clocks`` (skew at every corner, both modes) and the
+       sign-off clocks check.

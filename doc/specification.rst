@@ -449,42 +449,64 @@ Clock trees
 
 Both clocks enter on the south edge, ``core_clk`` at the middle and
 ``cfg_clk`` beside it, and the trees are built after placement from the
-placed registers. Clock nets are routed on M4 to M7, and the upper levels
-carry a double-spacing rule. The clock wire is estimated with M5's
-resistance, since the platform's default is that of the thin lower layers.
+placed registers and clock gates. Clock nets are routed on M4 to M7, and the
+upper levels carry a double-spacing rule. The clock wire is estimated with
+M5's resistance, since the platform's default is that of the thin lower
+layers.
 
-The ``core_clk`` register tree has a BUFx16f root and seven to nine stages
-of BUFx4f to BUFx16f buffers. Its 26,660 registers sit about one to the square
-micron in the logic band, so a leaf cluster of 60 registers spans under 10 um
-and the 40 um diameter does not bind. The leaves are held to a clock pin slew
-of 55 ps at the slow corner, which is about 40 ps at the typical corner, where
-sign-off holds 60 ps, and the tree's own skew is held to 25 ps. Two thirds of
-the registers hang behind 250 clock gates, whose branches are two or three
-stages deeper than the free ones, and the tree balances every branch to them,
-which sets the insertion delay near 280 ps at the slow corner. The trunk runs
-74 um north from the pin to the root and then fans out in stages of about
-100 um whose delay is mostly wire, so BUFx16f drives it. Trials of the sizes
-are in the runs record (Runs, section Closure).
+The ``core_clk`` register tree is built by the tree builder with a BUFx16f
+root and BUFx4f to BUFx16f buffers. Its 26,660 registers sit about one to the
+square micron in the logic band, so a leaf cluster of 60 registers spans under
+10 um and the 40 um diameter does not bind. The leaves are held to a clock
+pin slew of 55 ps at the slow corner, which is about 40 ps at the typical
+corner, where sign-off holds 60 ps, and the tree's own skew is held to 25 ps.
+
+Nine in ten registers hang behind the 316 register clock gates. The builder
+balances each gate with the time behind it as an offset, so the gate's
+registers land with the free ones, and the deepest gate branch sets the
+insertion delay of the whole tree. Before the tree is built, each gate is
+therefore given a branch of at most one level. A gate drives its registers
+directly when it has at most 64 of them within 40 um, which an ICGx8DC drives
+within the slew limit (ICGx4 up to 24 registers). A larger or wider gate is
+sized to ICGx8DC, moved to the middle of its registers and drives BUFx12f
+buffers, each with a share of at most 64 registers within 40 um. In the
+layout of release 1.1, 148 gates have such a branch, with 594 buffers. Left to
+the builder, the same gates got two or three levels below them, and the tree
+stage measured 313 to 343 ps at the slow corner, against 258 to 280 ps with
+the branches built first. The gates are sized in the layout, not in the RTL
+wrapper.
 
 ``cfg_clk`` drives about 110 registers, and its tree is shallower. Buffers
 (BUFx4f) are put in series at its root while that brings the two mean
 latencies closer at the corner where they lie furthest apart, until they are
 within 10 ps, because the two domains exchange configuration levels, events
 and status in both directions. The tree stage judges this on estimated wires,
-which put the deep ``core_clk`` tree about 6% later than extraction, so the
-ECO stage on the routed layout takes delay buffers out of the root chain, or
-adds them, on extracted wires where that brings the worst corner closer.
+so the ECO stage on the routed layout takes delay buffers out of the root
+chain, or adds them, on extracted wires where that brings the worst corner
+closer.
 
 The SRAMs' Liberty is typical only, with a hold requirement of 50 ps at every
-corner. Their clock pins are taken off the register tree and driven by a tree
-of their own from the ``core_clk`` port: one trunk buffer in the middle of the
-macro row, one for each half of the row and one at the mouth of each pair's
-channel, all BUFx12f. Three stages against the register tree's seven to nine
-put the SRAM clock pins ahead of the register mean, by at least 45 ps at the
-fast corner, so skew rather than delay cells meets the SRAM hold. The address,
-enable and write-data paths pay for the lead in setup. The flow reports the
-lead of each SRAM at every corner and the insertion delay and skew of each
-tree.
+corner. The gates of the SRAM clocks (section SRAM clocks) are taken off the
+register tree and driven by a tree of their own from the ``core_clk`` port: a
+BUFx24 root in the middle of the macro row and four BUFx16f buffers along it,
+each driving the clock pins of four gates. Each gate is an ICGx8DC under its
+macro's clock pin and drives that pin alone. The root and part nets run on M6
+and M7 at three times the width and twice the spacing, because their delay is
+mostly wire. The SRAM clock pins must arrive at least 45 ps before the
+register mean at every corner, so that skew rather than delay cells meets the
+SRAM hold, and the address, enable and write-data paths pay for the lead in
+setup. This budget binds the register tree. The SRAM path to the far macros
+crosses about 250 um of the die, and on extracted wires of release 1.1 it
+takes about 115 ps at the fast corner (port 7 ps, root 39 ps, part buffer and
+its wire 49 ps, gate 24 ps, pin wire 4 ps). The register mean at the fast
+corner must therefore be at least about 160 ps, which is about 275 ps at the
+slow corner. The tree stage holds the lead at 75 ps on estimated wires, 30 ps
+above the bound, because extraction gave 26 ps less in a layout that was
+routed to check it. Where the lead falls short, BUFx4f buffers go in series
+between the port and the register tree root. The release 1.1 layout has one,
+and its register tree alone ends 24 ps earlier at the slow corner. The flow
+reports the lead of each SRAM at every corner and the insertion delay and
+skew of each tree.
 
 Clock tree bounds
 ~~~~~~~~~~~~~~~~~

@@ -37,7 +37,7 @@ proc add_clock_buffer {name master_name input_net output_net x y} {
     set dbu [$block getDefUnits]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input_net
+    if {$input_net ne "NULL"} { [$inst findITerm A] connect $input_net }
     [$inst findITerm Y] connect $output_net
     return $inst
 }
@@ -106,67 +106,117 @@ proc balance_clock_roots {early_clock late_clock master bound} {
     puts "Clock: $count buffers in series at the $early_clock root"
 }
 
-# Tap the SRAM clock pins ahead of the register tree
-# A small tree of its own, fed from the clock port beside the register tree's root: one trunk
-# buffer in the middle of the macro row, one buffer for each half, and one at the mouth of each
-# pair's channel. Three stages put the pins well ahead of the registers' eight.
-proc tap_sram_clocks {pins clock master} {
+# Tap the SRAM clock gates ahead of the register tree
+# A small tree of its own, fed from the clock port: a root buffer in the middle of the macro row
+# and SRAM_CLOCK_PARTS buffers along it, each of which drives the clock pins of its share of the
+# gates. Each gate sits under the clock pin of its macro and drives that pin alone. These nets
+# cross most of the die, and their delay is mostly wire, so they are routed wide on the upper
+# clock layers.
+proc tap_sram_clocks {gates clock} {
     set block [ord::get_db_block]
+    set db [ord::get_db]
     set dbu [$block getDefUnits]
+    set gate_master [$db findMaster $::env(SRAM_GATE_CELL)]
+    set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 
-    # Group the pins by channel
-    # The two clock pins of a pair face each other across the channel between the macros.
+    # Put each gate under its macro's clock pin
     set located {}
-    set top_y 1e9
-    foreach iterm $pins {
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} { error "Clock: no shape for [[$iterm getInst] getName]/clk" }
-        lappend located [list [expr {$x / double($dbu)}] $iterm]
-        set box [[$iterm getInst] getBBox]
-        set top_y [expr {min($top_y, [$box yMin] / double($dbu))}]
-    }
-    set channels {}
-    set last_x -1e9
-    foreach entry [lsort -real -index 0 $located] {
-        lassign $entry x iterm
-        if {$x - $last_x > 8.0} { set key [format %.1f $x] }
-        dict lappend channels $key $iterm
-        dict set east $key $x
-        set last_x $x
-    }
-    set keys [lsort -real [dict keys $channels]]
-    set port_net [[$block findBTerm $clock] getNet]
-    set band_y [expr {$top_y - 3.0}]
-
-    # Build the trunk and the two halves
-    set trunk_net [odb::dbNet_create $block sram_clk_trunk]
-    $trunk_net setSigType CLOCK
-    set mid_x [expr {([lindex $keys 0] + [lindex $keys end]) / 2.0}]
-    add_clock_buffer sram_clk_trunk_buf $master $port_net $trunk_net $mid_x $band_y
-    set half [expr {[llength $keys] / 2}]
-    set groups [list [lrange $keys 0 $half-1] [lrange $keys $half end]]
-    set index 0
-    set channel_index 0
-    foreach group $groups {
-        set half_net [odb::dbNet_create $block sram_clk_half_$index]
-        $half_net setSigType CLOCK
-        set half_x [expr {([lindex $group 0] + [lindex $group end]) / 2.0}]
-        add_clock_buffer sram_clk_half_buf_$index $master $trunk_net $half_net $half_x $band_y
-
-        # Drive each channel's two pins from a buffer at its mouth
-        foreach key $group {
-            set channel_x [expr {($key + [dict get $east $key]) / 2.0}]
-            set channel_net [odb::dbNet_create $block sram_clk_channel_[incr channel_index]]
-            $channel_net setSigType CLOCK
-            add_clock_buffer sram_clk_channel_buf_$channel_index $master $half_net $channel_net $channel_x $band_y
-            foreach iterm [dict get $channels $key] {
-                $iterm connect $channel_net
-            }
+    set macro_bottom 1e9
+    foreach gate $gates {
+        set pin ""
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $::env(SRAM_MASTER)} { set pin $iterm }
         }
-        incr index
+        lassign [$pin getAvgXY] found x y
+        set box [[$pin getInst] getBBox]
+        set macro_bottom [expr {min($macro_bottom, [$box yMin] / double($dbu))}]
+        $gate swapMaster $gate_master
+        set width [expr {[$gate_master getWidth] / double($dbu)}]
+        lappend located [list [expr {$x / double($dbu) - $width / 2.0}] $gate]
+    }
+    set gate_y [expr {$macro_bottom - $::env(MACRO_ROWS_HALO_Y) - $row_height}]
+    foreach entry $located {
+        lassign $entry x gate
+        $gate setLocation [expr {round($x * $dbu)}] [expr {round($gate_y * $dbu)}]
+        $gate setPlacementStatus PLACED
+    }
+    set located [lsort -real -index 0 $located]
+
+    # Build the root and the parts
+    set port_net [[$block findBTerm $clock] getNet]
+    set band_y [expr {$gate_y - 2.0}]
+    set root_net [odb::dbNet_create $block sram_clk_root]
+    $root_net setSigType CLOCK
+    set mid_x [expr {([lindex $located 0 0] + [lindex $located end 0]) / 2.0}]
+    add_clock_buffer sram_clk_root_buf $::env(SRAM_ROOT_BUFFER) $port_net $root_net $mid_x $band_y
+    set nets [list $root_net]
+    set count [llength $located]
+    set parts $::env(SRAM_CLOCK_PARTS)
+    for {set part 0} {$part < $parts} {incr part} {
+        set members [lrange $located [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+        set part_net [odb::dbNet_create $block sram_clk_part_$part]
+        $part_net setSigType CLOCK
+        set part_x [expr {([lindex $members 0 0] + [lindex $members end 0]) / 2.0}]
+        add_clock_buffer sram_clk_part_buf_$part $::env(SRAM_CLOCK_BUFFER) $root_net $part_net $part_x $band_y
+        foreach entry $members {
+            [[lindex $entry 1] findITerm CLK] connect $part_net
+        }
+        lappend nets $part_net
     }
     global_connect
-    puts "Clock: [llength $pins] SRAM clock pins tapped in [llength $keys] channels"
+
+    # Route them wide on the upper layers
+    create_ndr -name sram_clock -width $::env(SRAM_CLOCK_WIDTH) -spacing $::env(SRAM_CLOCK_SPACING)
+    foreach net $nets {
+        assign_ndr -ndr sram_clock -net [$net getName]
+    }
+    set_net_routing -layers $::env(SRAM_TRUNK_LAYERS) [lmap net $nets { get_nets [$net getName] }]
+    puts "Clock: [llength $gates] SRAM clock gates tapped from $parts buffers"
+}
+
+# Delay the register trees to keep the SRAM clock lead
+# The SRAM taps and the register trees both start at the clock port. While the smallest lead at
+# the fast corner is below the minimum, one more buffer goes in series between the port and every
+# register tree root, and the SRAM root stays on the port.
+proc hold_sram_lead {clock master minimum} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm $clock] getNet]
+    set dbu [$block getDefUnits]
+    set port_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set count 0
+    while {1} {
+        estimate_parasitics -placement
+        set lead [sram_clock_lead $clock fast]
+        puts [format "Clock: smallest SRAM clock lead at the fast corner %.1f ps" $lead]
+        if {$lead >= $minimum || $count >= 12} break
+        set loads {}
+        foreach iterm [$port_net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "sram_clk_root_buf"} continue
+            lappend loads $iterm
+        }
+        set next_net [odb::dbNet_create $block ${clock}_register_delay_$count]
+        $next_net setSigType CLOCK
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $next_net
+        }
+        set x [expr {[$port_box xMax] / double($dbu) + 1.0 + 1.2 * $count}]
+        set y [expr {[$port_box yMax] / double($dbu) + 3.0}]
+        add_clock_buffer ${clock}_register_delay_buf_$count $master $port_net $next_net $x $y
+        incr count
+    }
+    global_connect
+    puts "Clock: $count buffers in series at the register tree roots of $clock"
+}
+
+# Smallest SRAM clock lead at one corner
+proc sram_clock_lead {clock scene} {
+    set mean [lindex [register_latency $clock $scene] 2]
+    set lead 1e9
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM_MASTER)" *] -filter "name == clk"] {
+        set lead [expr {min($lead, $mean - [clock_arrival $pin $clock $scene])}]
+    }
+    return $lead
 }
 
 # Report the SRAM clock lead

@@ -15,18 +15,22 @@ unset_case_analysis [get_ports scan_en]
 # from M4 up.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
-# Take the SRAM clock pins off the tree
+source [file dirname [info script]]/clock_gates.tcl
+source [file dirname [info script]]/clock_taps.tcl
+
+# Build the branches below the large register gates
+build_gate_branches
+detailed_placement
+
+# Take the SRAM gates off the tree
 # The SRAMs are clocked ahead of the registers to meet their 50 ps hold by skew, so the tree
-# builder must not balance them with the registers. They are tapped again after the tree is built.
-set block [ord::get_db_block]
-set sram_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue
-    set iterm [$inst findITerm clk]
-    lappend sram_pins $iterm
-    $iterm disconnect
+# builder must not balance their gates with the registers. They are tapped again after the tree
+# is built.
+set sram_gates [sram_clock_gates]
+foreach gate $sram_gates {
+    [$gate findITerm CLK] disconnect
 }
-puts "Clock: [llength $sram_pins] SRAM clock pins taken off the tree"
+puts "Clock: [llength $sram_gates] SRAM clock gates taken off the tree"
 
 # Build the register trees
 # core_clk enters at the middle of the south edge, and cfg_clk beside it, so both trees grow from
@@ -46,11 +50,11 @@ estimate_parasitics -placement
 restitch_scan_chains
 save_stage 4_cts_tree
 
-# Tap the SRAM clocks early
+# Tap the SRAM gates and keep their lead
 # The SRAM tree loads the core_clk port, so it is built before cfg_clk is balanced to core_clk.
-source [file dirname [info script]]/clock_taps.tcl
-tap_sram_clocks $sram_pins core_clk $::env(SRAM_CLOCK_BUFFER)
-estimate_parasitics -placement
+tap_sram_clocks $sram_gates core_clk
+detailed_placement
+hold_sram_lead core_clk $::env(CTS_ROOT_DELAY_BUFFER) [expr {$::env(SRAM_CLOCK_LEAD_MIN) + $::env(SRAM_CLOCK_LEAD_MARGIN)}]
 report_sram_clock_lead $::env(OUT)/reports/4_cts_tree_sram_lead.rpt core_clk $::env(SRAM_CLOCK_LEAD_MIN)
 
 # Balance cfg_clk to core_clk

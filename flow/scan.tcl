@@ -236,7 +236,7 @@ proc restitch_scan_chains {} {
     foreach chain [dict keys $tails] {
         [dict get $tails $chain] disconnect
     }
-    remove_dead_repeaters
+    remove_dead_repeaters [dict values $heads]
 
     # Link each strip
     set report [open $::env(OUT)/scan_chains.txt w]
@@ -372,7 +372,8 @@ proc is_repeater {inst} {
 }
 
 # Remove buffers and inverters left without loads
-proc remove_dead_repeaters {} {
+# Nets that are to take a load again, such as the heads of the chains, are kept.
+proc remove_dead_repeaters {{keep {}}} {
     set block [ord::get_db_block]
     set removed 0
     while {1} {
@@ -380,6 +381,7 @@ proc remove_dead_repeaters {} {
         foreach inst [$block getInsts] {
             if {![is_repeater $inst]} continue
             set net [[$inst findITerm Y] getNet]
+            if {$net in $keep} continue
             if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
                 lappend dead $inst
             }
