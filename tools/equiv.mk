@@ -23,8 +23,8 @@ equiv_comma := ,
 # Job file
 # Paths are relative to the real output folder, because the checker refuses inputs in its working
 # folder and any path that passes a link or "..".
-# The reference holds x where the RTL reads past the end of an array, and the netlist may fill
-# it with any value, so x of the RTL is taken as a don't-care. Both clocks are listed and the
+# Every array read of the RTL stays in range, so x of the reference is left free and not taken
+# as a don't-care, which is the stricter claim. Both clocks are listed and the
 # pulse rule is off, so glitches and clock crossings are left to timing and sign-off. Both resets
 # are held for four ticks, one more than the synchronisers need to reset the domains.
 define equiv_job
@@ -35,7 +35,7 @@ define equiv_job
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$(subst $(equiv_space),$(equiv_comma) ,$(patsubst %,'%',$(SLOW_LIB_FILES)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['core_clk', 'cfg_clk']"; \
 	  echo "control_rule: off"; \
