@@ -42,6 +42,7 @@ set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 # Size the core
 # Rows are counted so that the macro row, flush with the top, puts the flipped M4 pins on their
 # tracks (M4 pitch 0.048 from 0.012).
+set summary {}
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
 set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
@@ -57,9 +58,18 @@ for {set candidate [expr {$rows - 4}]} {$candidate <= $rows + 4} {incr candidate
     }
 }
 set rows $best
+
+# Keep the outline of the RTL freeze
+# The specification fixes the die, so later netlists, whose area moves the sizing above by a
+# site or two, take the frozen rows and sites.
+if {$::env(CORE_SITES) ne "" && $::env(CORE_ROWS) ne ""} {
+    lappend summary [format "sized for %d rows of %d sites, held at the frozen %d rows of %d sites" \
+        $rows $sites $::env(CORE_ROWS) $::env(CORE_SITES)]
+    set sites $::env(CORE_SITES)
+    set rows $::env(CORE_ROWS)
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-set summary {}
 lappend summary [format "cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area]
 lappend summary [format "core %.3f x %.3f um (%d rows of %d sites), utilization %.1f%%" \
     $core_width $core_height $rows $sites \
