@@ -98,10 +98,10 @@ registers together.
 
 Balance the chip's clock to the insertion delay below, the mean arrival at
 the registers from the pin, which is the same in both modes. The figures come
-from ``make check-clocks`` on run bfa7 (the flow's extraction). The sign-off
-command's own extraction reads the ``core_clk`` mean about 3 ps later (284.1,
-212.3 and 172.8 ps) and the ``cfg_clk`` mean under 1 ps later (281.2, 207.6
-and 165.8 ps) in the release run.
+from the clock report of run bfa12 of release 1.1 (the flow's
+extraction). Release 1.0 had a ``core_clk`` mean of 280.7, 209.2 and
+170.0 ps at the slow, typical and fast corners, so a chip balanced to 1.0
+must move its taps to this block by 17.8, 9.3 and 4.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -114,46 +114,48 @@ and 165.8 ps) in the release run.
      - Skew (ps)
    * - ``core_clk``, slow
      - 26,660
-     - 267.5
-     - 280.7
-     - 297.8
-     - 30.3
+     - 286.3
+     - 298.5
+     - 317.4
+     - 31.1
    * - ``cfg_clk``, slow
      - 114
-     - 278.8
-     - 280.8
-     - 282.5
-     - 3.7
+     - 296.6
+     - 302.1
+     - 307.6
+     - 11.0
    * - ``core_clk``, typical
      - 26,660
-     - 196.6
-     - 209.2
-     - 223.8
-     - 27.2
+     - 208.7
+     - 218.5
+     - 235.3
+     - 26.7
    * - ``cfg_clk``, typical
      - 114
-     - 204.6
-     - 207.2
-     - 208.0
-     - 3.4
+     - 216.5
+     - 221.7
+     - 226.7
+     - 10.3
    * - ``core_clk``, fast
      - 26,660
-     - 157.9
-     - 170.0
-     - 182.9
-     - 25.1
+     - 164.4
+     - 174.1
+     - 190.4
+     - 26.0
    * - ``cfg_clk``, fast
      - 114
-     - 162.4
-     - 165.3
-     - 167.3
-     - 4.9
+     - 170.1
+     - 175.2
+     - 180.1
+     - 10.0
 
-The SRAM clock pins are clocked from the ``core_clk`` pin by a tree of their
-own, ahead of the register mean by at least 61.3 ps at the fast corner,
-so they need no balancing from the chip. The block's own check bounds the
-register skew at 40 ps and the difference between the two clocks at crossing
-registers at 35 ps (Specification, section Clock tree bounds).
+The SRAM clocks pass a clock gate each, and the gates are clocked from the
+``core_clk`` pin by a tree of their own, ahead of the register mean by at
+least 61.9 ps at the fast corner, so they need no balancing from the chip.
+In the shift mode ``scan_en`` opens the gates and the SRAMs are clocked
+every cycle. The block's own check bounds the register skew at 40 ps and the
+difference between the two clocks at crossing registers at 35 ps
+(Specification, section Clock tree bounds).
 
 Resets
 ------

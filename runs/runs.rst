@@ -95,6 +95,24 @@ Runs
      - 0
      - 339.4 x 169.6
      - 79,379
+   * - Release 1.1 RTL, wider core (bfa10)
+     - GDS
+     - +21.0 (extracted)
+     - 0
+     - +9.1 (extracted)
+     - 0 after repair
+     - 0
+     - 339.6 x 169.6
+     - 79,992
+   * - Release 1.1, frozen outline (bfa12)
+     - GDS
+     - +12.5 (extracted)
+     - 0
+     - +9.3 (extracted)
+     - 0 after repair
+     - 0
+     - 339.4 x 169.6
+     - 79,992
 
 The first two runs are ``make place`` at eight threads with ideal clocks, and
 their hold is read before any clock tree or hold repair. The routed runs are
@@ -425,3 +443,284 @@ the layout sign-off subset (973 s, begun after the final stage at about
 background. The floorplan check of the placement took 225 s there, from
 reading the clock port's net once for each scan flop; commit 3605efd reads
 each net once (24 s on the same DEF).
+
+Release 1.1
+-----------
+
+Release 1.1 gates the SRAM clocks by their selects, gates the lane and norm
+pipeline stages on their valids (``runs/register_gating.rst``), keeps every
+array read in range and rebuilds the clock trees around the gates. Runs bfa8
+to bfa11 share the netlist (79,992 synthesized cells) and placement of this
+RTL, and bfa12 places the same netlist again on the frozen outline. The tree
+trials on the 1.1 placement used an earlier placement of the same gating,
+before the array fixes. Tree-stage trials were made at three to six threads
+on estimated wires and are trials only. The routed runs are ``make final`` at
+eight threads unless noted.
+
+SRAM accesses
+~~~~~~~~~~~~~
+
+The workload run of the locked testbench, with ``tb/power/bfa_sram_accesses.sv``
+compiled beside it (``+test=workload``), counts the edges that pass each
+SRAM's gate. Every macro takes 503 reads and 500 writes in 71,747 cycles
+(1.4%), alike for the sixteen, because the parser writes and the fetch unit
+reads each user's word in turn.
+
+Power
+~~~~~
+
+The sign-off power check's instance table, typical corner, workload run,
+summed by kind of cell (``scripts/power_by_kind.py``). Release 1.0 is the
+release run of layout bfa7, release 1.1 the record run of layout bfa12. The
+sign-off command adds the 2.5 mW for each SRAM that the limits state (40 mW)
+to the table's sum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells, 1.0
+     - mW, 1.0
+     - Cells, 1.1
+     - mW, 1.1
+   * - SRAMs, Liberty
+     - 16
+     - 60.2
+     - 16
+     - 2.9
+   * - Registers
+     - 26,774
+     - 26.3
+     - 26,774
+     - 17.7
+   * - Other logic
+     - 59,015
+     - 15.8
+     - 59,722
+     - 11.8
+   * - Clock tree buffers
+     - 1,746
+     - 10.7
+     - 2,469
+     - 9.9
+   * - Clock gates
+     - 250
+     - 0.4
+     - 332
+     - 0.9
+   * - Hold delay cells
+     - 3,227
+     - 0.1
+     - 2,738
+     - 0.1
+   * - Table total
+     -
+     - 113.7
+     -
+     - 43.3
+   * - Sign-off power, SRAMs at 2.5 mW each added
+     -
+     - 153.7
+     -
+     - 83.3
+
+The SRAM clocks account for 57 mW of the 70 mW saved. The register gates of
+``runs/register_gating.rst`` were estimated at 6.1 mW; registers, other
+logic and clock buffers together fell by 13.4 mW, which also holds the data
+toggles that stop behind the gates. Clock tree buffers count the branch
+buffers below the register gates, which the builder's own buffers of 1.0
+replaced.
+
+Register tree trials
+~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances each clock gate with the time behind it, so the
+deepest gate branch sets the insertion delay of the whole tree. With the
+gates taken off (trial e10 on the 1.0 placement) the 9,065 free registers
+alone got a tree of four stages and 194.5 ps mean at SS, against 281.2 ps with
+them. The trials below aimed at the 220 ps target by changing what the gates
+see. Latency is the register mean at SS on estimated wires at the tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Placement
+     - Change
+     - Mean at SS (ps)
+     - Skew at SS (ps)
+   * - e2
+     - 1.0
+     - none (release 1.0 settings)
+     - 281.2
+     - 24.7
+   * - e4, e6
+     - 1.0
+     - longest buffer distance 150 or 250 um, rule on every level
+     - 279.8, 270.2
+     - 25.3, 28.0
+   * - e7, e8, e9
+     - 1.0
+     - slew aim scaled by 1.2; BUFx12f to BUFx24 only; leaves of 64 in 60 um with a 70 ps aim
+     - 285.4, 299.8, 284.0
+     - 26.6, 37.8, 22.7
+   * - e3
+     - 1.0
+     - gates of more than 96 registers drive a level of buffers, built first
+     - 270.2
+     - 28.0
+   * - e1, e12
+     - 1.0
+     - gates on a tree of their own beside the free registers
+     - 300.1, 284.6
+     - 393.0, 394.5
+   * - e13, e14
+     - 1.1
+     - gates marked as leaves of the tree
+     - 480.4, 667.7
+     - 393.0, 505.9
+   * - hand taps (six runs)
+     - 1.1
+     - builder's tree for the free registers, gates grouped under tap and
+       trunk buffers hung on its first level, free branches delayed
+     - 268 to 309
+     - 175 to 505
+   * - a1, a2
+     - 1.1
+     - gates hung straight on the builder's last two levels
+     - 645.4, 591.8
+     - 707.1, 647.7
+   * - bfa8 tree
+     - 1.1
+     - builder alone
+     - 322.9
+     - 30.9
+   * - p1 (chosen), p2, p3
+     - 1.1
+     - branches built first for gates of more than 64 registers or wider
+       than 40 um; p2 with leaves of 64 in 60 um; p3 with 96 and 60 um
+     - 259.0, 282.0, 284.5
+     - 23.2, 29.9, 36.6
+
+Every hand-built gate trunk failed the same way. The first level of the
+builder's tree then drove the trunks as well, its stage grew from about 45 to
+75 ps, and gates whose registers spread over 100 um or more (the formatter's
+``sounding_q``, the banks' group registers) sat 150 to 250 ps late, where
+slew repair had also put BUFx2 cells into their long nets. Spreading the
+branch buffers by place and moving the gate to the middle of its registers
+fixed the slew but not the extra stage, and the two sides of the tree stayed
+35 to 50 ps apart before delay buffers evened them at the latest group.
+
+SRAM tree trials
+~~~~~~~~~~~~~~~~
+
+Each trial taps the sixteen SRAM gates of run bfa8 (later bfa9) after the
+register tree. Arrival is that of the SRAM clock pins at FF on estimated
+wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Structure
+     - SRAM pins at FF (ps)
+   * - a
+     - BUFx24 root beside the port, two BUFx16f halves, M6 and M7
+     - 125.2 to 140.7
+   * - b
+     - root in the middle of the macro row, two BUFx24 halves
+     - 112.3 to 121.1
+   * - c
+     - root in the middle of the row, four BUFx16f parts
+     - 104.1 to 114.3
+   * - d (chosen)
+     - c, with three times the width and twice the spacing
+     - 98.0 to 102.0
+   * - e, f
+     - d with a BUFx24 beside the port ahead of the root; f also with BUFx24 parts
+     - 104.5 to 108.6, 107.4 to 111.7
+   * - g
+     - d with eight parts
+     - 100.5 to 108.8
+   * - h
+     - d with five times the width
+     - 97.0 to 99.8
+
+The path is mostly wire: the far macros lie about 250 um from the pin. Run
+bfa9 took tree p1 and SRAM tree d to GDS with the lead held at 50 ps on
+estimated wires. It met every other figure (``core_clk`` 259.8 ps mean at SS)
+but left the lead at 41.2 ps at FF on extracted wires, 26.2 ps below the
+estimate: the register mean fell by 13.7 ps and the SRAM path rose by
+12.5 ps. Run bfa10 holds the lead at 75 ps on estimated wires, which put one
+BUFx4f in series at the register tree root.
+
+Routed runs
+~~~~~~~~~~~
+
+Each run is ``make final``, read on the flow's extraction
+(``reports/6_final_*.rpt``). Hold-repair cells are those that the three hold
+repairs inserted (tree, global route, ECO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - ``core_clk`` mean at SS, skew (ps)
+     - SRAM lead at FF (ps)
+     - Setup at SS, hold at FF (ps)
+     - Hold-repair cells
+   * - bfa7 (release 1.0)
+     - builder, SRAM pins tapped
+     - 280.8, 30.4
+     - 61.3
+     - +22.1, +9.2
+     - 3,460
+   * - bfa8
+     - builder alone
+     - 307.5, 27.5
+     - 72.1
+     - +15.0, +8.0
+     - 3,035
+   * - bfa9
+     - branches first, lead held at 50 ps estimated
+     - 259.8, 24.5
+     - 41.2 (misses 45)
+     - +29.6, +8.8
+     - 2,645
+   * - bfa10
+     - bfa9 with the lead held at 75 ps estimated (one root buffer)
+     - 283.4, 23.9
+     - 51.9
+     - +21.0, +9.1
+     - 2,860
+   * - bfa11 (six threads)
+     - bfa10 with a hold margin of 3 ps before routing
+     - 283.1, 23.3
+     - 51.6
+     - +16.4, +9.0
+     - 2,737
+   * - bfa12 (release 1.1)
+     - bfa10 on the frozen outline
+     - 298.5, 31.1
+     - 61.9
+     - +12.5, +9.3
+     - 3,114
+
+Runs bfa8 to bfa11 had a core two sites wider than the frozen outline,
+because the larger netlist sized it so, and the whole sign-off would have
+failed the die goal (59,792 um2 against 59,774). The floorplan now holds the
+frozen rows and sites, and run bfa12 is the layout of release 1.1. Its
+placement differs, and the same clock step gave a tree 15 ps deeper at SS,
+a root buffer that left the lead 17 ps above its bound at FF, 254 more
+hold-repair cells and 8.5 ps less setup slack on the flow's extraction than
+bfa10. Sign-off read setup and hold of bfa10 at +26.0 and +9.1 ps.
+
+The two targets of release 1.1 on the tree stay open in ``signoff/pending``
+with these figures. The SRAM clock lead binds the insertion delay: the SRAM
+path takes about 115 ps at FF on extracted wires (bfa9: pin 7 ps, root
+39 ps, part buffer and its wire 49 ps, gate 24 ps, pin wire 4 ps), so the
+register mean at FF must be about 160 ps. Without the root buffer the
+register tree of bfa9 left the lead 3.8 ps short. A delay element finer than
+BUFx4f at the root, or a lead held on extracted wires in the ECO stage, would
+take back most of the 17 ps of surplus lead in bfa12. Neither was tried.
