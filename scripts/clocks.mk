@@ -45,10 +45,11 @@ check-clocks: $(call clock_reports,$(CLOCK_DIR),$(CLOCK_MODES),$(CLOCK_CORNERS))
 	$(call run_check,check-clocks,$(CLOCK_DIR)/check.log,^CLOCKS PASS,\
 	    $(call clock_summary,$(CLOCK_DIR),$(CLOCK_DEF),$(CLOCK_MODES),$(CLOCK_CORNERS)))
 
-# Show that the check fails on a copy in which one core_clk leaf buffer is a weak cell
-# One session at the slow corner is enough to see the skew fail.
+# Show that the check fails on a copy in which one core_clk leaf buffer is a delay cell
+# One session at the slow corner is enough to see the skew fail. A weak buffer is not enough:
+# on a leaf with few registers BUFx2 moved the latest register by 3 ps only.
 CLOCK_FAULT_DIR := $(CHECKS)/clocks_fault
-CLOCK_FAULT_CELL ?= BUFx2_ASAP7_75t_L
+CLOCK_FAULT_CELL ?= HB4xp67_ASAP7_75t_L
 CLOCK_FAULT_DEF := $(CLOCK_FAULT_DIR)/weak_leaf.def
 
 $(CLOCK_FAULT_DEF): FORCE
