@@ -207,18 +207,18 @@ which run north to south over the die. Connect the chip's grid to them from
 above. The block's own grid runs M1 and M2 rails, M5 and M6 straps with a
 macro grid over the SRAMs, M7 straps that feed M8, and M8 and M9 straps.
 
-The block draws 153.7 mW on the sign-off workload at 1.35 GHz (the
-sign-off record of run bfa7): 100.2 mW in the sixteen SRAMs, 11.2 mW in the
-clock network and 2.3 mW of leakage at the typical corner. The SRAM figure is
-an estimate from their Liberty and the 2.5 mW for every SRAM that the
-specification counts, and glitch power is left out.
+The block draws 83.3 mW on the sign-off workload at 1.35 GHz (release run of
+release 1.1, layout bfa12), against 153.7 mW in release 1.0: 42.9 mW in the
+sixteen SRAMs, 10.8 mW in the clock network and 2.3 mW of leakage at the
+typical corner. The SRAM figure is an estimate from their Liberty, which
+now sees each macro clocked on its accesses alone (2.9 mW), and the 2.5 mW for
+every SRAM that the specification counts. Glitch power is left out.
 
 The static drop inside the block at that power, with the supplies ideal at the
-M9 pins, is 1.24% (8.66 mV) on ``VDD`` and 1.09% (7.64 mV) on ``VSS`` (release
-run), both at clock leaf buffers near the south edge at x = 119.3 um (y = 4.6
-and 15.1 um), below the middle of the logic band. The specification allows 3%
-on each rail from the bumps to the cells, so 1.76% of the 3% remains for the
-chip's grid and bumps on the worst rail.
+M9 pins, is 0.94% (6.55 mV) on ``VDD`` and 0.80% (5.60 mV) on ``VSS``
+(release run), both at a clock leaf buffer at (221.1, 53.7) um in the logic
+band. The specification allows 3% on each rail from the bumps to the cells,
+so 2.06% of the 3% remains for the chip's grid and bumps on the worst rail.
 
 Scan
 ----
@@ -444,52 +444,42 @@ with the worst endpoint slack of the register's D and SI pins in the sign-off
 timing of the same mode and corner. It fails where a functional figure
 differs by more than 1 ps, and ``make accumulator-compare-fault`` shows it
 failing on a figure moved by 2 ps and on a missing session. ``make signoff``
-runs both once the sign-off command ends. In the release run every one of the
-192 figures agreed, the functional ones to 0.000 ps:
+runs both once the sign-off command ends. In the release run of release 1.1
+every functional figure of the 192 agreed to 0.000 ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner
      - Setup, report = sign-off (ps)
-     - Hold, report (ps)
-     - Hold, sign-off (ps)
+     - Hold, report = sign-off (ps)
    * - functional, slow
-     - 69.730
-     - 29.805
-     - 29.805
+     - 57.158
+     - 31.876
    * - functional, typical
-     - 216.807
-     - 17.266
-     - 17.266
+     - 246.860
+     - 20.317
    * - functional, fast
-     - 245.063
-     - 11.500
-     - 11.500
-   * - shift, fast
-     - (shift setup within 0.4 ps)
-     - 11.500
-     - 11.500
+     - 347.992
+     - 13.211
 
-In the shift mode the largest difference of any register was 0.96 ps (hold at
-the fast corner). The sign-off command times the clock gates from its own copy
-of the cell Liberty without the ``when`` condition on the falling CLK to GCLK
-arc, so on a layout whose worst shift hold path starts behind a clock gate
-the report can read more slack than sign-off. On the earlier layout "M7
-straps, fixed RTL" that reached 13.8 ps, which is why only the functional
-mode must agree. The worst figures at typical and fast setup are set by the
-budget of a scan input port (``scan_in[4]``), not by the accumulator logic.
-With the flow's own ``6_final.spef`` the report reads a few ps less setup at
-the slow corner (65.2 against 69.7 ps), because sign-off extracts the layout
-again with its own via resistances.
+In the shift mode the report read up to 17.4 ps more setup and 4.9 ps more
+hold than sign-off, on the lane 1 accumulators of engine 0. The sign-off
+command times the clock gates from its own copy of the cell Liberty without
+the ``when`` condition on the falling CLK to GCLK arc, and in release 1.1 the
+lane stages that feed the accumulators hang behind clock gates, so in the
+shift mode the report can read more slack than sign-off. That is why only
+the functional mode must agree. With the flow's own ``6_final.spef`` the
+report reads a few ps less setup at the slow corner (52.7 against 57.2 ps),
+because sign-off extracts the layout again with its own via resistances.
 
 What was checked and what was not
 ---------------------------------
 
-Checked, on the layout of release 1.0:
+Checked, on the layout of release 1.1:
 
 - The whole sign-off command with ``--release`` (Sign-off runs, section
-  Release 1.0):
+  Release 1.1):
   bench, coverage and mutants on the RTL, the bench on the synthesized and
   final netlists, equivalence and RTL checks, crossings, placement, grid,
   routing, power, static IR drop, DRC on the windows that the command samples,
@@ -499,8 +489,11 @@ Checked, on the layout of release 1.0:
   chains on the final netlist, the floorplan and the chains' clock leaf order,
   the lane accumulator report and its agreement with the sign-off timing, the
   clock tree bounds, the SLVT share, the four-state outputs after reset and
-  the equivalence of the routed netlist, each with a fault target that was
-  seen to fail.
+  the equivalence of the routed netlist, the SRAM stale-read assertion and the
+  ``FLUSH`` case and edge bench, each with a fault target that was seen to
+  fail. The clock report's fault target passed its broken input in the
+  release run and was made stronger afterwards (Sign-off runs, section
+  Release 1.1).
 - The views, read back with the open tools, and the Liberty against the
   block's own timing at ten ports within 2 ps.
 
@@ -514,7 +507,7 @@ Not checked:
   and the shift-mode read-back of the gated registers, which the open timer
   cannot clock with ``scan_en`` held (the views record says so).
 - The accumulator report's agreement with sign-off in the shift mode is
-  shown, not required, for the reason given above (within 0.96 ps here).
+  shown, not required, for the reason given above.
 - The GDS against a DRC deck outside the sampled windows, and device-level
   LVS, for which ASAP7 has no deck.
 - Glitch power, and power at corners other than the typical one.

@@ -1,6 +1,121 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of Mender-BFA lowers the block's power on the sign-off workload
+from 153.7 mW to 83.3 mW. It keeps the function, the outline, the ports and
+every sign-off bar of release 1.0, and the testbench is the same, byte for
+byte, as the one that judged 1.0. It is layout run bfa12 (Runs, section
+Release 1.1), built from commit 21661c3 and judged by ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean checkout of that commit, with the build folder that held that
+layout: SIGNOFF PASS (29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults), and every own check of ``make signoff``
+passed except the clock report's fault target, whose broken input was too
+weak and was made stronger afterwards (commit 4f8a5d1). The sign-off runs (section Release 1.1) hold the
+verdict and its figures.
+
+What changed
+~~~~~~~~~~~~
+
+- Each SRAM's clock passes a clock gate of its own, enabled by the request
+  register that drives the macro's ``ce_in``, so a macro is clocked on its
+  1,003 accesses in the 71,747 cycles of the workload and not on every
+  cycle. An assertion beside each pair checks that read data is taken only
+  after a read that reached the macro. The gates are ICGx8DC cells under the
+  macros' clock pins, driven by a tree of their own from the ``core_clk``
+  pin.
+- The lane and norm pipeline stages load through 66 new clock gates, enabled
+  by the valids of their stages. The lane accumulators stay on the free
+  clock as single-stage loops.
+- Register clock gates of more than 64 registers, or wider than 40 um, drive
+  one level of buffers that the layout builds before the clock tree.
+- Every array read of the RTL stays in range, and the equivalence check now
+  leaves x of the RTL free.
+- The interface document states the outcome of ``FLUSH`` at a report
+  boundary, tested by a new case and a new bench, and that outputs with their
+  valid low carry any value.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 20 24
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Source of 1.1
+   * - Setup slack at SS, both modes
+     - +28.3 ps
+     - +19.1 ps
+     - release run
+   * - Hold slack at FF, both modes
+     - +9.0 ps
+     - +9.1 ps
+     - release run
+   * - Power on the workload
+     - 153.7 mW
+     - 83.3 mW, SRAMs estimated
+     - release run
+   * - SRAM clock power (Liberty)
+     - 60.2 mW
+     - 2.9 mW
+     - record run of bfa12
+   * - ``core_clk`` insertion delay at SS (mean), skew
+     - 280.7 ps, 30.3 ps
+     - 298.5 ps, 31.1 ps
+     - clock report
+   * - SRAM clock lead at FF
+     - 61.3 ps
+     - 61.9 ps
+     - clock report
+   * - Static IR drop, VDD and VSS
+     - 1.24%, 1.09%
+     - 0.94%, 0.80%
+     - release run
+   * - Hold-repair cells
+     - 3,460
+     - 3,114
+     - flow
+   * - Cells
+     - 79,363 synthesized, 91,012 placed
+     - 79,992 synthesized, 92,035 placed
+     - flow
+   * - Clock gates
+     - 250
+     - 332 (16 for the SRAMs)
+     - synthesis
+   * - Die
+     - 343.764 x 173.880 um
+     - same
+     - release run
+
+Known limits
+~~~~~~~~~~~~
+
+- The ``core_clk`` insertion delay is 298.5 ps at SS, against a target
+  of 220 ps. The SRAM clock lead of 45 ps binds it, since the SRAM clock path
+  crosses about 250 um of the die (``signoff/pending``, row clock-insertion).
+- Hold repair adds 3,114 cells, against a target of 2,500
+  (``signoff/pending``, row hold-repair-cells).
+- In the shift mode the SRAM clocks run every cycle and the macros' contents
+  are not kept through a scan test.
+- Control mutant 110 survived the release run's draw and has no test yet.
+- The SRAM has a typical-corner view only. Every figure on a path through an
+  SRAM, and the SRAM power, is an estimate with a 10% derate.
+- The open timer cannot clock the gated registers in the shift mode with
+  ``scan_en`` held, so the shift read-back of the views leaves them out, and
+  the accumulator report must agree with the sign-off timing in the
+  functional mode only.
+- The sign-off DRC runs the deck on the windows that the command samples;
+  four further draws were run on this layout (Sign-off runs, section Release
+  1.1).
+
+Release 1.0 is rebuilt by ``make final`` in a checkout of commit f0ab53a.
+
 Release 1.0
 -----------
 

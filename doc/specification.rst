@@ -470,7 +470,7 @@ directly when it has at most 64 of them within 40 um, which an ICGx8DC drives
 within the slew limit (ICGx4 up to 24 registers). A larger or wider gate is
 sized to ICGx8DC, moved to the middle of its registers and drives BUFx12f
 buffers, each with a share of at most 64 registers within 40 um. In the
-layout of release 1.1, 148 gates have such a branch, with 594 buffers. Left to
+layout of release 1.1, 134 gates have such a branch, with 523 buffers. Left to
 the builder, the same gates got two or three levels below them, and the tree
 stage measured 313 to 343 ps at the slow corner, against 258 to 280 ps with
 the branches built first. The gates are sized in the layout, not in the RTL
@@ -504,7 +504,8 @@ slow corner. The tree stage holds the lead at 75 ps on estimated wires, 30 ps
 above the bound, because extraction gave 26 ps less in a layout that was
 routed to check it. Where the lead falls short, BUFx4f buffers go in series
 between the port and the register tree root. The release 1.1 layout has one,
-and its register tree alone ends 24 ps earlier at the slow corner. The flow
+which leaves the lead at 61.9 ps at the fast corner, and a mean insertion
+delay of 298.5 ps at the slow corner against the 220 ps aimed at. The flow
 reports the lead of each SRAM at every corner and the insertion delay and
 skew of each tree.
 

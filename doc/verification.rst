@@ -664,7 +664,12 @@ and passed.
      - 14 of 20
      -
 
-Two control mutants survive, and no test can catch either.
+In the release run of release 1.1 the draw again left two control survivors,
+102 and a new one, 110, while 99 was caught. Mutant 110 inverts bit 1 of
+``sd_count`` in engine 1 (``rtl/bfa_engine.sv``, line 260). It was not
+analysed and no test was added for it before the release; it stands as a
+listed miss. Of release 1.0's two survivors, described below, no test can
+catch either.
 
 Mutant 102 inverts the constant that the ``FINISH`` state of ``bfa_parser``
 gives ``next_state_valid`` while a read of the delta SNR is still in flight.

@@ -5,6 +5,141 @@ The whole runs are ``signoff run signoff/bfa.toml``, in the ``func`` and
 ``shift`` modes at every corner that the limits name, on the final DEF, GDS
 and netlist of ``make final``.
 
+Release 1.1
+-----------
+
+Release 1.1 is layout run bfa12 (``runs/runs.rst``, section Release 1.1),
+judged by ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
+21661c3 with ``build/`` linked to the build folder that held that layout (the
+sign-off command at ``-j 6`` beside the own checks at four threads, started
+at 08:06 and ended by 09:50, beside two of the further DRC draws below).
+Every stage's inputs had the same content, so no stage ran again but the GDS
+merge. The testbench was the locked one, and ``signoff/pending`` held the two
+rows of the project's own targets, which the command does not judge.
+Verdict::
+
+   SIGNOFF PASS bfa: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup_slack_ns (both modes, every corner; SS)
+     - +0.0283
+     - +0.0191
+   * - hold_slack_ns (FF)
+     - +0.0090
+     - +0.0091
+   * - power_mw (clock, SRAMs with the limits' 2.5 mW each)
+     - 153.7 (11.2, 100.2)
+     - 83.3 (10.8, 42.9)
+   * - ir_drop_pct, VDD and VSS
+     - 1.24 and 1.09
+     - 0.94 (6.55 mV) and 0.80 (5.60 mV)
+   * - utilisation_pct, placed_cells
+     - 68.5, 91,012
+     - 69.0, 92,035
+   * - wire_length_um
+     - 854,777
+     - 873,053
+   * - drc_violations, router_violations
+     - 0, 0
+     - 0, 0
+   * - lines_percent, branches_percent
+     - 99.87, 99.83
+     - 99.87, 99.83
+   * - mutants_percent, control_mutants_percent
+     - 100 (30 of 30), 90 (18 of 20)
+     - 100 (30 of 30), 90 (18 of 20)
+   * - clock_arrival core_clk, cfg_clk at SS (ns)
+     - 0.2841, 0.2812
+     - 0.3028, 0.3031
+   * - clock_skew_ns, clock_slew_ps
+     -
+     - 0.0322, 35.5
+   * - die_area_um2 (goal at most 59,774)
+     - 59,773.7
+     - 59,773.7
+
+From the report::
+
+   PASS  ir           2 of 2 items passed, 3653 s
+   drop/VDD  0.93643 % (at most 3), 6.55 mV at clkbuf_leaf_7_core_clk (221.076, 53.73)
+   drop/VSS  0.80043 % (at most 3), 5.6 mV at clkbuf_leaf_7_core_clk (221.076, 54)
+   PASS  drc          3 of 3 items passed, 5188 s
+         note: the deck ran on 126 of the die's 630 windows; --seed draws others
+   PASS  record       18 of 18 items passed, 0 s
+
+The record check compared the run with the figures that the record run
+(``--only design,size,placement,routing,slack,power,constrained,exceptions,sdc
+--record``, 33 min) had written for the same layout. Setup fell from +28.3 to
++19.1 ps: the worst paths are now multiplier stages inside the lanes and the
+norm, on clocks behind the new gates, and the tree of release 1.1 is deeper
+(Runs, section Release 1.1). Hold stayed at +9.1 ps. Both keep the margins
+for chip timing.
+
+The own checks of the same ``make signoff``: the floorplan and chain leaf
+order with both fault targets, the accumulator report (16 single stages,
+worst setup +52.7 ps at SS and hold +13.8 ps at FF on the flow's SPEF) and
+its fault target, its comparison with the sign-off timing (192 figures, the
+functional ones equal to 0.000 ps: setup +57.2 ps at SS, hold +13.2 ps at
+FF) and that comparison's fault target, the clock report (both modes, every
+corner: ``core_clk`` 298.6 ps mean at SS, skew 31.0 ps, crossing 13.4 ps),
+the scan flush, SLVT share, four-state outputs, SRAM stale-read assertion,
+``FLUSH`` case and edge bench and equivalence of the routed netlist with
+their fault targets, the views with their read-back and fault target, and
+the picture in ``runs/bfa_route.png``. One own check failed::
+
+   check-clocks-fault: FAIL, the check passed the broken input
+
+Its broken copy replaced the first BUFx12f leaf buffer of ``core_clk`` by
+BUFx2, which on this tree's leaf of few registers left the skew at 33.7 ps,
+inside the 40 ps bound, so the check rightly passed. Commit 4f8a5d1 puts an
+HB4xp67 delay cell there instead, and ``make check-clocks-fault`` on the
+same layout then failed as it must (skew 112.8 ps). The whole run was not
+repeated for it. In the shift mode the accumulator report read up to 17.4 ps
+more setup and 4.9 ps more hold than sign-off, for the reason that the
+integration notes give, and only the functional mode must agree.
+
+Further DRC draws
+~~~~~~~~~~~~~~~~~
+
+The deck sampled 126 of the die's 630 windows in the release run. Four more
+draws were run on the same layout, each with ``signoff run signoff/bfa.toml
+--only drc --seed N --out build/so-drc12-sN -j 2``. The command reports the
+count of windows and the verdict, not which windows it drew, so the overlap
+between draws is not known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Verdict
+     - Markers in the stock rules, not judged
+     - Time
+   * - release run
+     - 126 of 630
+     - pass, 0 violations
+     - 79,174
+     - 5,188 s at -j 6
+   * - seed 1
+     - 126 of 630
+     - pass, 0 violations
+     - 76,880
+     - 3,636 s at -j 2
+   * - seed 2
+     - 126 of 630
+     - pass, 0 violations
+     - 77,444
+     - 3,614 s at -j 2
+@SEEDS@
+
+No marker was found, so no fix followed.
+
 Release 1.0
 -----------
 
