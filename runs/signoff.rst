@@ -136,7 +136,16 @@ between draws is not known.
      - pass, 0 violations
      - 77,444
      - 3,614 s at -j 2
-@SEEDS@
+   * - seed 3
+     - 126 of 630
+     - pass, 0 violations
+     - 76,626
+     - 4,828 s at -j 2
+   * - seed 4
+     - 126 of 630
+     - pass, 0 violations
+     - 76,920
+     - 4,912 s at -j 2
 
 No marker was found, so no fix followed.
 
