@@ -149,6 +149,10 @@ between draws is not known.
 
 No marker was found, so no fix followed.
 
+A CI run of commit 91c6bce in a clean clone with an empty HOME built the
+layout from nothing, and its ``6_final.def`` equals that of layout bfa12
+byte for byte, so the release layout is rebuilt from the repository.
+
 Release 1.0
 -----------
 

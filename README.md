@@ -51,7 +51,7 @@ extracts the layout again, and the own checks that the row names.
 
 ## Using it
 
-    .ci/run                         # the project's test, as CI runs it
+    .ci/run                         # the project's test, as CI runs it (24 steps, 31 minutes, commit 91c6bce)
     make final                      # full-size flow to GDS (about 15 minutes at eight threads)
     make signoff                    # sign-off command beside every own check, its fault target,
                                     # the clock and accumulator reports and the views
@@ -131,7 +131,9 @@ and sites (`CORE_ROWS`, `CORE_SITES`). The macro row is 307.520 um wide, so
   die's windows. Four further draws were run on the 1.1 layout
   (`runs/signoff.rst`, section Release 1.1).
 - The release was judged on the layout in the shared build folder, which a
-  clean checkout reuses when every stage's inputs have the same content.
+  clean checkout reuses when every stage's inputs have the same content. A
+  CI run of commit 91c6bce built the layout from nothing, and its
+  `6_final.def` equals that of bfa12 byte for byte.
 - Control mutant 110 (bit 1 of `sd_count` in engine 1 inverted) survived the
   release run's draw and has no test yet (`doc/verification.rst`).
 - A few orderings at the interfaces stay untested; `doc/verification.rst`
