@@ -665,21 +665,41 @@ and passed.
      -
 
 In the release run of release 1.1 the draw again left two control survivors,
-102 and a new one, 110, while 99 was caught. Mutant 110 inverts bit 1 of
-``sd_count`` in engine 1 (``rtl/bfa_engine.sv``, line 260). It was not
-analysed and no test was added for it before the release; it stands as a
-listed miss. Of release 1.0's two survivors, described below, no test can
-catch either.
+102 and a new one, 110, while 99 was caught. The mutant check of the same RTL
+run again on its own (``--only mutants``, ``-j 4``) drew the same mutants and
+left the same two. No test can catch either: each was proved to change no
+output. The sign-off command's own proof works on the whole block and did not
+decide them in its time, so ``make prove-mutants`` proves each on its own
+module with Yosys, and ``make prove-mutants-fault`` shows each proof rejecting
+a change that does alter the function. Both targets run in CI
+(``scripts/prove_mutant.py`` writes the mutated copy and the proof script).
+In both proofs the clock-gate cell is read as a wire; each proof compares
+register inputs and gate enables within one cycle, or logic on the free clock
+only, so the gating does not enter it.
+
+Mutant 110 inverts the output of bit 1 of the register ``sd_count`` in engine
+1 (``rtl/bfa_engine.sv``, line 260), so every reader sees ``sd_count ^ 2``.
+The count times the eight cycles of a side-port read: from 0 the unchanged
+register reads 0 to 7 and the mutant reads 2, 1, 0, 3, 6, 5, 4 and 7, so
+``sd_active`` falls in the same cycle. The proof cuts ``sd_count``,
+``sd_active`` and the logic between them out of the flattened engine as one
+module (Yosys ``submod``), requires its only inputs to be ``clk``, ``rst_n``
+and ``side_go`` and its only output ``sd_active``, so that nothing else reads
+``sd_count``, and proves the cut-out equal to the same cut of the mutant from
+their reset state of zeros for every input sequence (``miter`` and ``sat
+-tempinduct``; induction length 8). The broken input inverts bit 0, which
+shortens the count to four cycles, and the proof fails.
 
 Mutant 102 inverts the constant that the ``FINISH`` state of ``bfa_parser``
 gives ``next_state_valid`` while a read of the delta SNR is still in flight.
 The state register then loads ``next_state``, which is ``FINISH`` in that
-state, so nothing changes. The sign-off command's proof did not decide it in
-its time. An equivalence check of ``bfa_parser`` against a copy with this
-change (Yosys ``equiv_make`` and ``equiv_simple``, the clock-gate cell
-modelled as a gate) proved every register input and every output of the
-parser equal, with only ``next_state_valid`` itself left out of the
-comparison.
+state, so nothing changes. The proof pairs every wire and register input of
+the parser and of its mutant by name, except ``next_state_valid`` itself, and
+proves all 2,362 pairs equal (``equiv_make``, ``equiv_struct``,
+``equiv_simple``): with equal registers and inputs, every register input,
+gate enable and output is equal in the next cycle, so the two stay equal from
+their common reset. The broken input never leaves ``FINISH``, and 7 pairs
+remain unproven.
 
 Mutant 99 drops the reset of ``token_q`` in ``bfa_membank``. After a core
 reset both banks are empty, and a bank's token is read in three places
@@ -687,7 +707,7 @@ only: ``STATUS`` while the bank loads, the fetch unit while it is read, and
 the last closed token when it closes. Each of these needs the bank to have
 opened, which loads the token of the report's header. The reset value is
 therefore never seen at the pins. This was reasoned from the RTL and was not
-proved.
+proved. The release draw of 1.1 caught it.
 
 What is not covered
 -------------------

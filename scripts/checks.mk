@@ -4,7 +4,8 @@ CHECKS ?= build/checks
 CHECK_TIMEOUT ?= 1800
 
 .PHONY: check-xprop check-xprop-fault check-sram-read check-sram-read-fault check-scan check-scan-fault check-slvt check-slvt-fault scan-netlist \
-    check-flush check-flush-fault check-flush-case check-flush-case-fault check-flush-edge check-flush-edge-fault
+    check-flush check-flush-fault check-flush-case check-flush-case-fault check-flush-edge check-flush-edge-fault \
+    prove-mutants prove-mutants-fault
 
 # Run a check, keep its log and end with one verdict line
 # Arguments: name, log, line that a pass prints, command.
@@ -172,3 +173,23 @@ check-flush-edge-fault:
 	@printf '%s\n' $(addprefix $(FLUSH_DIR)/edge_fault/,$(RTL_FILES)) $(FLUSH_MODELS) tb/flush/bfa_flush_tb.sv \
 	    > $(FLUSH_DIR)/edge_fault/files.f
 	$(call expect_failure,check-flush-edge-fault,$(FLUSH_DIR)/edge_fault/sim.log,^FLUSH EDGE FAIL,$(CHECK_SIM) $(FLUSH_DIR)/edge_fault/files.f)
+
+# Prove the two control mutants that survive the sign-off draw equal to the RTL
+# The sign-off command's own proof does not decide them in its time (Verification, section
+# Mutants). Each proof writes the mutant's change into a copy of its module and proves the copy
+# equal to the RTL with Yosys; the fault target writes a change that alters the function in its
+# place, which each proof must reject.
+MUTANT_DIR := $(CHECKS)/mutants
+SURVIVORS := 102 110
+YOSYS ?= yosys
+
+prove-mutants:
+	@status=0; for m in $(SURVIVORS); do \
+	    python3 scripts/prove_mutant.py $$m --yosys $(YOSYS) --work $(MUTANT_DIR)/$$m || status=1; done; \
+	if [ $$status -eq 0 ]; then echo "prove-mutants: PASS"; else echo "prove-mutants: FAIL"; exit 1; fi
+
+prove-mutants-fault:
+	$(call expect_failure,prove-mutants-fault,$(MUTANT_DIR)/fault_102.log,FAIL. mutant 102 (broken input) was not proved equal,\
+	    python3 scripts/prove_mutant.py 102 --fault --yosys $(YOSYS) --work $(MUTANT_DIR)/fault_102)
+	$(call expect_failure,prove-mutants-fault,$(MUTANT_DIR)/fault_110.log,FAIL. mutant 110 (broken input) was not proved equal,\
+	    python3 scripts/prove_mutant.py 110 --fault --yosys $(YOSYS) --work $(MUTANT_DIR)/fault_110)

@@ -42,7 +42,7 @@ clock report, whose broken input was too weak; it was made stronger in commit
 | Static IR drop | at most 3% per rail | VDD 1.24%, VSS 1.09% | VDD 0.94%, VSS 0.80% (6.55 and 5.60 mV) | release sign-off |
 | Router DRC, DRC, LVS | locked limits | 0 markers; pass | 0 markers; pass | release sign-off |
 | Line and branch coverage | 90% | 99.87%, 99.83% | 99.87%, 99.83% | release sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | release sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | 30 of 30, 18 of 20; both survivors proved to change no output | release sign-off; `make prove-mutants` |
 
 "Flow" figures come from `make final` at eight threads on the named run,
 read on the flow's own extraction. "Release" figures come from `make signoff
@@ -60,6 +60,7 @@ extracts the layout again, and the own checks that the row names.
     make early check-floorplan      # early sign-off and floorplan check of the placement
     make bench-engine               # engine unit bench
     make check-sram-read check-flush  # SRAM stale-read assertion, FLUSH at a report boundary
+    make prove-mutants prove-mutants-fault  # the two surviving mutants proved equal to the RTL
     python3 model/cases.py          # regenerate the test cases from the model
     signoff run signoff/bfa.toml --only lock,design,bench
 
@@ -82,6 +83,7 @@ Where each check runs:
 | SLVT share, four-state outputs | yes | yes, with their fault targets |
 | Engine unit bench | yes | no |
 | SRAM stale-read assertion (unit bench), FLUSH case and edge bench | yes | yes, with their fault targets |
+| Proofs that the two surviving mutants change no output | yes, with the fault target | no |
 | Views and their read-back | no | yes, with the fault target |
 
 The documents are in `doc/`: the specification, the interface (ports,
