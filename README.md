@@ -136,7 +136,8 @@ and sites (`CORE_ROWS`, `CORE_SITES`). The macro row is 307.520 um wide, so
   clean checkout reuses when every stage's inputs have the same content. A
   CI run of commit 91c6bce built the layout from nothing, and its
   `6_final.def` equals that of bfa12 byte for byte.
-- Control mutant 110 (bit 1 of `sd_count` in engine 1 inverted) survived the
-  release run's draw and has no test yet (`doc/verification.rst`).
+- Control mutants 102 and 110 survive the sign-off draw; no test can catch
+  them, since each was proved to change no output (`make prove-mutants`,
+  `doc/verification.rst`, section Mutants).
 - A few orderings at the interfaces stay untested; `doc/verification.rst`
   lists them.
