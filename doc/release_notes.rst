@@ -8,13 +8,16 @@ Release 1.1 of Mender-BFA lowers the block's power on the sign-off workload
 from 153.7 mW to 83.3 mW. It keeps the function, the outline, the ports and
 every sign-off bar of release 1.0, and the testbench is the same, byte for
 byte, as the one that judged 1.0. It is layout run bfa12 (Runs, section
-Release 1.1), built from commit 21661c3 and judged by ``make signoff
-SIGNOFF_FLAGS=--release`` in a clean checkout of that commit, with the build folder that held that
-layout: SIGNOFF PASS (29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults), and every own check of ``make signoff``
-passed except the clock report's fault target, whose broken input was too
-weak and was made stronger afterwards (commit 4f8a5d1). The sign-off runs (section Release 1.1) hold the
-verdict and its figures.
+Release 1.1), built from commit 21661c3. ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean checkout of commit 7a68af6, whose RTL,
+constraints and flow are those of 21661c3, with an empty build folder,
+rebuilt the same layout (its ``6_final.def`` equal byte for byte) and gave
+SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults), and every own check of ``make signoff`` passed with its fault
+target. The first release run, at 21661c3, had the same verdict and figures,
+but the clock report's fault target passed its broken input there, which was
+too weak and was made stronger in commit 4f8a5d1. The sign-off runs (section
+Release 1.1) hold both runs, the verdict and its figures.
 
 What changed
 ~~~~~~~~~~~~
@@ -103,7 +106,9 @@ Known limits
   (``signoff/pending``, row hold-repair-cells).
 - In the shift mode the SRAM clocks run every cycle and the macros' contents
   are not kept through a scan test.
-- Control mutant 110 survived the release run's draw and has no test yet.
+- Control mutants 102 and 110 survive the sign-off command's draw. Each was
+  proved to change no output (``make prove-mutants``, Verification, section
+  Mutants), so no test can catch them.
 - The SRAM has a typical-corner view only. Every figure on a path through an
   SRAM, and the SRAM power, is an estimate with a 10% derate.
 - The open timer cannot clock the gated registers in the shift mode with

@@ -104,6 +104,37 @@ repeated for it. In the shift mode the accumulator report read up to 17.4 ps
 more setup and 4.9 ps more hold than sign-off, for the reason that the
 integration notes give, and only the functional mode must agree.
 
+Release run from an empty build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release`` ran again in a clean clone of commit
+7a68af6, whose RTL, constraints, flow and testbench are those of 21661c3, on
+a new machine, with ``build/`` linked to an empty folder (started 11:05,
+ended 12:10 on 2026-12-25). The flow rebuilt the layout in about five
+minutes at eight threads, and its ``6_final.def`` equals that of layout
+bfa12 byte for byte, as does that of a separate ``make final`` in the main
+checkout. The sign-off command ran at ``-j 6`` beside the own checks at four
+threads, 55 minutes in all (drc 3,166 s). Verdict::
+
+   SIGNOFF PASS bfa: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+   signoff: the sign-off command and every own check passed
+
+Its figures are those of the first run above: setup +19.1 ps at SS
+(``setup_slack_ns=0.019099``), hold +9.1 ps at FF (0.009105), power 83.301
+mW, IR drop 0.936% (6.55 mV) on VDD, wire 873,053 um, 92,035 placed and 79,976 synthesized
+cells, coverage 99.87% of lines and 99.83% of branches, 32,721 cycles per
+sounding and 256 per tone, and the record check
+passed 18 of 18. The mutant check left the same two control survivors, 102
+and 110 (Verification, section Mutants, gives the proofs that neither changes
+an output). Every own check passed and each fault target failed its broken
+input as it must; the clock report's, with the delay cell of commit 4f8a5d1,
+failed on ``core_clk register skew 112.8 ps over 40 ps``. The clock report
+read ``core_clk`` at SS as 286.4 / 298.6 / 317.4 ps (min / mean / max), skew
+31.0 ps, and the SRAM clock lead at FF as 61.9 ps, as before. The equivalence
+check proved the routed netlist equal to the RTL in 116 s, and its fault
+target was found in 72 s.
+
 Further DRC draws
 ~~~~~~~~~~~~~~~~~
 

@@ -19,9 +19,11 @@ best figures: the `core_clk` insertion delay and the count of hold-repair
 cells. Release 1.0 (layout run bfa7, commit f0ab53a) is rebuilt by `make
 final` in a checkout of that commit. The chip team's notes are in
 `doc/integration.rst`, and the release notes in `doc/release_notes.rst`.
-Every own check of that `make signoff` passed except the fault target of the
-clock report, whose broken input was too weak; it was made stronger in commit
-4f8a5d1 and then failed its broken input as it must (`runs/signoff.rst`).
+`make signoff SIGNOFF_FLAGS=--release` was run again in a clean checkout of
+commit 7a68af6 (the RTL, constraints and flow of 21661c3) with an empty build
+folder: it rebuilt the same layout, byte for byte, in 65 minutes with the
+sign-off, gave the same SIGNOFF PASS and figures, and every own check passed
+with its fault target (`runs/signoff.rst`, section Release 1.1).
 
 | Target | Specification | Release 1.0 (bfa7, f0ab53a) | Release 1.1 (bfa12, 21661c3) | Run of 1.1 |
 |---|---|---|---|---|
@@ -132,10 +134,9 @@ and sites (`CORE_ROWS`, `CORE_SITES`). The macro row is 307.520 um wide, so
 - The drc check of the sign-off command runs the deck on a sample of the
   die's windows. Four further draws were run on the 1.1 layout
   (`runs/signoff.rst`, section Release 1.1).
-- The release was judged on the layout in the shared build folder, which a
-  clean checkout reuses when every stage's inputs have the same content. A
-  CI run of commit 91c6bce built the layout from nothing, and its
-  `6_final.def` equals that of bfa12 byte for byte.
+- The first release run, at 21661c3, was judged on the layout in the shared
+  build folder. The second, at 7a68af6, began with an empty build folder and
+  rebuilt the layout; its `6_final.def` equals that of bfa12 byte for byte.
 - Control mutants 102 and 110 survive the sign-off draw; no test can catch
   them, since each was proved to change no output (`make prove-mutants`,
   `doc/verification.rst`, section Mutants).
