@@ -30,6 +30,7 @@ REPORTS := $(OUT)/reports
 STAMPS := $(OUT)/stamps
 
 .PHONY: all synth floorplan place timing check-slack cts groute route eco final views signoff early check-floorplan check-floorplan-fault check-floorplan-leaf-fault bench-engine picture \
+    hold-cells \
     tool-names clean FORCE
 .DEFAULT_GOAL := all
 all: final
@@ -228,6 +229,12 @@ picture: $(PICTURE_DEF)
 	DEF_FILE=$(PICTURE_DEF) IMAGE=$(OUT)/bfa_layout.png IMAGE_RESOLUTION=0.23 QT_QPA_PLATFORM=offscreen \
 	HIDDEN_LAYERS="$(PICTURE_HIDDEN_LAYERS)" \
 	$(OPENROAD) scripts/layout_picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+# Hold-repair cells of the final layout by the pins that they feed
+hold-cells: $(OUT)/6_final.def
+	@mkdir -p $(LOGS) $(REPORTS)
+	DEF_FILE=$(OUT)/6_final.def REPORT=$(REPORTS)/6_final_hold_cells.rpt \
+	$(OPENROAD) scripts/hold_cells.tcl 2>&1 | tee $(LOGS)/hold_cells.log
 
 # Whole sign-off and the project's own checks
 # The sign-off command reads the final netlist, DEF and GDS, and runs in the background while the

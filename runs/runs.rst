@@ -724,3 +724,42 @@ register mean at FF must be about 160 ps. Without the root buffer the
 register tree of bfa9 left the lead 3.8 ps short. A delay element finer than
 BUFx4f at the root, or a lead held on extracted wires in the ECO stage, would
 take back most of the 17 ps of surplus lead in bfa12. Neither was tried.
+
+Where the hold-repair cells of bfa12 go
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-cells`` (``scripts/hold_cells.tcl``, added after release 1.1)
+follows each cell that hold repair named ``hold*`` in the final DEF through
+its chain of hold cells to the pins at the end, and sorts them by the kind
+and unit of those pins. On the layout of bfa12, rebuilt byte for byte from
+commit 7a68af6, it counts 3,428 such cells, against 3,440 inserted in all:
+the 3,114 of the three repairs after the tree, which the target counts, and
+326 of the placement step's repair on ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins at the end of the chain
+     - Cells
+     - Largest units
+   * - register data (D)
+     - 1,913
+     - engine 1 762, parser 471, engine 0 430
+   * - scan input (SI)
+     - 1,078
+     - engine 0 416, engine 1 404
+   * - other logic
+     - 335
+     - memory banks 216, top-level input buffers 43
+   * - SRAM write data
+     - 112
+     - memory banks
+
+Two findings bear on the target of 2,500, and neither was acted on in
+release 1.1. The two engines are the same RTL, yet engine 1 takes 332 more
+cells on data pins than engine 0; the cause was not looked for. The chains
+are stitched by clock leaf, so a step from one leaf to the next launches and
+captures on branches of different delay, which is a likely cause of the
+cells on scan inputs but was not checked path by path. Ordering each chain's
+leaves by falling clock arrival would make such steps hold-safe, at the cost
+of longer scan wires; it was not tried.

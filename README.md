@@ -63,6 +63,7 @@ extracts the layout again, and the own checks that the row names.
     make bench-engine               # engine unit bench
     make check-sram-read check-flush  # SRAM stale-read assertion, FLUSH at a report boundary
     make prove-mutants prove-mutants-fault  # the two surviving mutants proved equal to the RTL
+    make hold-cells                 # hold-repair cells of the final layout by the pins they feed
     python3 model/cases.py          # regenerate the test cases from the model
     signoff run signoff/bfa.toml --only lock,design,bench
 
@@ -121,7 +122,10 @@ and sites (`CORE_ROWS`, `CORE_SITES`). The macro row is 307.520 um wide, so
   lead held on extracted wires in the ECO stage, was not tried.
 - Hold repair adds 3,114 cells, against the 2,500 target of release 1.1
   (`signoff/pending`, row hold-repair-cells). The same RTL gave 2,645 to
-  2,860 on an outline two sites wider.
+  2,860 on an outline two sites wider. `make hold-cells` sorts the cells by
+  the pins that they feed: in bfa12, 1,913 feed register data pins, with 332
+  more in engine 1 than in engine 0, and 1,078 feed scan inputs
+  (`runs/runs.rst`, section Release 1.1).
 - In the shift mode the SRAM clocks run every cycle, so the macros take the
   chains' values at their pins and their contents are not kept through a
   scan test.
