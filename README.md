@@ -23,7 +23,7 @@ final` in a checkout of that commit. The chip team's notes are in
 commit 7a68af6 (the RTL, constraints and flow of 21661c3) with an empty build
 folder: it rebuilt the same layout, byte for byte, in 65 minutes with the
 sign-off, gave the same SIGNOFF PASS and figures, and every own check passed
-with its fault target (`runs/signoff.rst`, section Release 1.1).
+with its fault target (Sign-off runs, section Release 1.1).
 
 | Target | Specification | Release 1.0 (bfa7, f0ab53a) | Release 1.1 (bfa12, 21661c3) | Run of 1.1 |
 |---|---|---|---|---|
@@ -125,7 +125,7 @@ and sites (`CORE_ROWS`, `CORE_SITES`). The macro row is 307.520 um wide, so
   2,860 on an outline two sites wider. `make hold-cells` sorts the cells by
   the pins that they feed: in bfa12, 1,913 feed register data pins, with 332
   more in engine 1 than in engine 0, and 1,078 feed scan inputs
-  (`runs/runs.rst`, section Release 1.1).
+  (Runs, section Release 1.1).
 - In the shift mode the SRAM clocks run every cycle, so the macros take the
   chains' values at their pins and their contents are not kept through a
   scan test.
@@ -143,6 +143,6 @@ and sites (`CORE_ROWS`, `CORE_SITES`). The macro row is 307.520 um wide, so
   rebuilt the layout; its `6_final.def` equals that of bfa12 byte for byte.
 - Control mutants 102 and 110 survive the sign-off draw; no test can catch
   them, since each was proved to change no output (`make prove-mutants`,
-  `doc/verification.rst`, section Mutants).
+  Verification, section Mutants).
 - A few orderings at the interfaces stay untested; `doc/verification.rst`
   lists them.
