@@ -182,7 +182,11 @@ No marker was found, so no fix followed.
 
 A CI run of commit 91c6bce in a clean clone with an empty HOME built the
 layout from nothing, and its ``6_final.def`` equals that of layout bfa12
-byte for byte, so the release layout is rebuilt from the repository.
+byte for byte, so the release layout is rebuilt from the repository. A CI
+run of commit 89ea545 on the new machine, in a clean clone with an empty
+HOME, passed all 26 steps, the two proofs of the surviving mutants and their
+broken inputs among them, in 15 minutes, and its ``6_final.def`` is again the
+same as that of bfa12.
 
 Release 1.0
 -----------

@@ -53,7 +53,7 @@ extracts the layout again, and the own checks that the row names.
 
 ## Using it
 
-    .ci/run                         # the project's test, as CI runs it (24 steps, 31 minutes, commit 91c6bce)
+    .ci/run                         # the project's test, as CI runs it (26 steps, 15 minutes, commit 89ea545)
     make final                      # full-size flow to GDS (about 15 minutes at eight threads)
     make signoff                    # sign-off command beside every own check, its fault target,
                                     # the clock and accumulator reports and the views
