@@ -444,6 +444,59 @@ with a macro grid of M5 straps over the macros' M4 pins, and M8 and M9
 straps. The M9 straps are the block's power pins. Each SRAM counts 2.5 mW,
 all sixteen active.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the block carries spare cells, so that a later change of
+function can be made in the metal layers alone. They stand in islands on a
+regular grid over the whole core, and a grid point that falls on a macro, a
+macro channel or its halo is dropped, which leaves the logic band: the band
+below the macro row and the strip east of it.
+
+- Grid: 12 columns of 28.3 um and 10 rows of 17.0 um over the core, each
+  island at the middle of its cell of the grid. That gives 60 islands in the
+  band below the macros and 5 in the east strip, 65 in all. Every point of
+  the logic band then lies within 14 um in x and 9 um in y of an island,
+  about 23 um apart at most, so a gate rebuilt on spares adds some tens of
+  microns of wire to its path, a few picoseconds at the slow corner, and
+  stays inside the +15 ps setup margin that the block keeps for the chip.
+- Mix: each island has one NAND2x1, NOR2x1, INVx1, AOI22x1, OAI22x1,
+  XOR2x1, XNOR2x1 and AO222x2, one BUFx2, one HB2xp67 delay cell, two
+  SDFHx1 scan flops, one TIEHIx1 and one TIELOx1, all LVT: 14 cells and
+  7.4 um of row, 910 cells in all, about 1% of the placed cells of release
+  1.1 (92,035). The mix serves the kinds of change that a block like this
+  meets. A decode of an address or a state takes the NAND2, NOR2, INV and
+  the AOI22 and OAI22 pairs. A counter or a compare takes the XOR2 and
+  XNOR2 with the NAND2 and NOR2. A mux of a read path or a select takes the
+  AO222 (a 2:1 mux with the INV, or a 3-way AND-OR). A few new registers
+  take the flops, which are the design's own scan flop, so that they join a
+  chain like any other register. A hold fix or a long new net takes the
+  delay cell or the BUF. The ties give constants for a changed reset value
+  or a revision, and they hold the island's unused inputs.
+- Ties: every input of an island's cells is tied low through the island's
+  own TIELO, including the flops' clock, data, scan input and scan enable,
+  so the flops stay off the clock trees and outside the scan chains until
+  used. The TIEHI drives nothing and is itself a spare constant. Every
+  output is left open.
+- Names: every spare instance is named ``spare_`` followed by its island's
+  row and column and its kind, such as ``spare_r2c05_xor2``. No other
+  instance name begins with ``spare_``. Every flow step that walks the
+  registers or the repeaters skips that prefix: the scan swap, the
+  stitching by location and by clock leaf, the removal of repeaters without
+  loads, and timing and hold repair. The floorplan and scan checks count
+  the spares apart and require each spare input to be on its island's tie.
+- Placement: after the first global placement, a script finds for each
+  grid point the nearest free stretch of two rows, clear of macros, halos,
+  tap cells and port buffers, places the island's cells there and fixes
+  them. The rest of the logic is then placed around them. The spare gates
+  carry dont_touch. The spare flops do not, since the tree builder stops on
+  a register that carries it; their tied clock keeps them off the tree.
+
+The revision field of ``ID`` ([15:8]) comes from eight tie cells in the
+wrapper ``bfa_revision``, one a bit, which synthesis and the layout keep. So
+the version reaches the read mux as eight nets, and a new revision is made in
+metal by moving a bit's load from its TIELO to a TIEHI, or back.
+
 Clock trees
 -----------
 
