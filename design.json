@@ -20,6 +20,7 @@
     "rtl/bfa_snr_decode.sv",
     "rtl/bfa_fetch.sv",
     "rtl/bfa_formatter.sv",
+    "rtl/bfa_revision.sv",
     "rtl/bfa_cfg.sv",
     "rtl/bfa.sv"
   ],
@@ -53,6 +54,8 @@
     "files": [
       "tb/models/fakeram_256x128.sv",
       "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/models/TIEHIx1_ASAP7_75t_L.sv",
+      "tb/models/TIELOx1_ASAP7_75t_L.sv",
       "tb/bfa_tb.sv"
     ],
     "inc": [],

@@ -50,7 +50,7 @@ module bfa_cfg #(
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  localparam logic [31:0] ID_VALUE = 32'h4246_0100 + 32'(NUM_ENGINES);
+  localparam logic [7:0] ID_VERSION = 8'd1;
 
   // Write channel
   logic        awready_q;
@@ -175,6 +175,15 @@ module bfa_cfg #(
   assign flush      = flush_q && rst_n;
   assign irq        = irq_q && rst_n;
 
+  // Revision field of ID
+  logic [7:0] version;
+
+  bfa_revision #(
+    .VERSION (ID_VERSION)
+  ) u_revision (
+    .version (version)
+  );
+
   // Read channel
   logic        arready_q;
   logic        rvalid_q;
@@ -210,7 +219,7 @@ module bfa_cfg #(
 
   always_comb begin
     case (read_index_q)
-      ID_INDEX:             read_value = ID_VALUE;
+      ID_INDEX:             read_value = {16'h4246, version, 8'(NUM_ENGINES)};
       USER_MASK_INDEX:      read_value = {24'd0, user_mask_q};
       NORM_FLOOR_INDEX:     read_value = {16'd0, norm_floor_q};
       IRQ_ENABLE_INDEX:     read_value = {26'd0, irq_enable_q};

@@ -32,7 +32,7 @@ CHECK_SIM = timeout $(CHECK_TIMEOUT) $(SIM) $(sim_threads) -f
 
 # Check the RTL outputs in four states after reset
 XPROP_DIR := $(CHECKS)/xprop
-XPROP_BENCH := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/xprop/bfa_xprop_tb.sv
+XPROP_BENCH := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/TIEHIx1_ASAP7_75t_L.sv tb/models/TIELOx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv tb/xprop/bfa_xprop_tb.sv
 
 check-xprop:
 	@mkdir -p $(XPROP_DIR)
@@ -128,7 +128,7 @@ check-slvt-fault:
 
 # FLUSH at a report boundary, the model's case and the edge sweep
 FLUSH_DIR := $(CHECKS)/flush
-FLUSH_MODELS := tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv
+FLUSH_MODELS := tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/models/TIEHIx1_ASAP7_75t_L.sv tb/models/TIELOx1_ASAP7_75t_L.sv
 
 check-flush: check-flush-case check-flush-edge
 check-flush-fault: check-flush-case-fault check-flush-edge-fault

@@ -1,4 +1,6 @@
 tb/models/ICGx1_ASAP7_75t_L.sv
+tb/models/TIEHIx1_ASAP7_75t_L.sv
+tb/models/TIELOx1_ASAP7_75t_L.sv
 tb/models/fakeram_256x128.sv
 rtl/bfa_snr_rom.sv
 rtl/bfa_cos_rom.sv
@@ -19,6 +21,7 @@ rtl/bfa_parser.sv
 rtl/bfa_snr_decode.sv
 rtl/bfa_fetch.sv
 rtl/bfa_formatter.sv
+rtl/bfa_revision.sv
 rtl/bfa_cfg.sv
 rtl/bfa.sv
 tb/unit/bfa_unit_tb.sv
