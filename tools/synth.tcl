@@ -37,6 +37,12 @@ link_design
 # Instantiated clock gates
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# Revision tie cells
+# Each version bit keeps its own tie cell and net up to the read mux, so that a revision is a
+# change of metal alone.
+set_dont_touch [get_cells -hierarchical *u_revision.*u_tie]
+set_dont_touch [get_nets -hierarchical *u_revision.version*]
+
 # Constraints
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
