@@ -73,6 +73,7 @@ module bfa #(
   logic [15:0] norm_floor;
   logic        flush;
   logic [4:0]  parser_events;
+  logic [7:0]  dropped;
   logic        done_event;
   logic [21:0] status;
   logic [31:0] sounding;
@@ -104,6 +105,7 @@ module bfa #(
     .irq            (irq),
     .core_events    ({parser_events, done_event}),
     .status         (status),
+    .dropped        (dropped),
     .sounding       (sounding),
     .sounding_users (sounding_users),
     .user_mask      (user_mask),
@@ -168,7 +170,8 @@ module bfa #(
     .sram_address   (parser_address),
     .sram_data      (parser_data),
     .read_data      (read_data),
-    .events         (parser_events)
+    .events         (parser_events),
+    .dropped        (dropped)
   );
 
   // Memories

@@ -30,6 +30,7 @@ module bfa_cfg #(
   // Core side
   input  logic [5:0]  core_events,
   input  logic [21:0] status,
+  input  logic [7:0]  dropped,
   input  logic [31:0] sounding,
   input  logic [31:0] sounding_users,
   output logic [7:0]  user_mask,
@@ -46,11 +47,12 @@ module bfa_cfg #(
   localparam logic [5:0] STATUS_INDEX         = 6'd6;
   localparam logic [5:0] SOUNDING_INDEX       = 6'd7;
   localparam logic [5:0] SOUNDING_USERS_INDEX = 6'd8;
+  localparam logic [5:0] DROPPED_INDEX        = 6'd9;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  localparam logic [7:0] ID_VERSION = 8'd1;
+  localparam logic [7:0] ID_VERSION = 8'd2;
 
   // Write channel
   logic        awready_q;
@@ -88,7 +90,7 @@ module bfa_cfg #(
         have_address_q <= 1'b0;
         have_data_q    <= 1'b0;
         bvalid_q       <= 1'b1;
-        bresp_q        <= write_index_q > SOUNDING_USERS_INDEX ? SLVERR : OKAY;
+        bresp_q        <= write_index_q > DROPPED_INDEX ? SLVERR : OKAY;
       end
       if (bvalid_q && axil_bready) begin
         bvalid_q  <= 1'b0;
@@ -208,7 +210,7 @@ module bfa_cfg #(
       if (have_read_q) begin
         have_read_q <= 1'b0;
         rvalid_q    <= 1'b1;
-        rresp_q     <= read_index_q > SOUNDING_USERS_INDEX ? SLVERR : OKAY;
+        rresp_q     <= read_index_q > DROPPED_INDEX ? SLVERR : OKAY;
       end
       if (rvalid_q && axil_rready) begin
         rvalid_q  <= 1'b0;
@@ -227,6 +229,7 @@ module bfa_cfg #(
       STATUS_INDEX:         read_value = {10'd0, status};
       SOUNDING_INDEX:       read_value = sounding;
       SOUNDING_USERS_INDEX: read_value = sounding_users;
+      DROPPED_INDEX:        read_value = {24'd0, dropped};
       default:              read_value = '0;
     endcase
   end

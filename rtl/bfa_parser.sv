@@ -45,7 +45,8 @@ module bfa_parser (
   input  logic [111:0] read_data,
 
   // Events: FRAMING, STALE, LENGTH, MASK, HEADER
-  output logic [4:0]   events
+  output logic [4:0]   events,
+  output logic [7:0]   dropped
 );
 
   localparam logic [1:0] EMPTY   = 2'd0;
@@ -658,5 +659,26 @@ module bfa_parser (
   end
 
   assign events = events_q;
+
+  // Count dropped reports
+  // HEADER, STALE and MASK come from one chain of header rules, so at most one of them is raised
+  // in a cycle, and LENGTH can come with it. A cycle adds up to two. The clear and the increment
+  // sit in the D logic of registers on the free clock, which spare cells can build.
+  logic       drop_other;
+  logic [1:0] drop_step;
+  logic [7:0] dropped_q;
+
+  assign drop_other = raised_q[HEADER_EVENT] | raised_q[MASK_EVENT] | raised_q[STALE_EVENT];
+  assign drop_step  = {raised_q[LENGTH_EVENT] & drop_other, raised_q[LENGTH_EVENT] ^ drop_other};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped_q <= '0;
+    end else begin
+      dropped_q <= dropped_q + {6'd0, drop_step};
+    end
+  end
+
+  assign dropped = dropped_q;
 
 endmodule
