@@ -83,13 +83,13 @@ First review
      - medium
      - None: the lock is a ceiling. The run table tracks the count against
        75,000.
-     - Trial synthesis record in ``runs/``.
+     - Trial synthesis record (Runs, section Trial synthesis).
    * - R11
      - One engine has no floorplan and two leave little width.
      - high
      - The freeze step computes the width from the measured area and stops
        if the macro row does not fit. ``NUM_ENGINES`` = 1 is excluded.
-     - Floorplan width report in ``runs/``.
+     - Floorplan width report (Runs, section Trial synthesis).
    * - R12
      - SRAM clock pins 84 um from the logic broke the clock slew limit.
      - high
@@ -102,7 +102,7 @@ First review
      - medium
      - Three engines only if trial synthesis stays under about 110,000
        cells.
-     - Trial synthesis record in ``runs/``.
+     - Trial synthesis record (Runs, section Trial synthesis).
    * - R14
      - Rows in the channels get no taps.
      - medium

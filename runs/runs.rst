@@ -374,8 +374,9 @@ the 5% derate of the unshared clock path, about 9 ps at FF, outweighs the
 clock-to-output time.
 
 The sign-off figures come from the record run of bfa7 and the second whole
-run of bfa4 (``runs/signoff.rst``). A CI run of commit 69c9de2 in a clean
-clone with an empty HOME built the layout from nothing at eight threads and
+run of bfa4 (Sign-off runs, sections Record of layout run bfa7 and Second
+run). A CI run of commit 69c9de2 in a clean clone with an empty HOME built
+the layout from nothing at eight threads and
 wrote a ``6_final.def`` equal byte for byte to that of bfa7. It took 32
 minutes beside a sign-off run and the own checks of ``make signoff``, and
 failed one step, the floorplan check of the placement, whose leaf rule had no
@@ -448,7 +449,7 @@ Release 1.1
 -----------
 
 Release 1.1 gates the SRAM clocks by their selects, gates the lane and norm
-pipeline stages on their valids (``runs/register_gating.rst``), keeps every
+pipeline stages on their valids (Register clock gating), keeps every
 array read in range and rebuilds the clock trees around the gates. Runs bfa8
 to bfa11 share the netlist (79,992 synthesized cells) and placement of this
 RTL, and bfa12 places the same netlist again on the frozen outline. The tree
@@ -525,8 +526,8 @@ to the table's sum.
      - 83.3
 
 The SRAM clocks account for 57 mW of the 70 mW saved. The register gates of
-``runs/register_gating.rst`` were estimated at 6.1 mW; registers, other
-logic and clock buffers together fell by 13.4 mW, which also holds the data
+Register clock gating, section Candidates, were estimated at 6.1 mW;
+registers, other logic and clock buffers together fell by 13.4 mW, which also holds the data
 toggles that stop behind the gates. Clock tree buffers count the branch
 buffers below the register gates, which the builder's own buffers of 1.0
 replaced.

@@ -8,7 +8,7 @@ and netlist of ``make final``.
 Release 1.1
 -----------
 
-Release 1.1 is layout run bfa12 (``runs/runs.rst``, section Release 1.1),
+Release 1.1 is layout run bfa12 (Runs, section Release 1.1),
 judged by ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
 21661c3 with ``build/`` linked to the build folder that held that layout (the
 sign-off command at ``-j 6`` beside the own checks at four threads, started
@@ -191,7 +191,7 @@ same as that of bfa12.
 Release 1.0
 -----------
 
-Release 1.0 is layout run bfa7 (``runs/runs.rst``, section Closure), judged
+Release 1.0 is layout run bfa7 (Runs, section Closure), judged
 by ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
 f0ab53a with ``build/`` linked to the build folder that held that layout
 (1 h 52 min, the sign-off command at ``-j 6`` beside the own checks at four
@@ -253,7 +253,7 @@ read-back and fault target, and the picture in ``runs/bfa_route.png``.
 Record of layout run bfa7
 -------------------------
 
-The layout of run bfa7 (``runs/runs.rst``, section Closure) moved the
+The layout of run bfa7 (Runs, section Closure) moved the
 figures that the record check compares, and the sign-off command refuses to
 write the record in a release run. The record was therefore renewed first in
 a run of its own of the checks that give those figures::
@@ -303,8 +303,8 @@ end and passed, and the sign-off command did not run.
 Second run
 ----------
 
-The second run read the layout of run "M7 straps, fixed RTL" of
-``runs/runs.rst`` (``-j 6 --record``, about 1 h 39 min). Verdict::
+The second run read the layout of run "M7 straps, fixed RTL" (Runs,
+section Grid and RTL fixes, ``-j 6 --record``, about 1 h 39 min). Verdict::
 
    SIGNOFF PASS bfa: 28 passed; not applicable: frozen, antenna, rebuilt,
    levels, faults, record
@@ -335,8 +335,8 @@ chooses. The figures were written to ``runs/signoff.csv`` by ``--record``.
 First run
 ---------
 
-The first run read the first routed layout (run "First route" of
-``runs/runs.rst``, ``-j 4 --record``, 2 h 8 min). Verdict::
+The first run read the first routed layout (Runs, section First
+route, ``-j 4 --record``, 2 h 8 min). Verdict::
 
    SIGNOFF FAIL bfa (not signed off): 22 passed; failed: mutants, structure,
    grid, ir, drc, electrical

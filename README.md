@@ -10,15 +10,15 @@ engines, about 80,000 synthesized cells and sixteen 256x128 SRAMs.
 <img src="runs/bfa_route.png" alt="routed block" width="480">
 
 **Status: release 1.1, SIGNOFF PASS with `--release`** (29 checks passed). Release 1.1 is layout run bfa12
-(`runs/runs.rst`, section Release 1.1) at commit 21661c3, judged by the
-whole sign-off with `--release` (`runs/signoff.rst`, section Release 1.1).
+(Runs, section Release 1.1) at commit 21661c3, judged by the
+whole sign-off with `--release` (Sign-off runs, section Release 1.1).
 It gates the SRAM clocks by their selects and the lane and norm pipelines by
 their valids, which takes the workload power from 153.7 to 83.3 mW. Two
 targets of release 1.1 are not met and stand in `signoff/pending` with their
 best figures: the `core_clk` insertion delay and the count of hold-repair
 cells. Release 1.0 (layout run bfa7, commit f0ab53a) is rebuilt by `make
 final` in a checkout of that commit. The chip team's notes are in
-`doc/integration.rst`, and the release notes in `doc/release_notes.rst`.
+Integration notes, and each release is described in Release notes.
 `make signoff SIGNOFF_FLAGS=--release` was run again in a clean checkout of
 commit 7a68af6 (the RTL, constraints and flow of 21661c3) with an empty build
 folder: it rebuilt the same layout, byte for byte, in 65 minutes with the
@@ -93,10 +93,10 @@ The documents are in `doc/`: the specification, the interface (ports,
 registers, formats), the engine, the RTL units, verification, the design
 review, the integration notes and the release notes. The tool-specific parts
 (synthesis script, commands, versions, which tool runs each step) are in
-`tools/`; see `tools/README.rst`.
+`tools/` (see Tools).
 
 Required tools: the `signoff` command (the project's sign-off), the synthesis,
-place-and-route, simulation and equivalence tools listed in `tools/README.rst`,
+place-and-route, simulation and equivalence tools listed in Tools, section Versions,
 Verilator, OpenROAD, KLayout and Python 3 with NumPy.
 
 ## Outline
@@ -137,12 +137,12 @@ and sites (`CORE_ROWS`, `CORE_SITES`). The macro row is 307.520 um wide, so
   the cell Liberty.
 - The drc check of the sign-off command runs the deck on a sample of the
   die's windows. Four further draws were run on the 1.1 layout
-  (`runs/signoff.rst`, section Release 1.1).
+  (Sign-off runs, section Release 1.1).
 - The first release run, at 21661c3, was judged on the layout in the shared
   build folder. The second, at 7a68af6, began with an empty build folder and
   rebuilt the layout; its `6_final.def` equals that of bfa12 byte for byte.
 - Control mutants 102 and 110 survive the sign-off draw; no test can catch
   them, since each was proved to change no output (`make prove-mutants`,
   Verification, section Mutants).
-- A few orderings at the interfaces stay untested; `doc/verification.rst`
-  lists them.
+- A few orderings at the interfaces stay untested; Mender-BFA verification,
+  section What is not covered, lists them.
