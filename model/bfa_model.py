@@ -14,6 +14,10 @@ NORM_FLOOR_RESET = 0x028F
 REFERENCE_MARGIN = 28
 LAST_OFFSET = 315
 
+# IDLE cycles after which the drop count has settled (the parser's delta
+# section included)
+SETTLE_CYCLES = 1000
+
 # Register addresses
 ID = 0x00
 CONTROL = 0x04
@@ -24,6 +28,7 @@ EVENTS = 0x14
 STATUS = 0x18
 SOUNDING = 0x1C
 SOUNDING_USERS = 0x20
+DROPPED = 0x24
 
 # EVENTS bits
 DONE = 0x01
@@ -33,6 +38,9 @@ LENGTH = 0x08
 STALE = 0x10
 FRAMING = 0x20
 ALL_EVENTS = 0x3F
+DROP_EVENTS = HEADER | MASK | LENGTH | STALE
+
+ID_VERSION = 2
 
 
 class ModelError(Exception):
@@ -428,6 +436,9 @@ class Block:
         self.floor = NORM_FLOOR_RESET
         self.irq_enable = 0
         self.events = 0
+        self.raised = 0
+        self.dropped = 0
+        self.drops_settled = True
         self.load = Bank(0)
         self.last_closed = None
         self.state = "discard"
@@ -437,19 +448,33 @@ class Block:
         self.sent = 0
         self.sounding = 0
         self.sounding_users = 0
+        self.sounding_base = 0
         self.quiet = True
 
     # feedback beats
 
     def beat(self, tdata, tkeep, tlast, tuser):
         self.quiet = False
+        self.drops_settled = False
+        self.raised = 0
+        self._parse(tdata, tkeep, tlast, tuser)
+
+        # count the drop events of this beat, two length errors being one
+        drops = bin(self.raised & DROP_EVENTS).count("1")
+        self.dropped = (self.dropped + drops) & 0xFF
+
+    def _raise(self, event):
+        self.events |= event
+        self.raised |= event
+
+    def _parse(self, tdata, tkeep, tlast, tuser):
         if tuser:
             if self.state == "report":
                 self._length_error()
             self._header(tdata, tkeep, tlast)
             return
         if self.state == "header":
-            self.events |= FRAMING
+            self._raise(FRAMING)
             return
         if self.state == "discard":
             return
@@ -466,11 +491,11 @@ class Block:
         token = fields["token"]
         user = fields["user"]
         if not header_valid(fields):
-            self.events |= HEADER
+            self._raise(HEADER)
             self.state = "discard"
             return
         if token == self.last_closed:
-            self.events |= STALE
+            self._raise(STALE)
             self.state = "discard"
             return
         if self.load.open and token != self.load.token:
@@ -480,7 +505,7 @@ class Block:
         bank = self.load
         mask = bank.mask if bank.open else self.user_mask
         if not mask >> user & 1:
-            self.events |= MASK
+            self._raise(MASK)
             self.state = "discard"
             return
         if not bank.open:
@@ -499,7 +524,7 @@ class Block:
             self._length_error()
 
     def _length_error(self):
-        self.events |= LENGTH
+        self._raise(LENGTH)
         self.state = "discard"
         self._end_report()
 
@@ -562,7 +587,7 @@ class Block:
         full = 0xFFFFFFFF
         settled = self.quiet or self.sent == len(self.closed)
         if address == ID:
-            return 0x42460100 + self.engines, full
+            return 0x42460000 | ID_VERSION << 8 | self.engines, full
         if address == USER_MASK:
             return self.user_mask, full
         if address == NORM_FLOOR:
@@ -578,6 +603,8 @@ class Block:
             return self.sounding, full if settled else 0
         if address == SOUNDING_USERS:
             return self.sounding_users, full if settled else 0
+        if address == DROPPED:
+            return self.dropped, full if self.drops_settled else 0
         return 0, full
 
     def _status(self):
@@ -598,13 +625,41 @@ class Block:
         while self.sent < count:
             s = self.closed[self.sent]
             self.sent += 1
-            self.sounding = s.token | s.reference << 8 | (self.sent & 0xFF) << 24
+            number = self.sent - self.sounding_base
+            self.sounding = s.token | s.reference << 8 | (number & 0xFF) << 24
             self.sounding_users = s.loaded | s.skipped << 8 | s.weak << 16 | s.dependent << 24
             self.events |= DONE
         self.quiet = True
 
     def idle(self, cycles):
         self.quiet = False
+        if cycles >= SETTLE_CYCLES:
+            self.drops_settled = True
+
+    # resets
+
+    def core_reset(self):
+        # Unsent soundings are lost with the banks. A tone on the way is abandoned, so a
+        # core reset is only defined here once every closed sounding has left.
+        if self.sent != len(self.closed):
+            raise ModelError("core reset with a closed sounding not yet sent")
+        self.load = Bank(0)
+        self.last_closed = None
+        self.state = "discard"
+        self.flush_pending = False
+        self.report = []
+        self.sounding = 0
+        self.sounding_users = 0
+        self.sounding_base = self.sent
+        self.dropped = 0
+        self.drops_settled = True
+        self.quiet = True
+
+    def config_reset(self):
+        self.user_mask = USER_MASK_RESET
+        self.floor = NORM_FLOOR_RESET
+        self.irq_enable = 0
+        self.events = 0
 
     def steering(self):
         return [b for s in self.closed for b in s.beats]
