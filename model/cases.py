@@ -10,8 +10,8 @@ import tempfile
 import time
 
 import bfa_model as bm
-from bfa_model import (CONTROL, EVENTS, ID, IRQ_ENABLE, NORM_FLOOR, SOUNDING, SOUNDING_USERS,
-                       STATUS, USER_MASK, Block, ModelError)
+from bfa_model import (CONTROL, DROPPED, EVENTS, ID, IRQ_ENABLE, NORM_FLOOR, SOUNDING,
+                       SOUNDING_USERS, STATUS, USER_MASK, Block, ModelError)
 from channels import (Rand, Station, code_of_db, correlated, random_deltas, random_station,
                       random_vector)
 from double_check import check_sounding, describe
@@ -19,7 +19,8 @@ from double_check import check_sounding, describe
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 FLUSH_CASES = os.path.join(ROOT, "tests", "flush")
-SETTLE = 1000
+SETTLE = bm.SETTLE_CYCLES
+FIRST_UNLISTED = 0x28
 
 
 class Case:
@@ -473,6 +474,113 @@ flags dependent left out of both.
     return case
 
 
+def dropped():
+    case = Case("dropped", 50, """
+Drop events and the DROPPED count. ID reads version 2, DROPPED reads zero
+after the reset, a write to DROPPED is ignored, and 0x28 is still unlisted.
+With USER_MASK 0x0F, token 50 sees each reason alone: a header with user
+index 8 (HEADER), a user outside the mask while the load bank is empty
+(MASK), a report truncated at beat 100 (LENGTH), and three beats without
+tuser after a complete report (FRAMING, not counted). Then headers in the
+middle of a report: an accepted one (LENGTH, one), one with user index 9,
+one of user 6 outside the captured mask (LENGTH with HEADER or MASK, two
+each), and an accepted one that carries tlast (two length errors in one
+beat, one), then tlast on delta beat 224 (LENGTH). Token 50 closes by its
+mask. A report with token 50 is then stale (STALE), and a report of token
+51 cut by a stale header adds two. A FLUSH closes token 51. Each step is
+followed by a check of EVENTS and DROPPED.
+""")
+    rng = case.rng
+
+    def station():
+        return random_station(rng, rng.integer(code_of_db(10), code_of_db(50)))
+
+    def expect(events, count):
+        case.settle()
+        case.read_events()
+        case.read(DROPPED)
+        seen = case.block.events & bm.ALL_EVENTS & ~bm.DONE
+        if seen != events or case.block.dropped != count:
+            raise ModelError(f"dropped: events {seen:#x} and count {case.block.dropped}, "
+                             f"wanted {events:#x} and {count}")
+        case.clear_events()
+
+    # registers of release 1.3
+    case.read(ID, 0xFFFFFF00)
+    case.read(DROPPED)
+    case.write(DROPPED, 0xFFFFFFFF)
+    case.read(DROPPED)
+    case.read(FIRST_UNLISTED)
+    case.write(FIRST_UNLISTED, 0xFFFFFFFF)
+    case.read(DROPPED)
+    case.write(USER_MASK, 0x0F)
+
+    # each reason alone
+    fifty = [station() for _ in range(8)]
+    case.send(station().report(50, 8))
+    expect(bm.HEADER, 1)
+    case.send(fifty[5].report(50, 5))
+    expect(bm.MASK, 2)
+    case.send(bm.truncate(fifty[0].report(50, 0), 100))
+    expect(bm.LENGTH, 3)
+    case.send(fifty[1].report(50, 1))
+    for _ in range(3):
+        case.command("beat", rng.bits(128), 0xFFFF, False, False)
+    expect(bm.FRAMING, 3)
+    case.read_status()
+
+    # headers in the middle of a report
+    case.send(bm.cut(station().report(50, 2), 120))
+    case.send(fifty[2].report(50, 2))
+    expect(bm.LENGTH, 4)
+    case.send(bm.cut(station().report(50, 3), 150))
+    case.send(station().report(50, 9))
+    expect(bm.LENGTH | bm.HEADER, 6)
+    case.send(bm.cut(station().report(50, 3), 80))
+    case.send(fifty[6].report(50, 6))
+    expect(bm.LENGTH | bm.MASK, 8)
+    case.send(bm.cut(station().report(50, 0), 30))
+    case.send(bm.corrupt(fifty[3].report(50, 3), 0, tlast=True)[:1])
+    expect(bm.LENGTH, 9)
+    case.send(bm.truncate(fifty[3].report(50, 3), 224))
+    expect(bm.LENGTH, 10)
+    case.read_status()
+    case.send(fifty[3].report(50, 3))
+    case.send(fifty[0].report(50, 0))
+    case.finish_sounding()
+
+    # stale token, alone and in the middle of a report
+    case.send(station().report(50, 1))
+    expect(bm.STALE, 11)
+    case.send(bm.cut(station().report(51, 0), 60))
+    case.send(station().report(50, 2))
+    expect(bm.LENGTH | bm.STALE, 13)
+    case.read_status()
+    case.send(station().report(51, 1))
+    case.write(CONTROL, 1)
+    case.finish_sounding()
+    case.write(USER_MASK, bm.USER_MASK_RESET)
+    case.settle()
+    case.read(DROPPED)
+
+    # check the reset rules of the model itself
+    block = Block()
+    block.play([("beat",) + beat for beat in station().report(52, 8)] + [("idle", SETTLE)])
+    block.config_reset()
+    if block.read(DROPPED) != (1, 0xFFFFFFFF):
+        raise ModelError("dropped: the configuration reset changed the count")
+    block.core_reset()
+    if block.read(DROPPED) != (0, 0xFFFFFFFF):
+        raise ModelError("dropped: the core reset kept the count")
+
+    first = case.block.closed[0]
+    if first.loaded != 0x0F:
+        raise ModelError(f"dropped: token 50 loaded {first.loaded:#x}, not users 0 to 3")
+    case.note(f"DROPPED reads {case.block.dropped} at the end.")
+    case.note("")
+    return case
+
+
 # FLUSH at a report boundary, played by the bench as its case "partial"
 def flush_boundary():
     case = Case("partial", 40, """
@@ -543,7 +651,7 @@ left over.
     return case
 
 
-BUILDERS = [workload, single, partial, malformed, dependent, snr_extremes]
+BUILDERS = [workload, single, partial, malformed, dependent, snr_extremes, dropped]
 FLUSH_BUILDERS = [flush_boundary]
 
 
