@@ -408,8 +408,8 @@ complete with SLVERR, read zero and write nothing.
    * - 0x00
      - ``ID``
      - RO
-     - 0x42460100 + ``NUM_ENGINES``
-     - [31:16] 0x4246, [15:8] version 1, [7:0] number of engines
+     - 0x42460200 + ``NUM_ENGINES``
+     - [31:16] 0x4246, [15:8] version 2, [7:0] number of engines
    * - 0x04
      - ``CONTROL``
      - WO
@@ -458,17 +458,34 @@ complete with SLVERR, read zero and write nothing.
      - 0
      - Last sounding sent: [7:0] loaded, [15:8] skipped, [23:16] weak on some
        tone, [31:24] dependent on some tone
+   * - 0x24
+     - ``DROPPED``
+     - RO
+     - 0
+     - [7:0] drop events counted by the parser, modulo 256 (specification,
+       section "Drop count")
 
-Unused bits read zero. ``ID``, ``STATUS``, ``SOUNDING`` and
-``SOUNDING_USERS`` ignore writes, which complete with OKAY. Write strobes
+The table is that of release 1.3. Releases 1.0 to 1.2 have no ``DROPPED``, so
+0x24 answers SLVERR there as 0x28 and above do, and ``ID`` reads version 1
+(0x42460100 + ``NUM_ENGINES``).
+
+Unused bits read zero. ``ID``, ``STATUS``, ``SOUNDING``, ``SOUNDING_USERS``
+and ``DROPPED`` ignore writes, which complete with OKAY. Write strobes
 select the bytes written, in ``EVENTS`` too. ``irq`` is high while any bit
 of ``EVENTS`` and its enable are both set, from the ``cfg_clk`` edge after
 that becomes true.
 
-``STATUS``, ``SOUNDING`` and ``SOUNDING_USERS`` are held in the core and read
-through the synchronous crossing. ``SOUNDING`` and ``SOUNDING_USERS`` change
-together in the cycle in which the sounding's last beat is taken, and
-``DONE`` is raised in the same cycle.
+``STATUS``, ``SOUNDING``, ``SOUNDING_USERS`` and ``DROPPED`` are held in the
+core and read through the synchronous crossing. ``SOUNDING`` and
+``SOUNDING_USERS`` change together in the cycle in which the sounding's last
+beat is taken, and ``DONE`` is raised in the same cycle.
+
+``DROPPED`` counts a drop at the second ``core_clk`` rising edge after the
+cycle in which the parser raises it, one edge after the event's pulse towards
+``EVENTS`` starts. A read returns the count as it stands just before the
+``cfg_clk`` edge that captures the read data. A read of ``DROPPED`` that
+follows a read of ``EVENTS`` showing a drop's bit therefore includes that
+drop.
 
 AXI4-Lite timing
 ~~~~~~~~~~~~~~~~
@@ -519,6 +536,13 @@ Requests that meet
      - The report is dropped with ``HEADER`` or ``MASK`` raised.
    * - A report with the token of the last closed sounding
      - Dropped with ``STALE`` raised, and the load bank is unchanged.
+   * - A read of ``DROPPED`` samples the count at the edge at which a drop
+       is counted
+     - The read returns the count before that drop. The next read includes
+       it.
+   * - The parser raises a drop in the cycle in which the core domain enters
+       reset
+     - The reset wins. ``DROPPED`` reads 0 and the drop is not counted.
    * - Two engines finish tones out of order
      - The formatter sends tones in increasing order.
 
@@ -550,13 +574,14 @@ low while the domain's reset is asserted.
      - The tone on the steering stream is abandoned, and the next beat sent
        is beat 0 of a tone. Both banks are emptied and the last closed token is
        forgotten. The parser discards beats until one with ``fb_tuser`` high.
-       ``STATUS``, ``SOUNDING`` and ``SOUNDING_USERS`` read zero. The
-       ``cfg_clk`` registers keep their values.
+       ``STATUS``, ``SOUNDING``, ``SOUNDING_USERS`` and ``DROPPED`` read
+       zero. The ``cfg_clk`` registers keep their values.
    * - Configuration reset alone
      - Every register of the ``cfg_clk`` domain returns to its reset value
        and ``irq`` falls. An AXI4-Lite access that is outstanding is lost, so
        the system must idle the port or reset its interconnect port with the
        block. Events raised and ``FLUSH`` commands written while the domain
-       is in reset are lost. The core keeps running, and soundings keep the
+       is in reset are lost, but ``DROPPED`` keeps its count and goes on
+       counting. The core keeps running, and soundings keep the
        configuration that their banks captured. A bank that opens while the
        domain is in reset captures the reset values.

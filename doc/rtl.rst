@@ -21,7 +21,7 @@ the rules of the interface document.
    * - ``u_parser``
      - ``bfa_parser``
      - Pin registers, beat FIFO, header rules, angle gearbox, delta SNR
-       read-modify-write, events of the feedback stream
+       read-modify-write, events of the feedback stream, drop count
    * - ``u_membank``
      - ``bfa_membank``
      - Bank state and identity, reference sum, request registers per user,
@@ -309,7 +309,9 @@ its rising edge. Its position in the stream is kept as a flag on the newest
 beat taken, or as ``flush_pending_q`` when no beat is waiting, so the close
 follows every beat taken before it. ``STATUS``, ``SOUNDING`` and
 ``SOUNDING_USERS`` are read directly from core registers, and events arrive
-as core pulses of two cycles.
+as core pulses of two cycles. ``DROPPED`` is read the same way from
+``dropped_q``, an 8-bit register in ``bfa_parser`` on the free clock that adds
+the drop events of ``raised_q`` and is cleared by the core reset.
 
 Where the sounding rules are applied
 ------------------------------------

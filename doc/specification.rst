@@ -41,7 +41,7 @@ formatter puts the tones back in order and sends each as 13 beats.
    * - Parser
      - ``bfa_parser``
      - Header check, unpacking of 112-bit angle records, SRAM writes,
-       read-modify-write of the delta SNR
+       read-modify-write of the delta SNR, drop count
    * - Memories
      - ``bfa_membank``, ``bfa_sram``
      - Bank state, token and loaded bits, captured configuration, write
@@ -84,6 +84,30 @@ starts to be read. The workload run of the testbench measures both figures
 sounding takes about 6,100 cycles, far inside the time that the other bank
 needs, so the feedback stream stalls on bank occupancy only when the MAC sends
 more than one sounding per 32,000 cycles.
+
+Drop count
+~~~~~~~~~~
+
+From release 1.3 the parser counts its drop events, and you read the count in
+``DROPPED``. Each of ``HEADER``, ``MASK``, ``STALE`` and ``LENGTH`` that the
+parser raises in a cycle adds one, and ``FRAMING`` is not counted. ``HEADER``,
+``MASK`` and ``STALE`` come from one chain of header rules, so the parser
+raises at most one of them in a cycle, and a cycle adds 0, 1 or 2.
+
+A header that cuts a report short in its angle section is looked at in the
+same cycle, unless a ``FLUSH`` must act between the two reports. If a header
+rule drops it, that cycle adds two. If it is accepted in that cycle but
+carries ``fb_tlast``, both reports end with a length error in that one cycle.
+The two raise ``LENGTH`` once and add one, so the count is one lower than the
+number of reports lost. A header that is dropped or accepted in a later cycle
+(one that cuts the delta section, waits behind a ``FLUSH`` or first closes the
+load bank) has its events counted apart.
+
+The count is 8 bits wide and wraps modulo 256. It is a core register beside
+the parser, like the status values, and the configuration unit reads it
+through the synchronous crossing. A core reset clears it, and a configuration
+reset alone leaves it unchanged. The version field of ``ID`` reads 2 from
+release 1.3. Releases 1.0 to 1.2 have no count and read version 1.
 
 SRAM word
 ---------
@@ -346,8 +370,8 @@ Transfers between the domains follow three patterns:
 * ``FLUSH`` is a pulse one ``cfg_clk`` cycle long. The core acts on its rising
   edge, once.
 * Each event is a pulse two ``core_clk`` cycles long, which exactly one
-  ``cfg_clk`` edge samples. Status values are core registers that the
-  configuration domain reads directly.
+  ``cfg_clk`` edge samples. Status values and the drop count are core
+  registers that the configuration domain reads directly.
 
 Each reset pin feeds a two-flop synchronizer without asynchronous clear,
 clocked by its own domain, so both the assertion and the release of a reset
