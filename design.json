@@ -74,7 +74,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=axil +verilator+rand+reset+1"
+      "+test=axil +verilator+rand+reset+1",
+      "+test=dropped"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,6 +14,8 @@ module bfa_tb;
   localparam logic [7:0] ADDR_STATUS         = 8'h18;
   localparam logic [7:0] ADDR_SOUNDING       = 8'h1C;
   localparam logic [7:0] ADDR_SOUNDING_USERS = 8'h20;
+  localparam logic [7:0] ADDR_DROPPED        = 8'h24;
+  localparam logic [7:0] ADDR_FIRST_UNLISTED = 8'h28;
 
   localparam logic [1:0] RESP_OKAY   = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
@@ -327,8 +329,9 @@ module bfa_tb;
   logic [5:0]  enable_before = '0;
   logic        irq_log [256];
 
+  // Release 1.3 lists DROPPED at 0x24, which release 1.1 answered with SLVERR
   function automatic bit listed(input logic [7:0] address);
-    return address[7:2] <= 6'd8;
+    return address[7:2] <= 6'd9;
   endfunction
 
   function automatic logic [31:0] merge_bytes(input logic [31:0] old_value, input logic [31:0] data,
@@ -713,7 +716,8 @@ module bfa_tb;
       fail($sformatf("read of address %h returned %h, register holds %h", address, value, read_shadow));
     case (address[7:2])
       6'h00: begin
-        if (value[31:8] !== 24'h424601 || value[7:0] == 8'd0 || value[7:0] > 8'd3)
+        // ID version 2 since release 1.3 (version 1 before)
+        if (value[31:8] !== 24'h424602 || value[7:0] == 8'd0 || value[7:0] > 8'd3)
           fail($sformatf("ID reads %h", value));
         if (num_engines == 0)
           num_engines = int'(value[7:0]);
@@ -727,6 +731,7 @@ module bfa_tb;
       6'h05: unused = value & 32'hFFFF_FFC0;
       6'h06: unused = value & 32'hFFC0_00E0;
       6'h07: unused = value & 32'h00FE_00C0;
+      6'h09: unused = value & 32'hFFFF_FF00;
       default: unused = '0;
     endcase
     if (address[7:2] != 6'h00 && unused !== 32'd0)
@@ -1868,7 +1873,8 @@ module bfa_tb;
 
     // Reset values
     note("axil: reset values, unlisted and read-only addresses");
-    reg_check(ADDR_ID, 32'hFFFF_FF00, 32'h4246_0100, "ID");
+    // ID version 2 since release 1.3
+    reg_check(ADDR_ID, 32'hFFFF_FF00, 32'h4246_0200, "ID");
     reg_check(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL at reset");
     reg_check(ADDR_USER_MASK, 32'hFFFF_FFFF, 32'hFF, "USER_MASK at reset");
     reg_check(ADDR_NORM_FLOOR, 32'hFFFF_FFFF, 32'h028F, "NORM_FLOOR at reset");
@@ -1878,17 +1884,21 @@ module bfa_tb;
     reg_check(ADDR_SOUNDING, 32'hFFFF_FFFF, 32'h0, "SOUNDING at reset");
     reg_check(ADDR_SOUNDING_USERS, 32'hFFFF_FFFF, 32'h0, "SOUNDING_USERS at reset");
 
-    // Unlisted addresses, and the two low address bits
+    // Unlisted addresses, and the two low address bits. Since release 1.3 the
+    // loop starts on DROPPED at 0x24, and 0x25 and 0x27 reach DROPPED too, so
+    // 0x29 and 0x2B keep an unlisted address with low bits set.
     for (int address = 8'h24; address <= 8'hFC; address += 4)
       reg_read(8'(address), data);
     reg_read(8'h25, data);
+    reg_read(8'h29, data);
     reg_read(8'hFF, data);
-    reg_check(8'h03, 32'hFFFF_FF00, 32'h4246_0100, "ID at address 03");
+    reg_check(8'h03, 32'hFFFF_FF00, 32'h4246_0200, "ID at address 03");
     reg_check(8'h0B, 32'hFFFF_FFFF, 32'hFF, "USER_MASK at address 0B");
     reg_check(8'h0E, 32'hFFFF_FFFF, 32'h028F, "NORM_FLOOR at address 0E");
     for (int address = 8'h24; address <= 8'hFC; address += 4)
       reg_write(8'(address), 32'hFFFF_FFFF);
     reg_write(8'h27, 32'hFFFF_FFFF);
+    reg_write(8'h2B, 32'hFFFF_FFFF);
     reg_check(ADDR_USER_MASK, 32'hFFFF_FFFF, 32'hFF, "USER_MASK after unlisted writes");
     reg_check(ADDR_NORM_FLOOR, 32'hFFFF_FFFF, 32'h028F, "NORM_FLOOR after unlisted writes");
     reg_check(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after unlisted writes");
@@ -1899,7 +1909,7 @@ module bfa_tb;
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
     reg_write(ADDR_SOUNDING, 32'hFFFF_FFFF);
     reg_write(ADDR_SOUNDING_USERS, 32'hFFFF_FFFF);
-    reg_check(ADDR_ID, 32'hFFFF_FF00, 32'h4246_0100, "ID after a write");
+    reg_check(ADDR_ID, 32'hFFFF_FF00, 32'h4246_0200, "ID after a write");
     reg_check(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a write");
     reg_check(ADDR_SOUNDING, 32'hFFFF_FFFF, 32'h0, "SOUNDING after a write");
     reg_check(ADDR_SOUNDING_USERS, 32'hFFFF_FFFF, 32'h0, "SOUNDING_USERS after a write");
@@ -2340,6 +2350,380 @@ module bfa_tb;
     clean_core();
   endtask
 
+  // Drop count (DROPPED). Each kind of drop is set up by the beats of
+  // drop_prefix and raised by the single beat of drop_beat. USER_MASK is 0x0F
+  // while they run, and the load bank has token 0x27 or is empty.
+  localparam int DROP_HEADER    = 0;
+  localparam int DROP_MASK      = 1;
+  localparam int DROP_CUT       = 2;
+  localparam int DROP_CUT_TLAST = 3;
+  localparam int DROP_KINDS     = 4;
+
+  function automatic string drop_name(input int kind);
+    case (kind)
+      DROP_HEADER: return "a bad header";
+      DROP_MASK:   return "a header outside the mask";
+      DROP_CUT:    return "a bad header in the middle of a report";
+      default:     return "a header with tlast in the middle of a report";
+    endcase
+  endfunction
+
+  function automatic int drop_increment(input int kind);
+    return (kind == DROP_CUT) ? 2 : 1;
+  endfunction
+
+  function automatic logic [5:0] drop_event(input int kind);
+    case (kind)
+      DROP_HEADER: return EVENT_HEADER;
+      DROP_MASK:   return EVENT_MASK;
+      DROP_CUT:    return EVENT_HEADER;
+      default:     return EVENT_LENGTH;
+    endcase
+  endfunction
+
+  task automatic drop_prefix(input int kind);
+    if (kind == DROP_CUT || kind == DROP_CUT_TLAST)
+      send_report(6'h27, 4'd0, 2);
+  endtask
+
+  task automatic drop_beat(input int kind);
+    case (kind)
+      DROP_HEADER: send_header(6'h3E, 4'd0, 1'b1);
+      DROP_MASK:   send_header(6'h27, 4'd5, 1'b0);
+      DROP_CUT:    send_header(6'h27, 4'd2, 1'b1);
+      default:     send_beat(header_word(6'h27, 4'd1, 8'h20, 1'b0), 16'hFFFF, 1'b1, 1'b1);
+    endcase
+  endtask
+
+  task automatic dropped_read(output logic [7:0] count);
+    logic [31:0] data;
+    reg_read(ADDR_DROPPED, data);
+    count = data[7:0];
+  endtask
+
+  task automatic dropped_check(input logic [7:0] expected, input string what);
+    idle_cycles(8);
+    reg_check(ADDR_DROPPED, 32'hFFFF_FFFF, {24'd0, expected}, what);
+  endtask
+
+  // Edge at which the count takes a drop, counted from the edge that takes
+  // the beat. The event pulse of two core cycles is sampled by one cfg_clk
+  // edge, so the rise of irq from beats of both parities fixes the edge that
+  // sets the core event register, and the count follows one edge later.
+  task automatic measure_drop_update(input int kind, output int update);
+    int     latency [2];
+    longint take;
+    longint rise;
+
+    for (int parity = 0; parity < 2; parity++) begin
+      reg_write(ADDR_EVENTS, 32'h3F);
+      reg_write(ADDR_IRQ_ENABLE, {26'd0, drop_event(kind)});
+      drop_prefix(kind);
+      idle_cycles(4);
+      take = edges + 4;
+      if (take % 2 != parity)
+        take++;
+      wait_before(take);
+      drop_beat(kind);
+      if (last_beat_edge != take)
+        fail($sformatf("%0s taken at edge %0d, offered for edge %0d", drop_name(kind), last_beat_edge, take));
+      rise = 0;
+      for (int i = 0; i < 300 && rise == 0; i++) begin
+        if (irq === 1'b1)
+          rise = edges;
+        else
+          @(negedge core_clk);
+      end
+      latency[parity] = (rise == 0) ? 100 : int'(rise - 2 - take);
+      if (rise == 0)
+        fail($sformatf("%0s never raised irq", drop_name(kind)));
+    end
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+    reg_write(ADDR_EVENTS, 32'h3F);
+    if (latency[0] - latency[1] != 1 && latency[1] - latency[0] != 1)
+      fail($sformatf("%0s reaches EVENTS %0d and %0d cycles after beats of parity 0 and 1, which no event pulse of two core_clk cycles gives",
+                     drop_name(kind), latency[0], latency[1]));
+    update = (latency[0] < latency[1]) ? latency[0] : latency[1];
+    note($sformatf("%0s: EVENTS %0d and %0d cycles after the beat, the count due %0d edges after it",
+                   drop_name(kind), latency[0], latency[1], update));
+  endtask
+
+  // A read whose data the edge capture samples, against a drop whose count
+  // changes update edges after the beat is taken at an edge of the given parity
+  task automatic drop_read_point(input int kind, input int update, input int parity, input int offset);
+    logic [7:0]  previous;
+    logic [7:0]  expected;
+    logic [31:0] data;
+    longint      take;
+    longint      capture;
+
+    dropped_read(previous);
+    drop_prefix(kind);
+    idle_cycles(4);
+    take = edges + 24;
+    if (take % 2 != parity)
+      take++;
+    capture = take + update + offset;
+    axil_acquire();
+    fork
+      begin
+        wait_before(take);
+        drop_beat(kind);
+      end
+      read_at(capture - 2, ADDR_DROPPED, data);
+    join
+    axil_release();
+    if (last_beat_edge != take)
+      fail($sformatf("%0s taken at edge %0d, offered for edge %0d", drop_name(kind), last_beat_edge, take));
+    expected = (capture > take + update) ? previous + 8'(drop_increment(kind)) : previous;
+    if (data !== {24'd0, expected})
+      fail($sformatf("DROPPED sampled at edge %0d reads %h, %h expected, for %0s taken at edge %0d (count due at edge %0d, %h before)",
+                     capture, data, expected, drop_name(kind), take, take + update, previous));
+    dropped_check(previous + 8'(drop_increment(kind)), {"DROPPED after ", drop_name(kind)});
+  endtask
+
+  // A bad header taken at an edge of the given parity, and a core reset whose
+  // pin falls the given number of cycles after the edge that follows it
+  task automatic drop_reset_point(input int parity, input int offset);
+    logic [7:0] previous;
+    longint     take;
+    longint     fall;
+
+    dropped_read(previous);
+    send_header(6'h3E, 4'd0, 1'b1);
+    send_header(6'h3E, 4'd0, 1'b1);
+    dropped_check(previous + 8'd2, "DROPPED after two bad headers");
+    take = edges + 24;
+    if (take % 2 != parity)
+      take++;
+    fall = take + 1 + offset;
+    fork
+      begin
+        wait_before(take);
+        send_header(6'h3E, 4'd0, 1'b1);
+      end
+      core_reset_at(fall);
+    join
+    if (last_beat_edge != take)
+      fail($sformatf("bad header taken at edge %0d, offered for edge %0d", last_beat_edge, take));
+    idle_cycles(16);
+    reg_check(ADDR_DROPPED, 32'hFFFF_FFFF, 32'h0,
+              $sformatf("DROPPED after a bad header at edge %0d and a core reset from edge %0d", take, fall));
+    send_header(6'h3E, 4'd0, 1'b1);
+    dropped_check(8'd1, "DROPPED after a bad header that follows a core reset");
+  endtask
+
+  // A read of DROPPED sampled at the given offset from the edge before which
+  // the core reset pin falls. The count is cleared from the edge after f3,
+  // and the edge between is open.
+  task automatic reset_read_point(input int parity, input int offset);
+    logic [7:0]  previous;
+    logic [31:0] data;
+    longint      fall;
+    longint      capture;
+
+    send_header(6'h3E, 4'd0, 1'b1);
+    idle_cycles(8);
+    dropped_read(previous);
+    fall = edges + 20;
+    if (fall % 2 != parity)
+      fall++;
+    capture = fall + offset;
+    axil_acquire();
+    fork
+      core_reset_at(fall);
+      read_at(capture - 2, ADDR_DROPPED, data);
+    join
+    axil_release();
+    if (capture <= fall + 2 && data !== {24'd0, previous})
+      fail($sformatf("DROPPED sampled at edge %0d reads %h, %h expected before the core reset from edge %0d takes effect",
+                     capture, data, previous, fall));
+    if (capture >= fall + 4 && data !== 32'h0)
+      fail($sformatf("DROPPED sampled at edge %0d reads %h inside the core reset from edge %0d", capture, data, fall));
+    if (capture == fall + 3)
+      note($sformatf("DROPPED sampled at edge %0d, the edge after f3 of a core reset from edge %0d, reads %h (%h before; either is allowed)",
+                     capture, fall, data, previous));
+    idle_cycles(8);
+    reg_check(ADDR_DROPPED, 32'hFFFF_FFFF, 32'h0, "DROPPED after a core reset");
+  endtask
+
+  // First access after a reset: a read of DROPPED or of ID
+  task automatic first_read_after(input int pins, input bit read_id);
+    logic [7:0]  previous;
+    logic [7:0]  expected;
+    logic [31:0] data;
+    logic [31:0] events;
+    longint      fall;
+    longint      take;
+    longint      first;
+
+    send_header(6'h3E, 4'd0, 1'b1);
+    reg_write(ADDR_EVENTS, 32'h3F);
+    idle_cycles(8);
+    dropped_read(previous);
+    fall = cfg_edge_from(edges + 6);
+    axil_acquire();
+    if (pins == PINS_CORE) begin
+      // a bad header in the first allowed cycle, counted after the read
+      first = cfg_edge_from(fall + 6);
+      fork
+        core_reset_at(fall);
+        begin
+          wait_before(fall + 6);
+          send_header(6'h3E, 4'd0, 1'b1);
+          if (last_beat_edge != fall + 6)
+            fail($sformatf("bad header after the core reset taken at edge %0d, allowed at edge %0d", last_beat_edge,
+                           fall + 6));
+        end
+        read_at(first, read_id ? ADDR_ID : ADDR_DROPPED, data);
+      join
+      expected = 8'd0;
+    end
+    else begin
+      // a bad header raised while the domain is in reset. With both resets it
+      // is taken just before the core enters reset, the last edge open to it.
+      take = (pins == PINS_CFG) ? fall + 3 : fall + 1;
+      first = cfg_edge_from(fall + 8) + 4;
+      fork
+        if (pins == PINS_CFG)
+          cfg_reset_at(fall);
+        else
+          both_resets_at(fall);
+        begin
+          wait_before(take);
+          send_header(6'h3E, 4'd0, 1'b1);
+        end
+        read_at(first, read_id ? ADDR_ID : ADDR_DROPPED, data);
+      join
+      expected = (pins == PINS_CFG) ? previous + 8'd1 : 8'd0;
+    end
+    axil_release();
+    if (read_id && data[31:8] !== 24'h424602)
+      fail($sformatf("ID reads %h in the first access after a reset from edge %0d", data, fall));
+    if (!read_id && data !== {24'd0, expected})
+      fail($sformatf("DROPPED reads %h in the first access after a %0s reset from edge %0d, %h expected (%h before)", data,
+                     pins == PINS_CORE ? "core" : pins == PINS_CFG ? "configuration" : "double", fall, expected,
+                     previous));
+    if (pins == PINS_CORE) begin
+      dropped_check(8'd1, "DROPPED after a bad header in the first cycle after a core reset");
+    end
+    else if (pins == PINS_CFG) begin
+      dropped_check(previous + 8'd1, "DROPPED kept through a configuration reset, with a drop inside it");
+      reg_read(ADDR_EVENTS, events);
+      if (take + header_latency[take % 2] <= cfg_edge_from(fall + 8) && events !== 32'h0)
+        fail($sformatf("EVENTS reads %h after a HEADER event raised inside the configuration reset", events));
+    end
+    else begin
+      dropped_check(8'd0, "DROPPED after both resets, with a bad header inside them");
+    end
+  endtask
+
+  task automatic test_dropped();
+    logic [7:0]  previous;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          update [DROP_KINDS];
+    logic [7:0]  count;
+
+    max_edges = 200000;
+    run_case("dropped");
+
+    // Responses at 0x24 and 0x28
+    note("dropped: ID, DROPPED and the first unlisted address");
+    reg_check(ADDR_ID, 32'hFFFF_FF00, 32'h4246_0200, "ID of release 1.3");
+    dropped_read(previous);
+    axil_acquire();
+    axil_write(ADDR_DROPPED, 32'hFFFF_FFFF, 4'hF, 0, 0, 0, response);
+    if (response !== RESP_OKAY)
+      fail($sformatf("write of DROPPED answered %0d", response));
+    axil_read(ADDR_DROPPED, 0, 0, data, response);
+    if (response !== RESP_OKAY || data !== {24'd0, previous})
+      fail($sformatf("DROPPED reads %h with response %0d after a write, %h before", data, response, previous));
+    axil_write(ADDR_FIRST_UNLISTED, 32'hFFFF_FFFF, 4'hF, 0, 0, 0, response);
+    if (response !== RESP_SLVERR)
+      fail($sformatf("write of 0x28 answered %0d", response));
+    axil_read(ADDR_FIRST_UNLISTED, 0, 0, data, response);
+    if (response !== RESP_SLVERR || data !== 32'h0)
+      fail($sformatf("0x28 reads %h with response %0d", data, response));
+    axil_release();
+
+    // Wrap at 256, by single drops and by two drops in one cycle
+    note("dropped: the count wraps");
+    clean_core();
+    reg_write(ADDR_USER_MASK, 32'h0F);
+    dropped_check(8'd0, "DROPPED after a core reset");
+    count = 8'd0;
+    for (int i = 0; i < 257; i++) begin
+      send_header(6'h3E, 4'd0, 1'b1);
+      count++;
+      dropped_check(count, "DROPPED counting bad headers");
+    end
+    for (int i = 0; i < 128; i++) begin
+      send_report(6'h27, 4'd0, 2);
+      send_header(6'h27, 4'd2, 1'b1);
+      count += 8'd2;
+      dropped_check(count, "DROPPED counting bad headers in the middle of a report");
+    end
+
+    // Reads sampled at the edge of a drop
+    note("dropped: reads that meet a drop");
+    clean_core();
+    measure_header_latency();
+    reg_write(ADDR_USER_MASK, 32'h0F);
+    for (int kind = 0; kind < DROP_KINDS; kind++) begin
+      measure_drop_update(kind, update[kind]);
+      for (int parity = 0; parity < 2; parity++)
+        for (int offset = -4; offset <= 4; offset++)
+          if ((parity + update[kind] + offset) % 2 == 0)
+            drop_read_point(kind, update[kind], parity, offset);
+    end
+
+    // Drops in the cycle of a core reset, and reads across it
+    note("dropped: a core reset swept over a drop and over a read");
+    for (int parity = 0; parity < 2; parity++)
+      for (int offset = -2; offset <= update[DROP_HEADER] + 3; offset++)
+        drop_reset_point(parity, offset);
+    for (int parity = 0; parity < 2; parity++)
+      for (int offset = -2; offset <= 8; offset++)
+        if ((parity + offset) % 2 == 0)
+          reset_read_point(parity, offset);
+
+    // Core reset in the middle of traffic
+    note("dropped: a core reset while a report loads");
+    clean_core();
+    reg_write(ADDR_USER_MASK, 32'h0F);
+    for (int i = 0; i < 3; i++)
+      send_header(6'h3E, 4'd0, 1'b1);
+    send_report(6'h28, 4'd1, 150);
+    send_header(6'h28, 4'd6, 1'b0);
+    dropped_check(8'd5, "DROPPED before the core reset");
+    reg_write(ADDR_EVENTS, 32'h3F);
+    fork
+      send_report(6'h28, 4'd2, REPORT_BEATS);
+      begin
+        while (fb_position < 100)
+          @(negedge core_clk);
+        core_reset_at(edges + 1);
+      end
+    join
+    idle_cycles(300);
+    reg_check(ADDR_DROPPED, 32'hFFFF_FFFF, 32'h0, "DROPPED after a core reset in a report");
+    reg_check(ADDR_EVENTS, 32'hFFFF_FFFF, 32'h0, "EVENTS after the rest of a report cut by a core reset");
+    send_report(6'h28, 4'd3, 40);
+    send_header(6'h28, 4'd7, 1'b0);
+    dropped_check(8'd2, "DROPPED after a report cut by a header outside the mask");
+
+    // First access after each reset, with the stream idle
+    note("dropped: first accesses after each reset");
+    for (int pass = 0; pass < 2; pass++) begin
+      first_read_after(PINS_CORE, pass == 1);
+      first_read_after(PINS_CFG, pass == 1);
+      first_read_after(PINS_BOTH, pass == 1);
+    end
+    reg_write(ADDR_USER_MASK, 32'hFF);
+    clean_core();
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%0s", test_name));
     void'($value$plusargs("cases=%0s", case_root));
@@ -2368,6 +2752,7 @@ module bfa_tb;
       "core_reset":   test_core_reset();
       "cfg_reset":    test_cfg_reset();
       "both_resets":  test_both_resets();
+      "dropped":      test_dropped();
       default:        fail($sformatf("unknown test %0s", test_name));
     endcase
     finish_run();
