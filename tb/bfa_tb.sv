@@ -2352,18 +2352,21 @@ module bfa_tb;
 
   // Drop count (DROPPED). Each kind of drop is set up by the beats of
   // drop_prefix and raised by the single beat of drop_beat. USER_MASK is 0x0F
-  // while they run, and the load bank has token 0x27 or is empty.
+  // while they run, and the load bank has token 0x27 or is empty. Stale
+  // headers need token 0x29 closed first.
   localparam int DROP_HEADER    = 0;
   localparam int DROP_MASK      = 1;
   localparam int DROP_CUT       = 2;
   localparam int DROP_CUT_TLAST = 3;
-  localparam int DROP_KINDS     = 4;
+  localparam int DROP_STALE     = 4;
+  localparam int DROP_KINDS     = 5;
 
   function automatic string drop_name(input int kind);
     case (kind)
       DROP_HEADER: return "a bad header";
       DROP_MASK:   return "a header outside the mask";
       DROP_CUT:    return "a bad header in the middle of a report";
+      DROP_STALE:  return "a stale header";
       default:     return "a header with tlast in the middle of a report";
     endcase
   endfunction
@@ -2377,6 +2380,7 @@ module bfa_tb;
       DROP_HEADER: return EVENT_HEADER;
       DROP_MASK:   return EVENT_MASK;
       DROP_CUT:    return EVENT_HEADER;
+      DROP_STALE:  return EVENT_STALE;
       default:     return EVENT_LENGTH;
     endcase
   endfunction
@@ -2391,6 +2395,7 @@ module bfa_tb;
       DROP_HEADER: send_header(6'h3E, 4'd0, 1'b1);
       DROP_MASK:   send_header(6'h27, 4'd5, 1'b0);
       DROP_CUT:    send_header(6'h27, 4'd2, 1'b1);
+      DROP_STALE:  send_header(6'h29, 4'd1, 1'b0);
       default:     send_beat(header_word(6'h27, 4'd1, 8'h20, 1'b0), 16'hFFFF, 1'b1, 1'b1);
     endcase
   endtask
@@ -2671,6 +2676,15 @@ module bfa_tb;
     measure_header_latency();
     reg_write(ADDR_USER_MASK, 32'h0F);
     for (int kind = 0; kind < DROP_KINDS; kind++) begin
+      if (kind == DROP_STALE) begin
+        // close token 0x29 with no user loaded
+        clean_core();
+        send_beat(header_word(6'h29, 4'd0, 8'h20, 1'b0), 16'hFFFF, 1'b1, 1'b1);
+        idle_cycles(20);
+        reg_write(ADDR_CONTROL, 32'h1);
+        idle_cycles(20);
+        reg_check(ADDR_STATUS, 32'h0000_001E, 32'h0000_0012, "STATUS after token 0x29 closed by FLUSH");
+      end
       measure_drop_update(kind, update[kind]);
       for (int parity = 0; parity < 2; parity++)
         for (int offset = -4; offset <= 4; offset++)
