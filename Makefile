@@ -29,7 +29,7 @@ LOGS := $(OUT)/logs
 REPORTS := $(OUT)/reports
 STAMPS := $(OUT)/stamps
 
-.PHONY: all synth floorplan place timing check-slack cts groute route eco final views signoff early check-floorplan check-floorplan-fault check-floorplan-leaf-fault bench-engine picture \
+.PHONY: all synth floorplan place timing check-slack cts groute route eco final views signoff early check-floorplan check-floorplan-fault check-floorplan-leaf-fault check-floorplan-spare-fault bench-engine picture \
     hold-cells \
     tool-names clean FORCE
 .DEFAULT_GOAL := all
@@ -61,11 +61,11 @@ $(OUT)/1_synth.v: $(STAMPS)/synth.sum
 # Floorplan, power grid and scan flops
 # Each stage hashes the values of the settings that it reads, not the whole settings file.
 LAYOUT_VARS = TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES \
-    DONT_USE_CELLS SLVT_MAX_SHARE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAIN_COUNT
+    DONT_USE_CELLS SLVT_MAX_SHARE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAIN_COUNT SPARE_PREFIX
 FLOORPLAN_VARS = $(LAYOUT_VARS) MAKE_TRACKS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_ROWS CORE_SITES PLACE_SITE \
     MACRO_CHANNEL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y ROW_MIN_WIDTH TAP_CELL_NAME TAPCELL_DISTANCE \
     IO_PLACER_H IO_PLACER_V
-PLACE_VARS = $(LAYOUT_VARS) PLACE_DENSITY PORT_BUFFER
+PLACE_VARS = $(LAYOUT_VARS) PLACE_DENSITY PORT_BUFFER SPARE_COLUMNS SPARE_ROWS SPARE_SEARCH SPARE_LOWER_ROW SPARE_UPPER_ROW
 settings_of = $(PNR_VERSION) $(foreach name,$(1),$(name)=$($(name)))
 
 FLOORPLAN_INPUTS = $(OUT)/1_synth.v constraints/func.sdc flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
@@ -80,7 +80,7 @@ $(OUT)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(PNR) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 
 # Placement and scan chains
-PLACE_INPUTS = $(OUT)/2_floorplan.odb constraints/func.sdc flow/setup.tcl flow/place.tcl flow/scan.tcl
+PLACE_INPUTS = $(OUT)/2_floorplan.odb constraints/func.sdc flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl
 place: $(OUT)/3_place.odb
 
 $(STAMPS)/place.sum: FORCE | $(OUT)/2_floorplan.odb
@@ -214,6 +214,17 @@ check-floorplan-leaf-fault: $(OUT)/6_final.def
 	@grep "FAIL.*returns to clock leaf" $(OUT)/fault/leaf_check.log
 	@echo "check-floorplan-leaf-fault: the check failed on the broken copy, as it must"
 
+# Show that the check fails on a spare cell with an open input: one input of the first island's
+# NAND2 is taken off its tie.
+check-floorplan-spare-fault: $(CHECK_DEF)
+	@mkdir -p $(OUT)/fault
+	sed 's/ ( $(SPARE_PREFIX)r0c00_nand2 A )//' $(CHECK_DEF) > $(OUT)/fault/open_spare.def
+	@cmp -s $(CHECK_DEF) $(OUT)/fault/open_spare.def && { echo "check-floorplan-spare-fault: no spare input found to open" >&2; exit 1; } || true
+	@if DEF_FILE=$(OUT)/fault/open_spare.def $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/fault/spare_check.log 2>&1; then \
+	    echo "check-floorplan-spare-fault: the check passed a spare cell with an open input" >&2; exit 1; fi
+	@grep "FAIL.*spare cells.*is open" $(OUT)/fault/spare_check.log
+	@echo "check-floorplan-spare-fault: the check failed on the broken copy, as it must"
+
 # Tone engine unit bench
 ENGINE_TONES ?= 300
 ENGINE_SEED ?= 1
@@ -245,9 +256,9 @@ hold-cells: $(OUT)/6_final.def
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 CHECK_THREADS ?= 4
-OWN_CHECKS = check-floorplan check-floorplan-fault check-floorplan-leaf-fault \
+OWN_CHECKS = check-floorplan check-floorplan-fault check-floorplan-leaf-fault check-floorplan-spare-fault \
     check-accumulators check-accumulators-fault accumulator-report check-clocks check-clocks-fault \
-    check-scan check-scan-fault check-slvt check-slvt-fault check-xprop check-xprop-fault \
+    check-scan check-scan-fault check-scan-spare-fault check-slvt check-slvt-fault check-xprop check-xprop-fault \
     check-sram-read check-sram-read-fault check-flush check-flush-fault \
     equiv equiv-fault views views-check views-check-fault picture
 

@@ -54,6 +54,20 @@ export MAX_ROUTING_LAYER := M7
 # Scan
 export SCAN_CHAIN_COUNT := 16
 
+# Spare cells
+# Islands on a grid over the core, each with the flops and ties in one row and the gates in the
+# row above; the specification's floorplan section gives the grid and the mix.
+export SPARE_PREFIX := spare_
+export SPARE_COLUMNS := 12
+export SPARE_ROWS := 10
+export SPARE_SEARCH := 10
+export SPARE_LOWER_ROW := flop0 SDFHx1_ASAP7_75t_L flop1 SDFHx1_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_L \
+                          tiehi TIEHIx1_ASAP7_75t_L
+export SPARE_UPPER_ROW := nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L inv INVx1_ASAP7_75t_L \
+                          aoi22 AOI22x1_ASAP7_75t_L oai22 OAI22x1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L \
+                          xnor2 XNOR2x1_ASAP7_75t_L ao222 AO222x2_ASAP7_75t_L buf BUFx2_ASAP7_75t_L \
+                          delay HB2xp67_ASAP7_75t_L
+
 # Placement
 export PLACE_DENSITY := 0.72
 export PORT_BUFFER := BUFx4_ASAP7_75t_L

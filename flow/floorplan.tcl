@@ -191,6 +191,16 @@ source [file dirname [info script]]/pdn.tcl
 # Swap in scan flops
 swap_scan_flops
 
+# Keep the revision tie cells and their nets
+# Repair would otherwise be free to share or buffer them, and a revision must stay a metal change.
+foreach inst [$block getInsts] {
+    if {![string match u_cfg.u_revision.* [string map {\\ ""} [$inst getName]]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+}
+
 # Guide the units along the band
 # The parser and bfa_cfg meet the feedback and AXI4-Lite pins on the west edge, and chain 15
 # holds only bfa_cfg's registers. Left alone, the placer lets an engine fill the west end and

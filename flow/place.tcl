@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/spares.tcl
 
 read_libraries
 read_db $::env(OUT)/2_floorplan.odb
@@ -20,6 +21,9 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
 # Place once to order the chains
 global_placement -density $::env(PLACE_DENSITY)
+
+# Fix the spare islands before the logic settles around them
+place_spare_islands
 stitch_scan_chains
 
 # Place for timing

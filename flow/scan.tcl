@@ -3,6 +3,9 @@
 # Scan twin of a register, or nothing for cells that stay out of the chains
 # The reset synchronisers keep their plain flops, and their first stage must never end a chain.
 proc scan_twin {inst} {
+    if {[is_spare $inst]} {
+        return ""
+    }
     if {[regexp {^u_(core|cfg)_reset_sync\.sync_q} [$inst getName]]} {
         return ""
     }
@@ -70,7 +73,7 @@ proc stitch_scan_chains {} {
     set core_flops {}
     set cfg_flops {}
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
         lassign [$inst getLocation] x y
         set item [list $x $y $inst]
         switch [clock_source [$inst findITerm CLK]] {
@@ -159,7 +162,7 @@ proc restitch_scan_chains {} {
     set parent_y [dict create]
     set flops 0
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
         set clock_pin [$inst findITerm CLK]
         set leaf [[$clock_pin getNet] getName]
         lassign [$inst getLocation] x y
@@ -231,7 +234,7 @@ proc restitch_scan_chains {} {
         dict set tails $chain [scan_tail [$block findBTerm "scan_out\[$chain\]"]]
     }
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} { [$inst findITerm SI] disconnect }
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} { [$inst findITerm SI] disconnect }
     }
     foreach chain [dict keys $tails] {
         [dict get $tails $chain] disconnect
@@ -379,7 +382,7 @@ proc remove_dead_repeaters {{keep {}}} {
     while {1} {
         set dead {}
         foreach inst [$block getInsts] {
-            if {![is_repeater $inst]} continue
+            if {![is_repeater $inst] || [is_spare $inst]} continue
             set net [[$inst findITerm Y] getNet]
             if {$net in $keep} continue
             if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {

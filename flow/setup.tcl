@@ -19,6 +19,11 @@ proc read_libraries {} {
     }
 }
 
+# Spare cells go by their name prefix
+proc is_spare {inst} {
+    string match $::env(SPARE_PREFIX)* [$inst getName]
+}
+
 # Read constraints and wire values
 proc read_timing {} {
     read_sdc $::env(SDC_FILE)
