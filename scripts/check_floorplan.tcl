@@ -24,6 +24,8 @@ proc check {ok message} {
 
 proc plain_name {object} { string map {\\ ""} [$object getName] }
 
+proc is_spare {inst} { string match $::env(SPARE_PREFIX)* [plain_name $inst] }
+
 # Settings
 check [expr {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUTING_LAYER) eq "M7"}] \
     "signal routing layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) (M2-M7)"
@@ -267,13 +269,51 @@ proc next_in_chain {net} {
     return $found
 }
 
+# Spare cells
+# Spares are counted apart. Every input must sit on the tie net of its own island, driven by
+# that island's TIELO, and the island must be fixed in place.
+set spare_kinds [dict create]
+set spare_islands [dict create]
+set spare_faults {}
+foreach inst [$block getInsts] {
+    if {![is_spare $inst]} continue
+    set name [plain_name $inst]
+    if {![regexp "^($::env(SPARE_PREFIX)r\\d+c\\d+)_(\\w+)\$" $name -> island kind]} {
+        lappend spare_faults "$name has no island and kind in its name"
+        continue
+    }
+    dict incr spare_kinds $kind
+    dict set spare_islands $island 1
+    if {![$inst isFixed]} { lappend spare_faults "$name is not fixed" }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            lappend spare_faults "$name/$pin is open"
+            continue
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [plain_name [$other getInst]] }
+        }
+        if {$driver ne "${island}_tielo"} {
+            lappend spare_faults "$name/$pin is on [plain_name $net], not on the tie of ${island}"
+        }
+    }
+}
+set spare_count [tcl::mathop::+ 0 {*}[dict values $spare_kinds]]
+set kinds_text [join [lmap {kind count} $spare_kinds { format "%s %d" $kind $count }] {, }]
+check [expr {$spare_count > 0 && [llength $spare_faults] == 0}] \
+    "$spare_count spare cells in [dict size $spare_islands] islands ($kinds_text), every input tied in its island [join [lrange $spare_faults 0 9] {, }]"
+
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} { incr scan_flops }
 }
 set stitched 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst] && [[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
 }
 if {$stitched == 0} {
     puts "SKIP: scan chains, because no SI pin is connected yet (the chains are stitched after the first placement)"
@@ -287,7 +327,7 @@ if {$stitched == 0} {
     set tree_built 0
     set clock_nets [dict create]
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
         set net [[$inst findITerm CLK] getNet]
         if {[dict exists $clock_nets [$net getName]]} continue
         dict set clock_nets [$net getName] 1

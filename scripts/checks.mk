@@ -112,6 +112,16 @@ check-scan-fault: scan-netlist
 	@printf '%s\n' $(SCAN_DIR)/cells.v $(SCAN_MACRO_MODELS) $(SCAN_FAULT_DIR)/bfa.v tb/scan/bfa_scan_tb.sv > $(SCAN_FAULT_DIR)/files.f
 	$(call expect_failure,check-scan-fault,$(SCAN_FAULT_DIR)/sim.log,^SCAN FAIL: 2 of 16,$(CHECK_SIM) $(SCAN_FAULT_DIR)/files.f +chains=$(SCAN_DIR)/scan_chains.txt)
 
+# Show that the netlist step fails on a copy in which a spare flop's scan input is open
+SCAN_SPARE_PIN ?= $(SPARE_PREFIX)r0c00_flop0/SI
+
+check-scan-spare-fault:
+	@test -f $(SCAN_DB) || { echo "check-scan-spare-fault: FAIL, $(SCAN_DB) is missing"; exit 1; }
+	@mkdir -p $(SCAN_FAULT_DIR)
+	DB_FILE=$(SCAN_DB) SPARE_PIN=$(SCAN_SPARE_PIN) OUT_DB=$(SCAN_FAULT_DIR)/open_spare.odb $(PNR) scripts/open_spare_pin.tcl
+	cp $(SCAN_RECORD) $(SCAN_FAULT_DIR)/scan_chains.txt
+	$(call expect_failure,check-scan-spare-fault,$(SCAN_FAULT_DIR)/open_spare.log,^Netlist: spare input not tied,DB_FILE=$(SCAN_FAULT_DIR)/open_spare.odb CHAINS_FILE=$(SCAN_FAULT_DIR)/scan_chains.txt NETLIST=$(SCAN_FAULT_DIR)/open_spare.v $(PNR) scripts/scan_netlist.tcl)
+
 # Count the SLVT cells of the latest layout
 SLVT_DEF ?= $(OUT)/3_place.def
 

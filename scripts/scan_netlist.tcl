@@ -14,12 +14,40 @@ while {[gets $record line] >= 0} {
 }
 close $record
 
+# Check the spare flops apart
+# They stay outside the chains, and each input must sit on its own island's TIELO.
+set spare_flops 0
+set spare_faults {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![string match $::env(SPARE_PREFIX)* $name] || ![[$inst getMaster] isSequential]} continue
+    incr spare_flops
+    regexp {^(.*)_[^_]+$} $name -> island
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        set driver ""
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver [string map {\\ ""} [[$other getInst] getName]] }
+            }
+        }
+        if {$driver ne "${island}_tielo"} { lappend spare_faults "$name/[[$iterm getMTerm] getName]" }
+    }
+}
+puts "Netlist: $spare_flops spare flops outside the chains, [llength $spare_faults] inputs not on their island's tie"
+foreach fault $spare_faults { puts "Netlist: spare input not tied: $fault" }
+if {$spare_flops == 0 || [llength $spare_faults]} {
+    error "Netlist: every spare flop input must be tied in its island"
+}
+
 set scan_flops 0
 set outside {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
     set name [$inst getName]
+    if {[string match $::env(SPARE_PREFIX)* [string map {\\ ""} $name]]} continue
     if {[string match SDFH* [$master getName]] && [dict exists $chained $name]} {
         incr scan_flops
         dict unset chained $name
