@@ -40,8 +40,13 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # Revision tie cells
 # Each version bit keeps its own tie cell and net up to the read mux, so that a revision is a
 # change of metal alone.
-set_dont_touch [get_cells -hierarchical *u_revision.*u_tie]
-set_dont_touch [get_nets -hierarchical *u_revision.version*]
+# Patterns match the leaf names of the linked design.
+set revision_ties [get_cells -hierarchical *u_tie]
+if {[llength $revision_ties] != 8} {
+    error "Synthesis: [llength $revision_ties] revision tie cells found, not 8"
+}
+set_dont_touch $revision_ties
+set_dont_touch [get_nets -of_objects $revision_ties]
 
 # Constraints
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
