@@ -125,13 +125,94 @@ them, and the testbench itself ignores those plusargs.
      - The ``axil`` run from a start with every register, memory and
        testbench variable bit at one, the start that gate-level simulation
        also uses.
+   * - ``+test=dropped``
+     - Case ``dropped``, then the wrap, timing and reset checks of
+       ``DROPPED`` (section "Drop count").
 
 You can also give ``+test=single`` to play case ``single`` alone.
+
+The bench has twelve runs, the most that the sign-off command takes, so every
+check of ``DROPPED`` shares the run ``dropped``.
 
 The three reset runs also hold the last beat of the ``single`` sounding and
 release it at a chosen edge, to check that ``SOUNDING`` changes and ``DONE``
 is raised in the cycle in which that beat is taken (odd edge in
 ``core_reset``, even edges in the other two).
+
+Drop count
+----------
+
+``DROPPED`` (0x24) counts the drop events that the parser raises, modulo
+256. The run ``dropped`` first plays case ``dropped``, in which the
+reference model counts the events of each beat: every ``HEADER``, ``MASK``,
+``STALE`` and ``LENGTH`` adds one, two length errors of one beat add one,
+and ``FRAMING`` adds nothing. The case reads ``EVENTS`` and ``DROPPED``
+after each reason alone, after headers in the middle of a report (accepted,
+dropped for each of the three reasons, and accepted with ``fb_tlast``), and
+after ``fb_tlast`` on delta beat 224. Every read of ``DROPPED`` follows an
+IDLE of 1,000 cycles, and the model refuses one that does not. The case
+also reads ``ID`` and writes ``DROPPED`` and 0x28.
+
+The timing rule ties the count to the core's event register. An event is a
+pulse two ``core_clk`` cycles long that one ``cfg_clk`` edge samples
+(specification, section "Clocks and resets"), so ``EVENTS`` records an event
+whose register is set at edge *E* at *E* + 1 or *E* + 2, whichever is even.
+The testbench measures, from the rise of ``irq``, the cycles from the beat
+that raises the drop to that ``cfg_clk`` edge for a beat taken at an even
+and at an odd edge. The two must differ by one, and the smaller is the
+distance from the beat to the edge *U* = *E* + 1 at which the count must
+change. A read returns the new count if and only if the edge that samples it
+is later than *U*. On this RTL both delays are 4 and 3 cycles for each kind
+of drop, so *U* is 3 edges after the beat.
+
+After the case the run makes its own traffic, with ``USER_MASK`` 0x0F:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Part
+     - Outcome checked
+   * - Registers
+     - ``ID`` reads 0x4246_02xx. A write of ``DROPPED`` gets OKAY and leaves
+       the count. 0x28 answers a read and a write with SLVERR, and reads
+       zero. In every run, ``DROPPED`` bits [31:8] read zero.
+   * - Wrap
+     - After a core reset, 257 bad headers, each followed by a read, count
+       1 to 255, then 0 and 1. Then 128 bad headers in the middle of a
+       report add two each, so the count passes from 255 to 1.
+   * - Reads that meet a drop
+     - For a bad header, a header outside the mask, a bad header in the
+       middle of a report (two events), an accepted header with
+       ``fb_tlast`` in the middle of a report (one event) and a stale header
+       (after a ``FLUSH`` has closed a bank with no user loaded), *U* is
+       measured, and a read is sampled at every ``cfg_clk`` edge from
+       *U* - 4 to *U* + 4, for beats taken at even and odd edges. The read
+       returns the old count up to *U* and the new one after it, and a
+       double drop never shows as one.
+   * - Drop in the cycle of a core reset
+     - A bad header is taken at edge *T* and the core reset pin falls
+       before edge *T* - 1 to *T* + *U* + 4, so the drop lands before,
+       at and after the edge at which the reset takes effect. ``DROPPED``
+       reads zero after the reset, and one after the next bad header.
+   * - Read across a core reset
+     - A read sampled at *f3* or earlier returns the count, and one sampled
+       at *f3* + 2 or later reads zero. *f3* + 1 is open, and the run
+       reports what it saw (zero on this RTL).
+   * - Core reset in a report
+     - With the count at 5, a core reset at beat 100 of a report. The count
+       reads zero and the rest of the report, discarded, adds nothing and
+       raises no event. A report then cut by a header outside the mask
+       counts two.
+   * - First access after a reset
+     - For a core reset, a configuration reset and both, a read of
+       ``DROPPED`` and, in a second pass, of ``ID`` is taken in the first
+       cycle that the interface allows. A core reset or both read zero,
+       also with a bad header taken in the first allowed cycle (core) or
+       just before the core enters reset (both). A configuration reset
+       keeps the count, and a bad header taken while it holds the
+       configuration domain in reset is counted although ``EVENTS`` loses
+       it, because the count is held in the core.
 
 ``FLUSH`` at a report boundary
 ------------------------------
@@ -301,7 +382,7 @@ Checks made in every run
      - ``OKAY`` for listed addresses and ``SLVERR`` with zero data for the
        others. ``USER_MASK``, ``NORM_FLOOR`` and ``IRQ_ENABLE`` read what the
        testbench wrote, as of the edge that samples the read, with write
-       strobes and resets applied. ``ID`` reads 0x424601 and 1 to 3 engines.
+       strobes and resets applied. ``ID`` reads 0x424602 and 1 to 3 engines.
        Unused bits read zero (section "Registers").
    * - ``irq``
      - Low whenever ``IRQ_ENABLE`` was zero in the previous ``cfg_clk``
@@ -487,73 +568,76 @@ the tools layer, compile included. Both gave the same cycle counts.
      - Result
    * - ``test=workload``
      - 71,747
-     - 1.8 s
-     - 2.9 s
+     - 1.0 s
+     - 1.1 s
      - pass, ``tone_cycles`` 256, ``report_cycles`` 32,721
    * - ``test=partial``
      - 140,711
-     - 3.9 s
-     - 5.6 s
+     - 2.1 s
+     - 1.4 s
      - pass
    * - ``test=malformed``
-     - 120,320
-     - 2.2 s
-     - 3.2 s
+     - 120,318
+     - 2.8 s
+     - 1.1 s
      - pass
    * - ``test=dependent``
      - 104,509
      - 2.6 s
-     - 4.1 s
+     - 0.8 s
      - pass
    * - ``test=snr_extremes``
      - 110,676
-     - 2.2 s
-     - 4.4 s
+     - 2.1 s
+     - 1.1 s
      - pass
    * - ``test=backpressure,seed=1``
      - 40,965
      - 1.0 s
-     - 2.3 s
+     - 0.7 s
      - pass
    * - ``test=axil``
-     - 4,452
+     - 4,464
      - 0.1 s
-     - 0.8 s
+     - 0.4 s
      - pass
    * - ``test=core_reset``
      - 45,964
-     - 1.4 s
-     - 1.7 s
+     - 0.8 s
+     - 1.2 s
      - pass, also from a random start in the simulator
    * - ``test=cfg_reset``
      - 43,540
-     - 1.3 s
-     - 1.6 s
+     - 1.1 s
+     - 0.9 s
      - pass
    * - ``test=both_resets`` (random start)
      - 42,678
-     - 1.3 s
-     - 1.8 s
+     - 1.0 s
+     - 1.4 s
      - pass
    * - ``test=axil`` (all ones)
-     - 4,452
+     - 4,464
      - 0.1 s
-     - 1.0 s
+     - 0.5 s
      - pass
+   * - ``test=dropped``
+     - 97,908
+     - 2.0 s
+     - 1.3 s
+     - pass, also from a random start and from all ones in the simulator
 
-The eleven runs take 17.9 s one after another in the sign-off command's
-simulator, which reports 13.2 s of RTL simulation, against the 40 s that the
-bench may take. The bench check
-(``signoff run signoff/bfa.toml --only lock,design,bench``) took 6 min 22 s
-with 6 threads, most of it building the testbench, and passed all eleven
-runs. The simulator of the tools layer took 29.4 s for the eleven calls on
-the RTL before the two fixes below, with the random and all-ones starts set
-by its own options.
+The twelve runs report 16.6 s of RTL simulation in the sign-off command's
+simulator, against the 40 s that the bench may take. The bench and coverage
+checks (``signoff run signoff/bfa.toml --only lock,design,bench,coverage``)
+took 8 min 2 s with 4 threads, most of it building the testbench, and
+passed all twelve runs.
 
 At the edges that the document leaves open, the design showed these
 outcomes: a ``HEADER`` event sampled at *r2* of a configuration reset is
 lost, and one sampled at the core's *f3* is recorded while one sampled an
-edge later is lost.
+edge later is lost. A read of ``DROPPED`` sampled at *f3* + 1 of a core
+reset reads zero.
 
 The checks were seen to fail on bad inputs: a changed bit in one line of
 the ``single`` case's ``expect.hex`` was reported at that beat and edge, a
@@ -564,7 +648,11 @@ the present reset timing, a copy of the synchronizer that enters reset one
 edge late failed ``core_reset`` and ``cfg_reset`` with a handshake at the
 third edge after the pin fell. A copy of the SNR table with the exponent of
 offset 250 lowered by one failed the exponent check of ``snr_extremes`` at
-the first tone that reached that offset.
+the first tone that reached that offset. A copy of case ``dropped`` that
+expects ``DROPPED`` to be 10 after the header with ``fb_tlast`` in the middle
+of a report, the count if two length errors of one beat added two, failed
+with "case dropped line 1893: address 24 reads 00000009, expected
+0000000a".
 
 Design faults found
 -------------------
@@ -606,36 +694,41 @@ The coverage check runs every run and merges the results::
 
    signoff run signoff/bfa.toml --only coverage --out build/signoff-cov2 -j 4
 
-On the RTL and testbench of this revision it took 6 min 34 s with 4 threads
-and passed. The first column is the testbench before
-the generated reports of ``malformed`` and ``snr_extremes`` were added, with
-the same runs otherwise.
+On the RTL and testbench of release 1.3 it ran together with the bench check
+(``--only lock,design,bench,coverage``, 8 min 2 s with 4 threads) and
+passed. The first column is the testbench of release 1.1 before the
+generated reports of ``malformed`` and ``snr_extremes`` were added, the
+second that of release 1.1, and the third that of release 1.3 with the run
+``dropped``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 19 25 25 19 12
 
    * - Measure
      - Before
-     - Now
+     - Release 1.1
+     - Release 1.3
      - Bar
    * - Lines
      - 2,153 of 2,280 (94.43%)
      - 2,277 of 2,280 (99.87%)
+     - 2,302 of 2,304 (99.91%)
      - 90%
    * - Branches
      - 1,065 of 1,181 (90.18%)
      - 1,179 of 1,181 (99.83%)
+     - 1,186 of 1,187 (99.92%)
      - 90%
 
 Before, the misses were 109 entries of the SNR table and 7 branches of the
 parser: length errors in a header and in the delta section, a header that
-waits for a bank, and a ``FLUSH`` that meets a report. Two points remain.
-The table entry for offset 87 is reached by no case and by neither
-generated sounding. Line 198 of ``bfa_parser`` marks a waiting beat for
-``FLUSH`` when the command arrives while two or more beats wait in the
-parser's input and no beat enters, which the testbench cannot time from the
-pins. No exclusion is configured.
+waits for a bank, and a ``FLUSH`` that meets a report. In release 1.1 the
+table entry for offset 87 was reached by no case. Token 50 of case
+``dropped`` now reaches it. One point remains: lines 199 and 200 of
+``bfa_parser`` mark a waiting beat for ``FLUSH`` when the command arrives
+while two or more beats wait in the parser's input and no beat enters,
+which the testbench cannot time from the pins. No exclusion is configured.
 
 Mutants
 -------
@@ -644,25 +737,35 @@ The mutant check draws its mutants and runs every run on each::
 
    signoff run signoff/bfa.toml --only mutants --out build/signoff-mut2 -j 4
 
-On the RTL and testbench of this revision it took 13 min 33 s with 4 threads
-and passed.
+On the RTL and testbench of release 1.1 it took 13 min 33 s with 4 threads,
+and on those of release 1.3 9 min 49 s. Both passed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 18 18 40
+   :widths: 18 14 14 12 42
 
    * - Draw
-     - Caught
+     - Release 1.1
+     - Release 1.3
      - Bar
-     - Not counted
+     - Not counted in release 1.3
    * - All modules
      - 30 of 30
+     - 30 of 30
      - 26 of 30
-     - 1 proved equivalent, 1 set aside (RAM pins only) and redrawn
+     - 1 proved equivalent, 2 set aside (RAM pins only) and redrawn
    * - Control logic
+     - 18 of 20
      - 18 of 20
      - 14 of 20
      -
+
+One mutant of the release 1.3 draw lies in the drop count: mutant 5 inverts
+bit 1 of the step that the parser adds to ``DROPPED``, and the run
+``dropped`` catches it. The control survivors of release 1.3 are 102 and
+99. Mutant 110 was not drawn. Mutant 99, the lost reset of ``token_q``
+described below, survived although the release draw of 1.1 caught it. It
+is still reasoned, not proved, to be unseen at the pins.
 
 In the release run of release 1.1 the draw again left two control survivors,
 102 and a new one, 110, while 99 was caught. The mutant check of the same RTL
@@ -744,3 +847,14 @@ What is not covered
   default (every run uses the same ``+period_ns``).
 * Gate-level simulation of the synthesized and routed netlists, which the
   sign-off command runs with these same runs.
+* The edge at which ``DROPPED`` takes a length error in the delta section.
+  It is counted in case ``dropped`` after the count has settled, but no read
+  is swept over it, because the parser raises it after a processing time
+  that the interface document does not fix.
+* A bad header with ``fb_tlast`` in the middle of a report. Whether its own
+  ``fb_tlast`` raises a second length error is not stated, so its count is
+  not checked.
+* The resets of ``DROPPED`` against the reference model. No case command
+  resets the block, so the testbench checks them against the interface
+  document. The model's ``core_reset`` and ``config_reset`` are checked by
+  the generator of case ``dropped``.
