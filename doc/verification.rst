@@ -190,6 +190,11 @@ After the case the run makes its own traffic, with ``USER_MASK`` 0x0F:
        *U* - 4 to *U* + 4, for beats taken at even and odd edges. The read
        returns the old count up to *U* and the new one after it, and a
        double drop never shows as one.
+   * - ``EVENTS`` before ``DROPPED``
+     - For each of these kinds and both parities, ``EVENTS`` is read back to
+       back from just before the drop, at two phases. The read of
+       ``DROPPED`` that follows the first read showing the event includes
+       the drop (interface document, section "Registers").
    * - Drop in the cycle of a core reset
      - A bad header is taken at edge *T* and the core reset pin falls
        before edge *T* - 1 to *T* + *U* + 4, so the drop lands before,

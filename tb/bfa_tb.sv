@@ -2487,6 +2487,48 @@ module bfa_tb;
     dropped_check(previous + 8'(drop_increment(kind)), {"DROPPED after ", drop_name(kind)});
   endtask
 
+  // EVENTS polled by back-to-back reads from just before a drop, starting
+  // lead cfg_clk cycles earlier. The read of DROPPED that follows the first
+  // read showing the event includes the drop.
+  task automatic events_then_dropped(input int kind, input int parity, input int lead);
+    logic [7:0]  previous;
+    logic [31:0] data;
+    logic [1:0]  response;
+    longint      take;
+    bit          seen;
+
+    reg_write(ADDR_EVENTS, 32'h3F);
+    dropped_read(previous);
+    drop_prefix(kind);
+    idle_cycles(4);
+    take = edges + 12;
+    if (take % 2 != parity)
+      take++;
+    seen = 1'b0;
+    axil_acquire();
+    fork
+      begin
+        wait_before(take);
+        drop_beat(kind);
+      end
+      begin
+        wait_before(take - 4 - 2 * lead);
+        for (int i = 0; i < 20 && !seen; i++) begin
+          axil_read(ADDR_EVENTS, 0, 0, data, response);
+          seen = (data[5:0] & drop_event(kind)) != 6'd0;
+        end
+        axil_read(ADDR_DROPPED, 0, 0, data, response);
+      end
+    join
+    axil_release();
+    if (!seen)
+      fail($sformatf("EVENTS never showed %0s taken at edge %0d", drop_name(kind), take));
+    else if (data !== {24'd0, previous + 8'(drop_increment(kind))})
+      fail($sformatf("DROPPED reads %h right after EVENTS showed %0s taken at edge %0d, %h expected", data,
+                     drop_name(kind), take, previous + 8'(drop_increment(kind))));
+    reg_write(ADDR_EVENTS, 32'h3F);
+  endtask
+
   // A bad header taken at an edge of the given parity, and a core reset whose
   // pin falls the given number of cycles after the edge that follows it
   task automatic drop_reset_point(input int parity, input int offset);
@@ -2686,10 +2728,13 @@ module bfa_tb;
         reg_check(ADDR_STATUS, 32'h0000_001E, 32'h0000_0012, "STATUS after token 0x29 closed by FLUSH");
       end
       measure_drop_update(kind, update[kind]);
-      for (int parity = 0; parity < 2; parity++)
+      for (int parity = 0; parity < 2; parity++) begin
         for (int offset = -4; offset <= 4; offset++)
           if ((parity + update[kind] + offset) % 2 == 0)
             drop_read_point(kind, update[kind], parity, offset);
+        for (int lead = 0; lead < 2; lead++)
+          events_then_dropped(kind, parity, lead);
+      end
     end
 
     // Drops in the cycle of a core reset, and reads across it
