@@ -458,19 +458,34 @@ class Block:
         self.drops_settled = False
         self.raised = 0
         self._parse(tdata, tkeep, tlast, tuser)
-
-        # count the drop events of this beat, two length errors being one
-        drops = bin(self.raised & DROP_EVENTS).count("1")
-        self.dropped = (self.dropped + drops) & 0xFF
+        self._count_drops()
 
     def _raise(self, event):
         self.events |= event
         self.raised |= event
 
+    def _count_drops(self):
+        # Events raised in one cycle add one each, so two length errors add one.
+        drops = bin(self.raised & DROP_EVENTS).count("1")
+        self.dropped = (self.dropped + drops) & 0xFF
+        self.raised = 0
+
+    def _parsed_later(self, tdata):
+        # A header that cuts a report is parsed in the same cycle only while the
+        # report is in its angle section, no FLUSH waits and the header does not
+        # close the load bank.
+        fields = decode_header(tdata)
+        closes = (header_valid(fields) and fields["token"] != self.last_closed
+                  and self.load.open and fields["token"] != self.load.token)
+        return len(self.report) >= 220 or self.flush_pending or closes
+
     def _parse(self, tdata, tkeep, tlast, tuser):
         if tuser:
             if self.state == "report":
+                later = self._parsed_later(tdata)
                 self._length_error()
+                if later:
+                    self._count_drops()
             self._header(tdata, tkeep, tlast)
             return
         if self.state == "header":
