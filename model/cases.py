@@ -485,10 +485,14 @@ tuser after a complete report (FRAMING, not counted). Then headers in the
 middle of a report: an accepted one (LENGTH, one), one with user index 9,
 one of user 6 outside the captured mask (LENGTH with HEADER or MASK, two
 each), and an accepted one that carries tlast (two length errors in one
-beat, one), then tlast on delta beat 224 (LENGTH). Token 50 closes by its
-mask. A report with token 50 is then stale (STALE), and a report of token
-51 cut by a stale header adds two. A FLUSH closes token 51. Each step is
-followed by a check of EVENTS and DROPPED.
+cycle, one), then tlast on delta beat 224 (LENGTH). An accepted header with
+tlast that cuts a report in its delta section is parsed a cycle later, so
+its two length errors add two. Token 50 closes by its mask. A report with
+token 50 is then stale (STALE), and a report of token 51 cut by a stale
+header adds two. A header of token 52 with tlast that cuts a report of token
+51 first closes token 51, and one of token 53 with tlast waits behind a
+FLUSH written during a report of token 52, and each adds two. A FLUSH
+closes token 53. Each step is followed by a check of EVENTS and DROPPED.
 """)
     rng = case.rng
 
@@ -544,6 +548,9 @@ followed by a check of EVENTS and DROPPED.
     expect(bm.LENGTH, 9)
     case.send(bm.truncate(fifty[3].report(50, 3), 224))
     expect(bm.LENGTH, 10)
+    case.send(bm.cut(station().report(50, 3), 224))
+    case.send(bm.corrupt(fifty[3].report(50, 3), 0, tlast=True)[:1])
+    expect(bm.LENGTH, 12)
     case.read_status()
     case.send(fifty[3].report(50, 3))
     case.send(fifty[0].report(50, 0))
@@ -551,12 +558,25 @@ followed by a check of EVENTS and DROPPED.
 
     # stale token, alone and in the middle of a report
     case.send(station().report(50, 1))
-    expect(bm.STALE, 11)
+    expect(bm.STALE, 13)
     case.send(bm.cut(station().report(51, 0), 60))
     case.send(station().report(50, 2))
-    expect(bm.LENGTH | bm.STALE, 13)
+    expect(bm.LENGTH | bm.STALE, 15)
     case.read_status()
     case.send(station().report(51, 1))
+
+    # headers with tlast parsed after the cut report has ended
+    case.send(bm.cut(station().report(51, 2), 100))
+    case.send(bm.corrupt(station().report(52, 0), 0, tlast=True)[:1])
+    expect(bm.LENGTH, 17)
+    case.read_status()
+    case.finish_sounding()
+    case.send(bm.cut(station().report(52, 1), 100))
+    case.write(CONTROL, 1)
+    case.send(bm.corrupt(station().report(53, 0), 0, tlast=True)[:1])
+    expect(bm.LENGTH, 19)
+    case.read_status()
+    case.finish_sounding()
     case.write(CONTROL, 1)
     case.finish_sounding()
     case.write(USER_MASK, bm.USER_MASK_RESET)
