@@ -146,10 +146,16 @@ Drop count
 256. The run ``dropped`` first plays case ``dropped``, in which the
 reference model counts the events of each beat: every ``HEADER``, ``MASK``,
 ``STALE`` and ``LENGTH`` adds one, two length errors of one beat add one,
-and ``FRAMING`` adds nothing. The case reads ``EVENTS`` and ``DROPPED``
-after each reason alone, after headers in the middle of a report (accepted,
-dropped for each of the three reasons, and accepted with ``fb_tlast``), and
-after ``fb_tlast`` on delta beat 224. Every read of ``DROPPED`` follows an
+and ``FRAMING`` adds nothing. A header that cuts a report is parsed in the
+same cycle as the cut, unless the report was in its delta section, a
+``FLUSH`` waits between the two reports or the header closes the load bank
+(specification, section "Drop count"). The case reads ``EVENTS`` and
+``DROPPED`` after each reason alone, after headers in the middle of a
+report (accepted, dropped for each of the three reasons, and accepted with
+``fb_tlast``, which adds one), after ``fb_tlast`` on delta beat 224, and
+after three accepted headers with ``fb_tlast`` that are parsed later (one
+cutting a delta section, one closing the load bank, one behind a
+``FLUSH``), which add two each. Every read of ``DROPPED`` follows an
 IDLE of 1,000 cycles, and the model refuses one that does not. The case
 also reads ``ID`` and writes ``DROPPED`` and 0x28.
 
@@ -859,6 +865,9 @@ What is not covered
 * A bad header with ``fb_tlast`` in the middle of a report. Whether its own
   ``fb_tlast`` raises a second length error is not stated, so its count is
   not checked.
+* A header with ``fb_tlast`` that takes the place of delta beat 220, right
+  after the last angle beat. Whether that report was cut in its angle or its
+  delta section is not stated. The model counts it as a delta cut (two).
 * The resets of ``DROPPED`` against the reference model. No case command
   resets the block, so the testbench checks them against the interface
   document. The model's ``core_reset`` and ``config_reset`` are checked by

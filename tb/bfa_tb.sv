@@ -2672,7 +2672,7 @@ module bfa_tb;
     int          update [DROP_KINDS];
     logic [7:0]  count;
 
-    max_edges = 200000;
+    max_edges = 240000;
     run_case("dropped");
 
     // Responses at 0x24 and 0x28
