@@ -270,10 +270,13 @@ proc next_in_chain {net} {
 }
 
 # Spare cells
-# Spares are counted apart. Every input must sit on the tie net of its own island, driven by
-# that island's TIELO, and the island must be fixed in place.
+# Spares are counted apart, and must be fixed in place. An unused spare has every input on the
+# tie net of its own island, driven by that island's TIELO; a spare that a change of metal has
+# put to use has at least one input elsewhere, and no input may be left open.
 set spare_kinds [dict create]
 set spare_islands [dict create]
+set spare_used [dict create]
+set used_flops 0
 set spare_faults {}
 foreach inst [$block getInsts] {
     if {![is_spare $inst]} continue
@@ -285,6 +288,7 @@ foreach inst [$block getInsts] {
     dict incr spare_kinds $kind
     dict set spare_islands $island 1
     if {![$inst isFixed]} { lappend spare_faults "$name is not fixed" }
+    set used 0
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         set pin [[$iterm getMTerm] getName]
@@ -297,17 +301,26 @@ foreach inst [$block getInsts] {
         foreach other [$net getITerms] {
             if {[$other isOutputSignal]} { set driver [plain_name [$other getInst]] }
         }
-        if {$driver ne "${island}_tielo"} {
-            lappend spare_faults "$name/$pin is on [plain_name $net], not on the tie of ${island}"
+        if {$driver eq ""} {
+            lappend spare_faults "$name/$pin is on [plain_name $net], which nothing drives"
+        } elseif {$driver ne "${island}_tielo"} {
+            set used 1
         }
+    }
+    if {$used} {
+        dict incr spare_used $kind
+        if {[string match SDFH* [[$inst getMaster] getName]]} { incr used_flops }
     }
 }
 set spare_count [tcl::mathop::+ 0 {*}[dict values $spare_kinds]]
 set kinds_text [join [lmap {kind count} $spare_kinds { format "%s %d" $kind $count }] {, }]
+set used_count [tcl::mathop::+ 0 {*}[dict values $spare_used]]
+set used_text [join [lmap {kind count} $spare_used { format "%s %d" $kind $count }] {, }]
 check [expr {$spare_count > 0 && [llength $spare_faults] == 0}] \
-    "$spare_count spare cells in [dict size $spare_islands] islands ($kinds_text), every input tied in its island [join [lrange $spare_faults 0 9] {, }]"
+    "$spare_count spare cells in [dict size $spare_islands] islands ($kinds_text), every input of an unused spare tied in its island and none open [join [lrange $spare_faults 0 9] {, }]"
+puts "Spares in use: $used_count ([expr {$used_count ? $used_text : "none"}])"
 
-set scan_flops 0
+set scan_flops $used_flops
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} { incr scan_flops }
 }

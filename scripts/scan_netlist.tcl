@@ -15,14 +15,17 @@ while {[gets $record line] >= 0} {
 close $record
 
 # Check the spare flops apart
-# They stay outside the chains, and each input must sit on its own island's TIELO.
+# An unused spare flop stays outside the chains with each input on its own island's TIELO. One
+# that a change of metal has put to use must be in the chain record like any register.
 set spare_flops 0
+set used_spares {}
 set spare_faults {}
 foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     if {![string match $::env(SPARE_PREFIX)* $name] || ![[$inst getMaster] isSequential]} continue
     incr spare_flops
     regexp {^(.*)_[^_]+$} $name -> island
+    set untied {}
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         set net [$iterm getNet]
@@ -32,13 +35,18 @@ foreach inst [$block getInsts] {
                 if {[$other isOutputSignal]} { set driver [string map {\\ ""} [[$other getInst] getName]] }
             }
         }
-        if {$driver ne "${island}_tielo"} { lappend spare_faults "$name/[[$iterm getMTerm] getName]" }
+        if {$net eq "NULL" || $driver eq ""} {
+            lappend spare_faults "$name/[[$iterm getMTerm] getName]"
+        } elseif {$driver ne "${island}_tielo"} {
+            lappend untied [[$iterm getMTerm] getName]
+        }
     }
+    if {[llength $untied]} { lappend used_spares [$inst getName] }
 }
-puts "Netlist: $spare_flops spare flops outside the chains, [llength $spare_faults] inputs not on their island's tie"
+puts "Netlist: $spare_flops spare flops, [llength $used_spares] in use, [llength $spare_faults] inputs open or undriven"
 foreach fault $spare_faults { puts "Netlist: spare input not tied: $fault" }
 if {$spare_flops == 0 || [llength $spare_faults]} {
-    error "Netlist: every spare flop input must be tied in its island"
+    error "Netlist: every spare flop input must be tied in its island or put to use"
 }
 
 set scan_flops 0
@@ -47,7 +55,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
     set name [$inst getName]
-    if {[string match $::env(SPARE_PREFIX)* [string map {\\ ""} $name]]} continue
+    if {[string match $::env(SPARE_PREFIX)* [string map {\\ ""} $name]] && [lsearch -exact $used_spares $name] < 0} continue
     if {[string match SDFH* [$master getName]] && [dict exists $chained $name]} {
         incr scan_flops
         dict unset chained $name
