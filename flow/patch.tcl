@@ -396,6 +396,13 @@ foreach line $chain_lines {
 }
 close $out
 
+# Write the registers that the spare flops build, for the equivalence check
+set out [open $::env(OUT)/patch_registers.txt w]
+for {set bit 0} {$bit < 8} {incr bit} {
+    puts $out "[plain [lindex $flops $bit]] u_parser.dropped_q\[$bit\]\$_DFF_P_"
+}
+close $out
+
 # Report the spares used
 set report [open $reports/5_3_patch.rpt w]
 puts $report "Spare cells used by the patch, with the distance from the point they serve"
