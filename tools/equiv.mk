@@ -64,8 +64,8 @@ EQUIV_REGISTER_MAP ?= $(wildcard $(OUT)/patch_registers.txt)
 equiv_name_spares = \
     BEGIN { open my $$map, "<", shift @ARGV or die "no register map\n"; \
         while (<$$map>) { my ($$spare, $$register) = split; $$names{$$spare} = $$register } } \
-    for my $$spare (keys %names) { \
-        s{^(\s*\S+\s+)\Q$$spare\E(\s*\()}{$$1\\$$names{$$spare} $$2}m or die "no instance $$spare\n" }
+    if (/^(\s*\S+\s+)(\S+)(\s*\(.*)$$/s && exists $$names{$$2}) { $$seen{$$2} = 1; $$_ = "$$1\\$$names{$$2} $$3" } \
+    END { for my $$spare (sort keys %names) { die "no instance $$spare\n" unless $$seen{$$spare} } }
 
 # Reference, netlist copy and job
 # The RTL ties the scan outputs low and the layout drives them from the chains, so they are taken
@@ -82,7 +82,7 @@ equiv-inputs: $(EQUIV_NETLIST)
 	@echo "equiv: taking scan_out off a copy of $(EQUIV_NETLIST)"
 	@perl -0777 -ne '$(equiv_drop_scan_out)' $(EQUIV_NETLIST) > $(equiv_netlist)
 	$(if $(EQUIV_REGISTER_MAP),@echo "equiv: naming the patch's spare flops after their RTL registers ($(EQUIV_REGISTER_MAP))"; \
-	    perl -0777 -i -pe '$(equiv_name_spares)' $(EQUIV_REGISTER_MAP) $(equiv_netlist))
+	    perl -i -pe '$(equiv_name_spares)' $(EQUIV_REGISTER_MAP) $(equiv_netlist))
 	@echo "equiv: writing the job $(equiv_dir)/$(equiv_name).yaml"
 	@$(call equiv_job,equiv/netlist/$(equiv_name).v,equiv/$(equiv_name).json,$(equiv_dir)/$(equiv_name).yaml)
 
