@@ -584,65 +584,65 @@ the tools layer, compile included. Both gave the same cycle counts.
      - pass, ``tone_cycles`` 256, ``report_cycles`` 32,721
    * - ``test=partial``
      - 140,711
-     - 2.1 s
-     - 1.4 s
+     - 2.2 s
+     - 1.5 s
      - pass
    * - ``test=malformed``
      - 120,318
-     - 2.8 s
-     - 1.1 s
+     - 1.6 s
+     - 1.0 s
      - pass
    * - ``test=dependent``
      - 104,509
-     - 2.6 s
+     - 1.6 s
      - 0.8 s
      - pass
    * - ``test=snr_extremes``
      - 110,676
-     - 2.1 s
-     - 1.1 s
+     - 2.4 s
+     - 1.0 s
      - pass
    * - ``test=backpressure,seed=1``
      - 40,965
-     - 1.0 s
-     - 0.7 s
+     - 0.6 s
+     - 0.9 s
      - pass
    * - ``test=axil``
      - 4,464
      - 0.1 s
-     - 0.4 s
+     - 0.3 s
      - pass
    * - ``test=core_reset``
      - 45,964
-     - 0.8 s
-     - 1.2 s
+     - 0.6 s
+     - 2.1 s
      - pass, also from a random start in the simulator
    * - ``test=cfg_reset``
      - 43,540
-     - 1.1 s
      - 0.9 s
+     - 0.8 s
      - pass
    * - ``test=both_resets`` (random start)
      - 42,678
-     - 1.0 s
-     - 1.4 s
+     - 0.6 s
+     - 2.0 s
      - pass
    * - ``test=axil`` (all ones)
      - 4,464
      - 0.1 s
-     - 0.5 s
+     - 0.3 s
      - pass
    * - ``test=dropped``
-     - 97,908
-     - 2.0 s
-     - 1.3 s
+     - 166,026
+     - 2.3 s
+     - 1.7 s
      - pass, also from a random start and from all ones in the simulator
 
-The twelve runs report 16.6 s of RTL simulation in the sign-off command's
+The twelve runs report 14.0 s of RTL simulation in the sign-off command's
 simulator, against the 40 s that the bench may take. The bench and coverage
 checks (``signoff run signoff/bfa.toml --only lock,design,bench,coverage``)
-took 8 min 2 s with 4 threads, most of it building the testbench, and
-passed all twelve runs.
+took 8 min 40 s with 4 threads, most of it building the testbench, and
+passed all twelve runs. The wall times vary with the load of the machine.
 
 At the edges that the document leaves open, the design showed these
 outcomes: a ``HEADER`` event sampled at *r2* of a configuration reset is
@@ -706,7 +706,7 @@ The coverage check runs every run and merges the results::
    signoff run signoff/bfa.toml --only coverage --out build/signoff-cov2 -j 4
 
 On the RTL and testbench of release 1.3 it ran together with the bench check
-(``--only lock,design,bench,coverage``, 8 min 2 s with 4 threads) and
+(``--only lock,design,bench,coverage``, 8 min 40 s with 4 threads) and
 passed. The first column is the testbench of release 1.1 before the
 generated reports of ``malformed`` and ``snr_extremes`` were added, the
 second that of release 1.1, and the third that of release 1.3 with the run
@@ -724,22 +724,23 @@ second that of release 1.1, and the third that of release 1.3 with the run
    * - Lines
      - 2,153 of 2,280 (94.43%)
      - 2,277 of 2,280 (99.87%)
-     - 2,302 of 2,304 (99.91%)
+     - 2,304 of 2,304 (100%)
      - 90%
    * - Branches
      - 1,065 of 1,181 (90.18%)
      - 1,179 of 1,181 (99.83%)
-     - 1,186 of 1,187 (99.92%)
+     - 1,187 of 1,187 (100%)
      - 90%
 
 Before, the misses were 109 entries of the SNR table and 7 branches of the
 parser: length errors in a header and in the delta section, a header that
-waits for a bank, and a ``FLUSH`` that meets a report. In release 1.1 the
-table entry for offset 87 was reached by no case. Token 50 of case
-``dropped`` now reaches it. One point remains: lines 199 and 200 of
-``bfa_parser`` mark a waiting beat for ``FLUSH`` when the command arrives
-while two or more beats wait in the parser's input and no beat enters,
-which the testbench cannot time from the pins. No exclusion is configured.
+waits for a bank, and a ``FLUSH`` that meets a report. In release 1.1 two
+points remained: the table entry for offset 87, and the parser's branch
+that marks a waiting beat for ``FLUSH`` when the command arrives while two
+or more beats wait in its input and no beat enters. Both are reached in
+release 1.3, where the only new traffic is the run ``dropped``: token 50
+of its case reaches offset 87, and the branch was not aimed at, so which
+step reaches it was not traced. No exclusion is configured.
 
 Mutants
 -------
@@ -749,7 +750,7 @@ The mutant check draws its mutants and runs every run on each::
    signoff run signoff/bfa.toml --only mutants --out build/signoff-mut2 -j 4
 
 On the RTL and testbench of release 1.1 it took 13 min 33 s with 4 threads,
-and on those of release 1.3 9 min 49 s. Both passed.
+and on those of release 1.3 10 min 46 s. Both passed.
 
 .. list-table::
    :header-rows: 1
@@ -772,8 +773,9 @@ and on those of release 1.3 9 min 49 s. Both passed.
      -
 
 One mutant of the release 1.3 draw lies in the drop count: mutant 5 inverts
-bit 1 of the step that the parser adds to ``DROPPED``, and the run
-``dropped`` catches it. The control survivors of release 1.3 are 102 and
+bit 1 of the step that the parser adds to ``DROPPED``. It is caught, first
+by the run ``partial``, whose case reads 0x24 (an earlier run of the check,
+with a shorter run ``dropped``, recorded ``dropped``). The control survivors of release 1.3 are 102 and
 99. Mutant 110 was not drawn. Mutant 99, the lost reset of ``token_q``
 described below, survived although the release draw of 1.1 caught it. It
 is still reasoned, not proved, to be unseen at the pins.
