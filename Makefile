@@ -311,6 +311,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 CHECK_THREADS ?= 4
 OWN_CHECKS = check-floorplan check-floorplan-fault check-floorplan-leaf-fault check-floorplan-spare-fault \
+    $(if $(filter patch,$(LAYOUT_SOURCE)),check-lef-base check-lef-base-fault) \
     check-accumulators check-accumulators-fault accumulator-report check-clocks check-clocks-fault \
     check-scan check-scan-fault check-scan-spare-fault check-slvt check-slvt-fault check-xprop check-xprop-fault \
     check-sram-read check-sram-read-fault check-flush check-flush-fault \
