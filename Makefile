@@ -183,37 +183,19 @@ base-digest: base
 base-check: base
 	cd $(BASE_OUT) && sha256sum -c $(CURDIR)/runs/base_layout.sha256
 
-# The patch must keep the block's abstract: the LEF equals the base's
+# The patch must keep the block's abstract: the LEF equals the base's, pin by pin
 .PHONY: check-lef-base check-lef-base-fault
 check-lef-base: $(OUT)/views/bfa.lef base
 	$(MAKE) -C $(BASE_DIR)/src build/bfa/views/bfa.lef THREADS=$(THREADS)
-	@if cmp $(BASE_OUT)/views/bfa.lef $(OUT)/views/bfa.lef; then \
-	    echo "check-lef-base: PASS, the abstract equals the base's"; \
-	else echo "check-lef-base: FAIL, the abstract differs from the base's"; exit 1; fi
+	$(call run_check,check-lef-base,$(CHECKS)/lef/check.log,^LEF PASS,\
+	    python3 scripts/compare_lef.py $(BASE_OUT)/views/bfa.lef $(OUT)/views/bfa.lef)
 
 # Show that the comparison fails on a copy with one pin shape moved by a grid step
 check-lef-base-fault: check-lef-base
-	@mkdir -p $(OUT)/fault
-	awk 'done == 0 && /^ *RECT / { $$2 = sprintf("%.3f", $$2 + 0.001); done = 1 } { print }' $(OUT)/views/bfa.lef > $(OUT)/fault/moved_pin.lef
-	@if cmp -s $(BASE_OUT)/views/bfa.lef $(OUT)/fault/moved_pin.lef; then \
-	    echo "check-lef-base-fault: FAIL, the comparison passed a moved pin"; exit 1; fi
-	@echo "check-lef-base-fault: PASS, the comparison failed on the broken copy as it must"
-
-$(STAMPS)/eco.sum: FORCE | $(BASE_OUT)/6_final.def
-	$(call content_stamp,$(PATCH_INPUTS),$(BASE_COMMIT) $(call settings_of,$(ROUTE_VARS) ROUTE_ITERATIONS SPARE_PREFIX))
-
-$(OUT)/5_2_eco.odb: $(STAMPS)/eco.sum
-	@mkdir -p $(LOGS) $(REPORTS)
-	SDC_FILE=constraints/func.sdc OUT=$(OUT) BASE_DEF=$(BASE_OUT)/6_final.def BASE_CHAINS=$(BASE_OUT)/scan_chains.txt \
-	$(PNR) flow/patch.tcl 2>&1 | tee $(LOGS)/5_2_patch.log
-else
-$(STAMPS)/eco.sum: FORCE | $(OUT)/5_route.odb
-	$(call content_stamp,$(ECO_INPUTS),$(call settings_of,$(ROUTE_VARS) ROUTE_ITERATIONS FILL_CELLS RCX_RULES ECO_HOLD_SLACK_MARGIN))
-
-$(OUT)/5_2_eco.odb: $(STAMPS)/eco.sum
-	@mkdir -p $(LOGS) $(REPORTS)
-	SDC_FILE=constraints/func.sdc OUT=$(OUT) \
-	$(PNR) flow/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log
+	@mkdir -p $(CHECKS)/lef
+	awk 'done == 0 && /^ *RECT / { $$2 = sprintf("%.3f", $$2 + 0.001); done = 1 } { print }' $(OUT)/views/bfa.lef > $(CHECKS)/lef/moved_pin.lef
+	$(call expect_failure,check-lef-base-fault,$(CHECKS)/lef/fault.log,^LEF FAIL,\
+	    python3 scripts/compare_lef.py $(BASE_OUT)/views/bfa.lef $(CHECKS)/lef/moved_pin.lef)
 endif
 
 # Final views and GDS
