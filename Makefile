@@ -200,7 +200,7 @@ check-lef-base-fault: check-lef-base
 	@echo "check-lef-base-fault: PASS, the comparison failed on the broken copy as it must"
 
 $(STAMPS)/eco.sum: FORCE | $(BASE_OUT)/6_final.def
-	$(call content_stamp,$(PATCH_INPUTS),$(BASE_COMMIT) $(call settings_of,$(ROUTE_VARS) ROUTE_ITERATIONS SPARE_PREFIX))
+	$(call content_stamp,$(PATCH_INPUTS),$(BASE_COMMIT) $(call settings_of,$(ROUTE_VARS) ROUTE_ITERATIONS SPARE_PREFIX SPARE_FORM_PENALTY))
 
 $(OUT)/5_2_eco.odb: $(STAMPS)/eco.sum
 	@mkdir -p $(LOGS) $(REPORTS)

@@ -61,6 +61,7 @@ export SPARE_PREFIX := spare_
 export SPARE_COLUMNS := 12
 export SPARE_ROWS := 10
 export SPARE_SEARCH := 10
+export SPARE_FORM_PENALTY := 8
 export SPARE_LOWER_ROW := flop0 SDFHx1_ASAP7_75t_L flop1 SDFHx1_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_L \
                           tiehi TIEHIx1_ASAP7_75t_L
 export SPARE_UPPER_ROW := nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L inv INVx1_ASAP7_75t_L \

@@ -83,25 +83,30 @@ foreach {name inst} $instances {
 set used [dict create]
 
 # Take the nearest unused spare of the kinds that can build a function
-proc take_spare {kinds point} {
+# Kinds after the first count a few microns further off, because a substitute such as an AOI22
+# for a NOR2 loads each input net twice.
+proc take_spare {kinds point {step ""}} {
+    if {$step eq ""} { set step $::env(SPARE_FORM_PENALTY) }
     lassign $point px py
     set best ""
-    set best_distance Inf
+    set best_cost Inf
+    set penalty 0
     foreach kind $kinds {
         if {![dict exists $::spares $kind]} continue
         foreach inst [dict get $::spares $kind] {
             if {[dict exists $::used [$inst getName]]} continue
             lassign [centre $inst] x y
             set distance [expr {abs($x - $px) + abs($y - $py)}]
-            if {$distance < $best_distance} {
-                set best [list $kind $inst]
-                set best_distance $distance
+            if {$distance + $penalty < $best_cost} {
+                set best [list $kind $inst $distance]
+                set best_cost [expr {$distance + $penalty}]
             }
         }
+        set penalty [expr {$penalty + $step * $::dbu}]
     }
     if {$best eq ""} { error "Patch: no spare left of [join $kinds {, }]" }
-    dict set ::used [[lindex $best 1] getName] [expr {$best_distance / double($::dbu)}]
-    return $best
+    dict set ::used [[lindex $best 1] getName] [expr {[lindex $best 2] / double($::dbu)}]
+    return [lrange $best 0 1]
 }
 
 # Forms of each function on the spare kinds, by input index
@@ -116,6 +121,7 @@ set forms {
     OR2   {ao222 {A1 0 A2 0 B1 1 B2 1}}
     AOI22 {aoi22 {A1 0 A2 1 B1 2 B2 3}}
     OAI22 {oai22 {A1 0 A2 1 B1 2 B2 3}}
+    BUF   {buf {A 0}}
 }
 
 set signals [dict create]
@@ -124,10 +130,11 @@ set report_lines {}
 # Build one gate on a spare
 # The gate goes to the nearest free spare of a fitting kind, measured from the middle of its
 # inputs' drivers and of the pin that it feeds.
-proc gate {name function inputs {load ""}} {
+proc gate {name function inputs {load ""} {near {}}} {
     set nets [lmap input $inputs { dict get $::signals $input }]
     set points [lmap net $nets { net_place $net }]
     if {$load ne ""} { lappend points [centre [$load getInst]] }
+    if {[llength $near]} { set points [list $near] }
     set sx 0
     set sy 0
     foreach point $points {
@@ -243,7 +250,7 @@ close $record
 lassign [centre [register "u_parser.raised_q\\\[2\\\]*"]] px py
 set flops {}
 for {set bit 0} {$bit < 8} {incr bit} {
-    lappend flops [lindex [take_spare {flop0 flop1} [list $px $py]] 1]
+    lappend flops [lindex [take_spare {flop0 flop1} [list $px $py] 0] 1]
 }
 
 set inserted [dict create]
@@ -343,11 +350,32 @@ gate read_none    NOR2  {read_12 read_45}
 gate n_read_9     NAND2 {read_03 read_none}
 gate take_9       NOR2  {n_read_9 n_have_read}
 gate n_take_9     INV   {take_9}
+
+# Buffer the select for each half of the data bits
+# One INVx1 for all eight bits and the response broke the slew limit of 320 ps.
+foreach half {low high} first {0 4} {
+    set sx 0
+    set sy 0
+    for {set bit $first} {$bit < $first + 4} {incr bit} {
+        lassign [centre [register "u_cfg.rdata_q\\\[$bit\\\]*"]] x y
+        incr sx $x
+        incr sy $y
+    }
+    gate n_take_9_$half BUF {n_take_9} "" [list [expr {$sx / 4}] [expr {$sy / 4}]]
+}
+# Odd bits take a NOR2 and an AO222 in place of an INV and an OAI22, so the bits do not all
+# draw on the one OAI22 of each island.
 for {set bit 0} {$bit < 8} {incr bit} {
     set d [[register "u_cfg.rdata_q\\\[$bit\\\]*"] findITerm D]
+    set select n_take_9_[expr {$bit < 4 ? "low" : "high"}]
     signal old_data$bit [$d getNet]
-    gate n_old_data$bit INV [list old_data$bit]
-    gate data$bit OAI22 [list n_take_9 n_count$bit n_old_data$bit n_old_data$bit] $d
+    if {$bit % 2} {
+        gate take_data$bit NOR2 [list $select n_count$bit]
+        gate data$bit OR2 [list old_data$bit take_data$bit] $d
+    } else {
+        gate n_old_data$bit INV [list old_data$bit]
+        gate data$bit OAI22 [list $select n_count$bit n_old_data$bit n_old_data$bit] $d
+    }
 }
 
 # Read response of 0x24
