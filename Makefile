@@ -196,6 +196,22 @@ check-lef-base-fault: check-lef-base
 	awk 'done == 0 && /^ *RECT / { $$2 = sprintf("%.3f", $$2 + 0.001); done = 1 } { print }' $(OUT)/views/bfa.lef > $(CHECKS)/lef/moved_pin.lef
 	$(call expect_failure,check-lef-base-fault,$(CHECKS)/lef/fault.log,^LEF FAIL,\
 	    python3 scripts/compare_lef.py $(BASE_OUT)/views/bfa.lef $(CHECKS)/lef/moved_pin.lef)
+
+$(STAMPS)/eco.sum: FORCE | $(BASE_OUT)/6_final.def
+	$(call content_stamp,$(PATCH_INPUTS),$(BASE_COMMIT) $(call settings_of,$(ROUTE_VARS) ROUTE_ITERATIONS SPARE_PREFIX SPARE_FORM_PENALTY))
+
+$(OUT)/5_2_eco.odb: $(STAMPS)/eco.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	SDC_FILE=constraints/func.sdc OUT=$(OUT) BASE_DEF=$(BASE_OUT)/6_final.def BASE_CHAINS=$(BASE_OUT)/scan_chains.txt \
+	$(PNR) flow/patch.tcl 2>&1 | tee $(LOGS)/5_2_patch.log
+else
+$(STAMPS)/eco.sum: FORCE | $(OUT)/5_route.odb
+	$(call content_stamp,$(ECO_INPUTS),$(call settings_of,$(ROUTE_VARS) ROUTE_ITERATIONS FILL_CELLS RCX_RULES ECO_HOLD_SLACK_MARGIN))
+
+$(OUT)/5_2_eco.odb: $(STAMPS)/eco.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	SDC_FILE=constraints/func.sdc OUT=$(OUT) \
+	$(PNR) flow/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log
 endif
 
 # Final views and GDS
