@@ -184,18 +184,19 @@ check-flush-edge-fault:
 	    > $(FLUSH_DIR)/edge_fault/files.f
 	$(call expect_failure,check-flush-edge-fault,$(FLUSH_DIR)/edge_fault/sim.log,^FLUSH EDGE FAIL,$(CHECK_SIM) $(FLUSH_DIR)/edge_fault/files.f)
 
-# Prove the two control mutants that survive the sign-off draw equal to the RTL
+# Prove the control mutants that survive the sign-off draw equal to the RTL
 # The sign-off command's own proof does not decide them in its time (Verification, section
 # Mutants). Each proof writes the mutant's change into a copy of its module and proves the copy
 # equal to the RTL with Yosys; the fault target writes a change that alters the function in its
 # place, which each proof must reject.
 MUTANT_DIR := $(CHECKS)/mutants
-SURVIVORS := 102 110
+SURVIVORS := 99 102 110
 YOSYS ?= yosys
+SBY ?= sby
 
 prove-mutants:
 	@status=0; for m in $(SURVIVORS); do \
-	    python3 scripts/prove_mutant.py $$m --yosys $(YOSYS) --work $(MUTANT_DIR)/$$m || status=1; done; \
+	    python3 scripts/prove_mutant.py $$m --yosys $(YOSYS) --sby $(SBY) --work $(MUTANT_DIR)/$$m || status=1; done; \
 	if [ $$status -eq 0 ]; then echo "prove-mutants: PASS"; else echo "prove-mutants: FAIL"; exit 1; fi
 
 prove-mutants-fault:
@@ -203,3 +204,5 @@ prove-mutants-fault:
 	    python3 scripts/prove_mutant.py 102 --fault --yosys $(YOSYS) --work $(MUTANT_DIR)/fault_102)
 	$(call expect_failure,prove-mutants-fault,$(MUTANT_DIR)/fault_110.log,FAIL. mutant 110 (broken input) was not proved equal,\
 	    python3 scripts/prove_mutant.py 110 --fault --yosys $(YOSYS) --work $(MUTANT_DIR)/fault_110)
+	$(call expect_failure,prove-mutants-fault,$(MUTANT_DIR)/fault_99.log,FAIL. mutant 99 (broken input) was not proved equal,\
+	    python3 scripts/prove_mutant.py 99 --fault --yosys $(YOSYS) --sby $(SBY) --work $(MUTANT_DIR)/fault_99)
