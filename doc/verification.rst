@@ -777,19 +777,19 @@ bit 1 of the step that the parser adds to ``DROPPED``. It is caught, first
 by the run ``partial``, whose case reads 0x24 (an earlier run of the check,
 with a shorter run ``dropped``, recorded ``dropped``). The control survivors of release 1.3 are 102 and
 99. Mutant 110 was not drawn. Mutant 99, the lost reset of ``token_q``
-described below, survived although the release draw of 1.1 caught it. It
-is still reasoned, not proved, to be unseen at the pins.
+described below, was caught in the release draw of 1.1 and survives in
+release 1.3. It is proved to change no output, as are 102 and 110.
 
 In the release run of release 1.1 the draw again left two control survivors,
 102 and a new one, 110, while 99 was caught. The mutant check of the same RTL
 run again on its own (``--only mutants``, ``-j 4``) drew the same mutants and
 left the same two. No test can catch either: each was proved to change no
-output. The sign-off command's own proof works on the whole block and did not
+output, and so was 99 when it survived in release 1.3. The sign-off command's own proof works on the whole block and did not
 decide them in its time, so ``make prove-mutants`` proves each on its own
 module with Yosys, and ``make prove-mutants-fault`` shows each proof rejecting
 a change that does alter the function. Both targets run in CI
 (``scripts/prove_mutant.py`` writes the mutated copy and the proof script).
-In both proofs the clock-gate cell is read as a wire; each proof compares
+In every proof the clock-gate cell is read as a wire; each proof compares
 register inputs and gate enables within one cycle, or logic on the free clock
 only, so the gating does not enter it.
 
@@ -817,13 +817,32 @@ gate enable and output is equal in the next cycle, so the two stay equal from
 their common reset. The broken input never leaves ``FINISH``, and 7 pairs
 remain unproven.
 
-Mutant 99 drops the reset of ``token_q`` in ``bfa_membank``. After a core
-reset both banks are empty, and a bank's token is read in three places
-only: ``STATUS`` while the bank loads, the fetch unit while it is read, and
-the last closed token when it closes. Each of these needs the bank to have
-opened, which loads the token of the report's header. The reset value is
-therefore never seen at the pins. This was reasoned from the RTL and was not
-proved. The release draw of 1.1 caught it.
+Mutant 99 drops the reset of ``token_q`` of bank 0 in ``bfa_membank``
+(line 109), so after a core reset the bank keeps the token that it held
+before. The bank is empty then, and only an open moves it on, which loads
+the token of the report's header. Until that open the stale token shows on
+the module's ``load_token`` and, while no bank is read, on ``read_token``.
+``STATUS`` shows the token only while the bank loads, the last closed token
+is taken only at a close, the parser compares ``load_token`` only while
+``load_state`` is ``LOADING``, and the fetch unit's identity is taken by the
+formatter only when a bank is read. In the simulator the mutant passes all
+twelve runs, and in the run ``core_reset`` bank 0 holds token 50 for 1,730
+cycles after the reset while the bench passes.
+
+The proof has two steps. The bank step wraps ``bfa_membank`` and its mutant
+so that ``load_token`` reads zero unless ``load_state`` is ``LOADING`` and
+``read_token`` reads zero unless ``read_valid`` is asserted, and proves every
+output of the two wrappers equal from a state of zeros for every input
+sequence (SymbiYosys with ABC ``pdr``, about two minutes). The SRAM macro is
+held there as a one-word register. The step first requires that
+``token_q`` reaches no output but ``load_token``, ``read_token``, ``STATUS``
+and ``last_token``. The reader step proves the top level equal to a copy
+whose parser and fetch unit see the two tokens masked in the same way
+(``equiv_make``, ``equiv_struct`` and ``equiv_simple``, 38,992 pairs), once
+with the RTL bank and once with the mutant. The nets that carry the
+unmasked tokens are left unpaired, so every register input and output of
+the top level is compared. The broken input adds a ``STATUS`` field that
+shows the token in every state, and the bank step rejects it.
 
 What is not covered
 -------------------
