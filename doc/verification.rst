@@ -777,11 +777,13 @@ bit 1 of the step that the parser adds to ``DROPPED``. It is caught, first
 by the run ``partial``, whose case reads 0x24 (an earlier run of the check,
 with a shorter run ``dropped``, recorded ``dropped``). The control survivors of release 1.3 are 102 and
 99. Mutant 110 was not drawn. Mutant 99, the lost reset of ``token_q``
-described below, was caught in the release draw of 1.1 and survives in
-release 1.3. It is proved to change no output, as are 102 and 110.
+described below, was proved equivalent by the sign-off command's own proof
+in the release draw of 1.1, set aside in the record run of 1.2 and survives
+in the mutant run of release 1.3. It is proved to change no output, as are
+102 and 110.
 
 In the release run of release 1.1 the draw again left two control survivors,
-102 and a new one, 110, while 99 was caught. The mutant check of the same RTL
+102 and a new one, 110, while the command's own proof found 99 equivalent. The mutant check of the same RTL
 run again on its own (``--only mutants``, ``-j 4``) drew the same mutants and
 left the same two. No test can catch either: each was proved to change no
 output, and so was 99 when it survived in release 1.3. The sign-off command's own proof works on the whole block and did not
