@@ -443,8 +443,10 @@ module bfa_unit_tb;
     int          reference;
     int          first_beat;
 
+    // Release 1.3 reads ID version 2 and adds DROPPED at 0x24, so 0x24 reads zero with OKAY
+    // after reset and takes writes with OKAY; 0x28 is the first address that answers SLVERR
     $display("registers after reset");
-    expect_read(8'h00, 32'hFFFF_FFFF, 32'h4246_0100 + NUM_ENGINES);
+    expect_read(8'h00, 32'hFFFF_FFFF, 32'h4246_0200 + NUM_ENGINES);
     expect_read(8'h04, 32'hFFFF_FFFF, 32'h0);
     expect_read(8'h08, 32'hFFFF_FFFF, 32'hFF);
     expect_read(8'h0C, 32'hFFFF_FFFF, 32'h028F);
@@ -453,14 +455,17 @@ module bfa_unit_tb;
     expect_read(8'h18, 32'hFFFF_FFFF, 32'h0);
     expect_read(8'h1C, 32'hFFFF_FFFF, 32'h0);
     expect_read(8'h20, 32'hFFFF_FFFF, 32'h0);
-    expect_read(8'h24, 32'hFFFF_FFFF, 32'h0, 2'b10);
+    expect_read(8'h24, 32'hFFFF_FFFF, 32'h0);
+    expect_read(8'h28, 32'hFFFF_FFFF, 32'h0, 2'b10);
     expect_read(8'hFC, 32'hFFFF_FFFF, 32'h0, 2'b10);
-    expect_read(8'h03, 32'hFFFF_FFFF, 32'h4246_0100 + NUM_ENGINES);
+    expect_read(8'h03, 32'hFFFF_FFFF, 32'h4246_0200 + NUM_ENGINES);
 
     $display("register writes");
-    expect_write(8'h24, 32'hFFFF_FFFF, 4'hF, 2'b10);
+    expect_write(8'h24, 32'hFFFF_FFFF, 4'hF);
+    expect_read(8'h24, 32'hFFFF_FFFF, 32'h0);
+    expect_write(8'h28, 32'hFFFF_FFFF, 4'hF, 2'b10);
     expect_write(8'h00, 32'h0, 4'hF);
-    expect_read(8'h00, 32'hFFFF_FFFF, 32'h4246_0100 + NUM_ENGINES);
+    expect_read(8'h00, 32'hFFFF_FFFF, 32'h4246_0200 + NUM_ENGINES);
     expect_write(8'h0C, 32'hFFFF_1234, 4'h2);
     expect_read(8'h0C, 32'hFFFF_FFFF, 32'h128F);
     expect_write(8'h0C, 32'h0000_028F, 4'h3);
