@@ -222,3 +222,70 @@ under the ``taken`` flags, and the selects reset to 0.
        balances each gate with the time behind it.
      - ``make check-clocks`` (skew at every corner, both modes) and the
        sign-off clocks check.
+
+Releases 1.2 and 1.3
+--------------------
+
+Release 1.2 adds spare cells, and release 1.3 builds a change of function on
+them in metal alone. The plan for the two was read against the requirements,
+the landed design of release 1.1 and the sign-off command's notes on the
+frozen and equivalence checks and on ECOs, and four faults were found before
+work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - About 130 spare flip-flops with their clocks on a tie net stop the
+       stitching, which finds no clock source; the removal of repeaters
+       without loads deletes every spare inverter, buffer and delay cell; the
+       floorplan and scan checks then find flip-flops outside the chains.
+     - high
+     - One reserved prefix, ``spare_``, which the scan swap, both stitchings,
+       the removal of repeaters and repair skip. The floorplan and scan checks
+       count spares apart and require the inputs of an unused spare tied in
+       its island. The patch adds the flip-flops that it uses to the chain
+       record.
+     - ``make check-floorplan`` and ``make check-scan`` on the placed and
+       routed layouts of bfa14 (910 spares counted, 26,770 chain flops), and
+       their fault targets ``check-floorplan-spare-fault`` and
+       ``check-scan-spare-fault``, in the release runs of 1.2 and 1.3.
+   * - E2
+     - Most clock leaves near the parser are behind a clock gate or are SRAM
+       clocks. A ``DROPPED`` flip-flop on the feedback pin's gate misses drops
+       decided while that gate is closed, and one on an SRAM gate arrives
+       about 62 ps early. A flip-flop joined to a chain by distance lands in
+       another leaf's run.
+     - high
+     - The RTL keeps the increment and the clear in the D logic of registers
+       on the free clock. The patch clocks each used flip-flop from the
+       nearest leaf that only buffers feed from the ``core_clk`` pin and
+       joins it to the chain between two registers of that leaf.
+     - ``make check-clocks`` and the chain leaf-order check of
+       ``make check-floorplan`` on the 1.3 layout, and the core-reset cases of
+       ``test=dropped`` with the feedback stream idle.
+   * - E3
+     - The flow's routed database precedes the routed ECO stage, which adds
+       about 300 hold cells, so a patch or a frozen check started there does
+       not compare with the signed-off base.
+     - medium
+     - The patch and the frozen check both start from the base's final DEF,
+       which ``make base`` rebuilds from the base's commit and ``make
+       base-check`` compares with the digest of its release run.
+     - The frozen check (base layers, pins, pin order, outline) in the
+       release run of 1.3, and ``make base-check`` in CI.
+   * - E4
+     - A header in the middle of a report raises ``LENGTH`` for that report
+       and can raise ``HEADER``, ``MASK`` or ``STALE`` for itself in the same
+       cycle, so a count of the OR of the events undercounts.
+     - medium
+     - ``DROPPED`` adds the raised event bits of a cycle, 0 to 2, and the
+       specification states that two length errors in one cycle add one.
+     - ``test=dropped`` against the model: each reason alone, a mid-report
+       header that is dropped, one that carries ``fb_tlast``, and the wrap.

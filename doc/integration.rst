@@ -226,10 +226,15 @@ Scan
 Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]``, with ``scan_en``
 high for shifting at 100 MHz. Chains 0 to 14 hold ``core_clk`` registers and
 chain 15 the ``cfg_clk`` registers, so no chain crosses a clock and no lockup
-latch is needed. The four reset synchronizer flip-flops are the only registers
-outside the chains. Every scan flip-flop drives its next scan input from its
-inverted output, so a chain of odd length inverts. ``scan_en`` also holds every
-clock gate open.
+latch is needed. The four reset synchronizer flip-flops and the unused spare
+flip-flops are the only registers outside the chains. Every scan flip-flop
+drives its next scan input from its inverted output, so a chain of odd length
+inverts. ``scan_en`` also holds every clock gate open.
+
+The lengths below are those of release 1.3 (run bfa17), whose eight
+``DROPPED`` flip-flops are spares joined to chains 0 and 1 inside the runs
+of their clock leaves. The chains were flushed through the final netlist in
+the simulator (``make check-scan``) with these lengths and polarities.
 
 .. list-table::
    :header-rows: 1
@@ -238,56 +243,133 @@ clock gate open.
      - Length (flip-flops)
      - Inverts
    * - 0
-     - 1,774
+     - 1,782
      - no
    * - 1
-     - 1,788
-     - no
-   * - 2
-     - 1,756
-     - no
-   * - 3
-     - 1,802
-     - no
-   * - 4
-     - 1,763
+     - 1,779
      - yes
-   * - 5
+   * - 2
      - 1,775
      - yes
+   * - 3
+     - 1,787
+     - yes
+   * - 4
+     - 1,767
+     - yes
+   * - 5
+     - 1,780
+     - no
    * - 6
-     - 1,783
+     - 1,781
      - yes
    * - 7
-     - 1,783
-     - yes
+     - 1,784
+     - no
    * - 8
-     - 1,772
+     - 1,780
      - no
    * - 9
-     - 1,773
+     - 1,763
      - yes
    * - 10
-     - 1,786
-     - no
+     - 1,771
+     - yes
    * - 11
-     - 1,779
+     - 1,793
      - yes
    * - 12
-     - 1,779
+     - 1,763
      - yes
    * - 13
-     - 1,772
-     - no
-   * - 14
-     - 1,773
+     - 1,791
      - yes
+   * - 14
+     - 1,770
+     - no
    * - 15
      - 112
      - no
 
-The chains were flushed through the final netlist in the simulator
-(``make check-scan``) with these lengths and polarities.
+Spare cells
+-----------
+
+From release 1.2 the block carries 910 spare cells for your own changes in
+metal. They stand in 65 islands of 14 cells, one island at each point of a
+12 by 10 grid over the core (pitch 28.3 by 17.0 um) that a placement row
+covers: 60 islands in the band below the SRAM row and 5 in the strip east of
+it. Each island holds two rows of cells, all LVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Kind (name ending)
+     - Cell
+     - Typical use
+   * - ``nand2``, ``nor2``, ``inv``
+     - NAND2x1, NOR2x1, INVx1
+     - decodes and inversions; NAND2 or NOR2 with both inputs joined is an inverter
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - AND-OR and OR-AND terms; with inputs paired they act as NOR2 or NAND2
+   * - ``xor2``, ``xnor2``
+     - XOR2x1, XNOR2x1
+     - counters, compares, parity
+   * - ``ao222``
+     - AO222x2
+     - a 2:1 mux with the inverter, an AND2 or an OR2 with the unused inputs left low
+   * - ``buf``, ``delay``
+     - BUFx2, HB2xp67
+     - a long new net, a hold fix
+   * - ``flop0``, ``flop1``
+     - SDFHx1
+     - new registers, the design's own scan flip-flop
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1, TIELOx1
+     - constants; the TIELO holds the island's unused inputs
+
+Every spare is named ``spare_r<row>c<column>_<kind>``, with the grid row
+counted from the south (0 to 9) and the column from the west (00 to 11), for
+example ``spare_r2c05_xor2``. No other instance name begins with ``spare_``.
+The final DEF gives each spare's place, and every spare is FIXED. Every input
+of an unused spare sits on the net ``spare_r<row>c<column>_tie``, driven by the
+island's TIELO, so an unused spare flip-flop has its clock, data, scan input
+and scan enable low and stands outside the chains and off the clock trees.
+Every output is open. The spare gates carry dont_touch in the database; the
+flip-flops do not, because the tree builder stops on a register that carries
+it.
+
+The version field of ``ID`` ([15:8]) comes from eight tie cells
+``u_cfg.u_revision.g_bit[i].*.u_tie``, each on its own net to the read mux, so
+a new revision is set by moving a bit's load to a tie cell of the other kind.
+
+Metal-only changes
+------------------
+
+Release 1.3 was made this way, and your own changes of function can follow it
+(Runs, section Release 1.3).
+
+1. Write the change in the RTL first, in a form that spare cells can build.
+   New registers go on the free clock, with their enable and clear in the D
+   logic, because most clock leaves near any unit are behind a clock gate.
+2. Take the base's final DEF. ``make base`` rebuilds that of release 1.2 from
+   its commit, and ``make base-check`` compares it with the digest of its
+   release run.
+3. Build the changed registers' fan-in on the nearest free spares
+   (``flow/patch.tcl``): connect the spare inputs, leave unused inputs on the
+   island's tie, clock each new flip-flop from a ``core_clk`` leaf that only
+   buffers feed from the pin, join it to the scan chain between two
+   registers of that leaf, destroy the wires of every touched net and route
+   them again. Add, remove, move or resize no instance.
+4. Prove the result: the sign-off command's frozen check against the base's
+   final DEF (base layers, pins, pin order, outline), its equivalence check
+   against the resynthesized RTL, and the whole sign-off. The abstract must
+   equal the base's (``make check-lef-base``).
+
+A patch keeps the block's LEF, so the chip's floorplan and routing stay as
+they are. The timing views, netlist, parasitics and GDS change, so take them
+all again from the patched layout.
 
 SRAM model
 ----------

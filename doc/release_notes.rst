@@ -1,6 +1,108 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the base for changes of function made in the metal layers
+alone. Its function, ports, outline and ``ID`` (version 1) are those of
+release 1.1, and every layer is new. It adds 910 spare cells in 65 islands
+over the logic band and takes the version field of ``ID`` from eight tie
+cells, so that a revision is a change of metal (Mender-BFA specification,
+section Spare cells). It is layout run bfa14 (Runs, section Release 1.2),
+built from commit ea44384. Its figures were recorded by ``signoff run
+--record`` on that layout (SIGNOFF PASS, 28 passed) and committed in f1b6d26,
+and ``make signoff SIGNOFF_FLAGS=--release`` was run in a clean checkout of
+f1b6d26 with an empty build folder (Sign-off runs, section Release 1.2).
+
+What changed
+~~~~~~~~~~~~
+
+- 65 islands of 14 cells each (NAND2, NOR2, INV, AOI22, OAI22, XOR2, XNOR2,
+  AO222, BUF, a delay cell, two SDFHx1, TIEHI and TIELO) stand at the points
+  of a 12 by 10 grid that a placement row covers. The placement step places
+  and fixes them after its first global placement, and ties every input to
+  the island's own TIELO. Their names begin with ``spare_``, and the scan
+  swap, both stitchings, the removal of repeaters without loads and the
+  repair steps leave them alone.
+- ``bfa_revision`` holds one TIEHI or TIELO for each bit of the version
+  field, and synthesis and the layout keep each on its own net to the read
+  mux.
+- The floorplan and scan checks count the spares apart and require every
+  input of an unused spare to be tied in its island, each with a new fault
+  target that opens one spare input.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 20 24
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Source of 1.2
+   * - Setup slack at SS, both modes
+     - +19.1 ps
+     - +23.0 ps
+     - record run
+   * - Hold slack at FF, both modes
+     - +9.1 ps
+     - +8.2 ps
+     - record run
+   * - Power on the workload
+     - 83.3 mW
+     - 82.6 mW, SRAMs estimated
+     - record run
+   * - Leakage of the 910 spares (typical corner)
+     - 
+     - 1.05 uW of 2.35 mW
+     - record run, power table
+   * - ``core_clk`` insertion delay at SS (mean), skew
+     - 298.5 ps, 31.1 ps
+     - 300.6 ps, 29.8 ps
+     - flow, bfa14
+   * - SRAM clock lead at FF
+     - 61.9 ps
+     - 68.7 ps
+     - flow, bfa14
+   * - Static IR drop, VDD and VSS
+     - 0.94%, 0.80%
+     - 0.80%, 0.74%
+     - record run
+   * - Hold-repair cells
+     - 3,114
+     - 2,798
+     - flow, bfa14
+   * - Cells
+     - 79,976 synthesized (sign-off), 92,035 placed
+     - 79,945 synthesized (sign-off), 91,956 placed with 910 spares
+     - record run
+   * - Standard-cell area over the core
+     - 69.0%
+     - 68.8%, 68.6% without the spares
+     - flow, bfa14
+   * - Die
+     - 343.764 x 173.880 um
+     - same
+     - record run
+
+Known limits
+~~~~~~~~~~~~
+
+- The ``core_clk`` insertion delay is 300.6 ps at SS against the target of
+  220 ps (``signoff/pending``, row clock-insertion), for the reason given
+  under release 1.1.
+- Hold repair adds 2,798 cells against the target of 2,500 (``signoff/pending``,
+  row hold-repair-cells). The first run of the base, whose netlist differed
+  by one cell, added 2,354.
+- The limits of release 1.1 on the shift mode, the SRAM view, the shift
+  read-back of the views and the DRC sample hold unchanged.
+
+The base is rebuilt by ``make final`` in a checkout of commit ea44384, and
+by ``make base`` in release 1.3.
+
 Release 1.1
 -----------
 

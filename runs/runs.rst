@@ -764,3 +764,138 @@ captures on branches of different delay, which is a likely cause of the
 cells on scan inputs but was not checked path by path. Ordering each chain's
 leaves by falling clock arrival would make such steps hold-safe, at the cost
 of longer scan wires; it was not tried.
+
+Release 1.2
+-----------
+
+Release 1.2 is the base for changes made in metal alone. Its function, pins,
+outline and ``ID`` are those of release 1.1. It adds 910 spare cells in 65
+islands and takes the version field of ``ID`` from eight tie cells in
+``bfa_revision`` (Mender-BFA specification, section Spare cells). The runs
+are ``make final`` at eight threads, figures on the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup SS, hold FF (ps)
+     - Hold-repair cells
+     - core_clk mean SS, skew (ps)
+     - Lead FF (ps)
+   * - bfa12 (release 1.1)
+     - 
+     - +12.5, +9.3
+     - 3,114
+     - 298.5, 31.1
+     - 61.9
+   * - bfa13
+     - spare islands, revision tie cells (commit 7ec5d55)
+     - +22.8, +9.1
+     - 2,354 (1,333 + 696 + 325)
+     - 290.7, 31.9
+     - 62.9
+   * - bfa14 (release 1.2)
+     - bfa13 with the tie cells and nets under dont_touch in synthesis (commit ea44384)
+     - +16.9, +8.6
+     - 2,798 (1,240 + 1,182 + 376)
+     - 300.6, 29.8
+     - 68.7
+
+The synthesis script of bfa13 named the revision tie cells by a unit path
+that the linked design does not have, so its dont_touch matched nothing and
+only warned. The eight tie cells survived as instances all the same, each on
+its own net to the read mux. Run bfa14 names them by their leaf name and
+stops unless it finds all eight, which took one cell more (79,961) and moved
+every later stage. The spare islands and the rest of the netlist are the same
+in both. The hold-repair count of bfa13 fell under the 2,500 target and that
+of bfa14 did not; nothing in the change aims at hold, so both counts show
+how far placement noise alone moves it.
+
+The placement step places one island at each of the 65 grid points that a
+row covers, on the nearest pair of free rows. The floorplan check of the
+placed and the routed layout counts them and requires every input on its
+island's TIELO (bfa14)::
+
+   PASS: 910 spare cells in 65 islands (ao222 65, aoi22 65, buf 65, delay 65, flop0 65,
+   flop1 65, inv 65, nand2 65, nor2 65, oai22 65, tiehi 65, tielo 65, xnor2 65, xor2 65),
+   every input of an unused spare tied in its island and none open
+   PASS: chains hold 26770 of 26770 scan flops
+
+The spares take 129.8 um2, 0.23% of the core: bfa14 has 39,614 um2 of
+standard cells (68.8% of the core area) and 39,484 um2 (68.6%) without the
+spares. In the record run's power table the 910 spares leak 1.05 uW of the
+block's 2.35 mW of leakage at the typical corner.
+
+The base was rebuilt from a clean clone of ea44384 with an empty build
+folder twice, in the release run and under ``make base`` of release 1.3, and
+at six and eight threads: each final DEF equals that of bfa14 byte for byte
+(SHA-256 a76a8134...).
+
+Release 1.3
+-----------
+
+Release 1.3 adds the register ``DROPPED`` and sets ``ID`` to version 2 in
+metal alone, on the base of release 1.2 (run bfa14). Each run below is the
+patch stage (``flow/patch.tcl``) on the base's final DEF at four threads,
+followed by the final stage; figures are on the flow's extraction. The same
+patch at eight threads, under ``make final``, gave the same DEF byte for
+byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Patch
+     - Setup SS, hold FF (ps)
+     - Slew over 320 ps
+     - Spares used
+   * - bfa15
+     - ripple carry through the eight count bits
+     - -218.8, +8.6
+     - not read
+     - 75
+   * - bfa16
+     - carry into bit i from t1 and the product of the count bits below it
+     - +17.1, +8.6
+     - 18 pins at SS
+     - 80
+   * - bfa17 (release 1.3)
+     - read select buffered for each half of the data bits, data bits on two
+       forms, native cells preferred
+     - +16.9, +8.6
+     - none
+     - 82
+
+In bfa15 the sum of bit 7 waited for the events through the whole carry
+chain, 21 gates of one drive each, and the path from ``raised_q`` ran 218.8 ps
+over the cycle::
+
+   u_parser.raised_q[0]$_DFF_P_/QN ... spare_r4c01_nor2/Y  1222.6 arrival
+   spare_r2c01_flop1/D  -218.8 slack (VIOLATED)
+
+Run bfa16 takes the products of the count bits from the flops alone, in
+parallel with the event logic, so the event path ends after nine gates. Its
+slack is the base's own worst path in engine 0. The sign-off command's
+electrical check then found 18 pins over the 320 ps slew limit at SS: one
+INVx1 drove the read select of 0x24 to the eight data bits and the read
+response, about 100 um apart (562 ps at the far pins), and count nets drove
+substitute forms that load an input twice. Run bfa17 buffers the select with
+a spare BUFx2 near each half of the data registers, builds odd data bits from
+a NOR2 and an AO222 so the bits do not all take the one OAI22 of each island,
+and counts a substitute form 8 um further off than the cell it stands for.
+Its final report lists no slew, capacitance or fanout violation.
+
+The patch of bfa17 uses 82 spares (8 SDFHx1, 12 NOR2, 12 AOI22, 11 OAI22,
+10 NAND2, 10 AO222, 8 INV, 5 XNOR2, 4 XOR2, 2 BUFx2), the farthest 79.0 um
+from the point it serves, and routes 146 nets again. The counter flops are
+5 to 29 um from the parser's event registers, on four ungated leaves, each
+joined to its leaf's run of the chain. The sign-off command's frozen check
+on bfa17 against the base's DEF reports 0 cells added, removed, resized or
+moved, and the floorplan check counts 26,778 chain flops.
+
+The equivalence check of the patched netlist against the RTL had not paired
+the eight counter flops with ``dropped_q`` after 20 minutes, since the spares'
+names say nothing. Named after their RTL registers in the checked copy
+(``patch_registers.txt``, written by the patch stage), the netlist was proved
+equal in 118 s.
