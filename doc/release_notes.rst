@@ -12,8 +12,10 @@ cells, so that a revision is a change of metal (Mender-BFA specification,
 section Spare cells). It is layout run bfa14 (Runs, section Release 1.2),
 built from commit ea44384. Its figures were recorded by ``signoff run
 --record`` on that layout (SIGNOFF PASS, 28 passed) and committed in f1b6d26,
-and ``make signoff SIGNOFF_FLAGS=--release`` was run in a clean checkout of
-f1b6d26 with an empty build folder (Sign-off runs, section Release 1.2).
+and ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of f1b6d26
+with an empty build folder rebuilt the layout and gave SIGNOFF PASS (29
+passed) with the same figures, and every own check passed with its fault
+target (Sign-off runs, section Release 1.2).
 
 What changed
 ~~~~~~~~~~~~

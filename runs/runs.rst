@@ -827,10 +827,11 @@ standard cells (68.8% of the core area) and 39,484 um2 (68.6%) without the
 spares. In the record run's power table the 910 spares leak 1.05 uW of the
 block's 2.35 mW of leakage at the typical corner.
 
-The base was rebuilt from a clean clone of ea44384 with an empty build
-folder twice, in the release run and under ``make base`` of release 1.3, and
-at six and eight threads: each final DEF equals that of bfa14 byte for byte
-(SHA-256 a76a8134...).
+The base was rebuilt with an empty build folder in a clean clone of ea44384
+(the first release attempt), in a clean clone of f1b6d26 (the release run),
+and under ``make base`` of release 1.3 from ``git archive`` of ea44384 (twice,
+one of them in a CI trial), at six and eight threads. Every final DEF equals
+that of bfa14 byte for byte (SHA-256 a76a8134..., ``runs/base_layout.sha256``).
 
 Release 1.3
 -----------

@@ -5,6 +5,98 @@ The whole runs are ``signoff run signoff/bfa.toml``, in the ``func`` and
 ``shift`` modes at every corner that the limits name, on the final DEF, GDS
 and netlist of ``make final``.
 
+Release 1.2
+-----------
+
+Release 1.2 is layout run bfa14 (Runs, section Release 1.2), built from
+commit ea44384. A first ``make signoff SIGNOFF_FLAGS="--release --record"``
+in a clean clone of ea44384 with an empty build folder rebuilt the layout and
+passed every own check with its fault target, but the sign-off command
+refused the two flags together::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The record run was then ``signoff run signoff/bfa.toml --record -j 6`` on
+that layout (48 minutes), and its ``runs/signoff.csv`` was committed in
+f1b6d26. Verdict::
+
+   SIGNOFF PASS bfa: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+The release run was ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
+of f1b6d26 (the RTL, constraints and flow of ea44384 with the recorded
+figures) with an empty build folder, the sign-off command at ``-j 6`` beside
+the own checks at four threads, from 16:17 to 17:13. The flow rebuilt bfa14,
+its ``6_final.def`` equal to that of the first attempt byte for byte, every
+own check passed and every fault target failed its broken input, and the
+accumulator report agreed with the sign-off timing. Verdict::
+
+   SIGNOFF PASS bfa: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+
+Its figures equal those of the record run, which the record check compared
+(18 of 18 within 2%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - setup_slack_ns (both modes, every corner; SS)
+     - +0.0191
+     - +0.0230
+   * - hold_slack_ns (FF)
+     - +0.0091
+     - +0.0082
+   * - power_mw (clock, SRAMs with the limits' 2.5 mW each)
+     - 83.3 (10.8, 42.9)
+     - 82.6 (10.0, 42.9)
+   * - leakage_power_mw (of it the 910 spares)
+     - 
+     - 2.35 (0.00105)
+   * - ir_drop_pct, VDD and VSS
+     - 0.94 (6.55 mV) and 0.80 (5.60 mV)
+     - 0.80 (5.61 mV) and 0.74 (5.19 mV)
+   * - utilisation_pct, placed_cells
+     - 69.0, 92,035
+     - 68.8, 91,956
+   * - synth_cells
+     - 79,976
+     - 79,945
+   * - wire_length_um
+     - 873,053
+     - 874,110
+   * - drc_violations, router_violations
+     - 0, 0
+     - 0, 0
+   * - lines_percent, branches_percent
+     - 99.87, 99.83
+     - 99.87, 99.83
+   * - mutants_percent, control_mutants_percent
+     - 100 (30 of 30), 90 (18 of 20)
+     - 100 (30 of 30), 90 (18 of 20)
+   * - clock_arrival core_clk, cfg_clk at SS (ns)
+     - 0.3028, 0.3031
+     - 0.3076, 0.2998
+   * - clock_skew_ns, clock_slew_ps
+     - 0.0322, 35.5
+     - 0.0287, 41.0
+   * - die_area_um2 (goal at most 59,774)
+     - 59,773.7
+     - 59,773.7
+
+From the record run's report::
+
+   PASS  ir           2 of 2 items passed, 2395 s
+   drop/VDD  0.80086 % (at most 3), 5.61 mV at clkbuf_leaf_139_core_clk (70.794, 33.21)
+   drop/VSS  0.74071 % (at most 3), 5.19 mV at clkbuf_leaf_14_core_clk (189.27, 37.26)
+   PASS  drc          3 of 3 items passed, 2733 s
+   PASS  mutants      2 of 2 items passed, 2930 s
+
+In the mutant draw of the record run the control survivors were 102 and 110,
+and 99 was set aside by the command's rule.
+
 Release 1.1
 -----------
 
