@@ -10,8 +10,8 @@ bfa,exceptions,6
 bfa,hold_slack_ns,0.008218
 bfa,max_delays_ns,0.7407
 bfa,period_ns,0.7407
-bfa,power_mw,82.585
-bfa,setup_slack_ns,0.023047
-bfa,synth_cells,79945
-bfa,timed_endpoints,112042
-bfa,wire_length_um,874110
+bfa,power_mw,82.6067
+bfa,setup_slack_ns,0.022922
+bfa,synth_cells,79629
+bfa,timed_endpoints,112074
+bfa,wire_length_um,877893
