@@ -5,9 +5,16 @@ These notes are for the chip that places four Mender-BFA blocks, one for each
 80 MHz segment. The block is flat and hardened: a die of 343.764 x 173.880 um
 with its signal pins on the west, east and south edges, its supplies on M9
 straps, and two clocks that the chip delivers in phase. Every figure below
-names the run that made it. The layout is run bfa7 of the runs record (Runs,
-section Closure), signed off in the whole sign-off run of the release
-(Sign-off runs, section Release 1.0).
+names the run that made it. The current layout is run bfa17 of release 1.3
+(Runs, section Release 1.3), signed off in the whole sign-off runs of the
+release (Sign-off runs, section Release 1.3). Figures that name release 1.0
+or 1.1 were not taken again.
+
+Release 1.3 adds the read-only register ``DROPPED`` at 0x24 and reads ``ID``
+version 2 (Mender-BFA interface, section Registers). It was made in metal
+alone on the layout of release 1.2, so its abstract, pins and outline are
+those of 1.2 and the chip's floorplan and routing to the block stay as they
+are. Take the netlist, parasitics, timing views and GDS again.
 
 Views
 -----
@@ -98,10 +105,12 @@ registers together.
 
 Balance the chip's clock to the insertion delay below, the mean arrival at
 the registers from the pin, which is the same in both modes. The figures come
-from the clock report of run bfa12 of release 1.1 (the flow's
-extraction). Release 1.0 had a ``core_clk`` mean of 280.7, 209.2 and
-170.0 ps at the slow, typical and fast corners, so a chip balanced to 1.0
-must move its taps to this block by 17.8, 9.3 and 4.1 ps.
+from the final report of run bfa17 of release 1.3 (the flow's extraction),
+whose trees are those of release 1.2 with eight ``DROPPED`` registers more.
+Release 1.1 had a ``core_clk`` mean of 298.5, 218.5 and 174.1 ps at the slow,
+typical and fast corners, so a chip balanced to 1.1 must move its taps to
+this block by +2.2, +8.2 and +12.0 ps. The means of release 1.2 are within 0.1 ps of these, so the taps of
+1.2 serve 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -113,45 +122,46 @@ must move its taps to this block by 17.8, 9.3 and 4.1 ps.
      - Max (ps)
      - Skew (ps)
    * - ``core_clk``, slow
-     - 26,660
-     - 286.3
-     - 298.5
-     - 317.4
-     - 31.1
+     - 26,668
+     - 288.9
+     - 300.7
+     - 318.7
+     - 29.8
    * - ``cfg_clk``, slow
      - 114
-     - 296.6
-     - 302.1
-     - 307.6
-     - 11.0
+     - 288.8
+     - 299.2
+     - 304.9
+     - 16.1
    * - ``core_clk``, typical
-     - 26,660
-     - 208.7
-     - 218.5
-     - 235.3
-     - 26.7
+     - 26,668
+     - 217.9
+     - 226.7
+     - 243.1
+     - 25.2
    * - ``cfg_clk``, typical
      - 114
-     - 216.5
-     - 221.7
-     - 226.7
-     - 10.3
+     - 211.0
+     - 219.1
+     - 224.3
+     - 13.3
    * - ``core_clk``, fast
-     - 26,660
-     - 164.4
-     - 174.1
-     - 190.4
-     - 26.0
+     - 26,668
+     - 178.0
+     - 186.1
+     - 202.5
+     - 24.4
    * - ``cfg_clk``, fast
      - 114
-     - 170.1
-     - 175.2
-     - 180.1
-     - 10.0
+     - 165.9
+     - 172.8
+     - 177.8
+     - 11.9
 
 The SRAM clocks pass a clock gate each, and the gates are clocked from the
 ``core_clk`` pin by a tree of their own, ahead of the register mean by at
-least 61.9 ps at the fast corner, so they need no balancing from the chip.
+least 68.8 ps at the fast corner in release 1.3, so they need no balancing
+from the chip.
 In the shift mode ``scan_en`` opens the gates and the SRAMs are clocked
 every cycle. The block's own check bounds the register skew at 40 ps and the
 difference between the two clocks at crossing registers at 35 ps
@@ -207,18 +217,20 @@ which run north to south over the die. Connect the chip's grid to them from
 above. The block's own grid runs M1 and M2 rails, M5 and M6 straps with a
 macro grid over the SRAMs, M7 straps that feed M8, and M8 and M9 straps.
 
-The block draws 83.3 mW on the sign-off workload at 1.35 GHz (release run of
-release 1.1, layout bfa12), against 153.7 mW in release 1.0: 42.9 mW in the
-sixteen SRAMs, 10.8 mW in the clock network and 2.3 mW of leakage at the
-typical corner. The SRAM figure is an estimate from their Liberty, which
-now sees each macro clocked on its accesses alone (2.9 mW), and the 2.5 mW for
-every SRAM that the specification counts. Glitch power is left out.
+The block draws 82.6 mW on the sign-off workload at 1.35 GHz in release 1.3
+(record and release runs of layout bfa17; 83.3 mW in release 1.1, 153.7 mW in
+release 1.0): 42.9 mW in the sixteen SRAMs, 10.0 mW in the clock network and
+2.35 mW of leakage at the typical corner, of which the 910 spare cells take
+about 1 uW. The SRAM figure is an estimate from their Liberty, which sees
+each macro clocked on its accesses alone, and the 2.5 mW for every SRAM that
+the specification counts. Glitch power is left out.
 
 The static drop inside the block at that power, with the supplies ideal at the
-M9 pins, is 0.94% (6.55 mV) on ``VDD`` and 0.80% (5.60 mV) on ``VSS``
-(release run), both at a clock leaf buffer at (221.1, 53.7) um in the logic
-band. The specification allows 3% on each rail from the bumps to the cells,
-so 2.06% of the 3% remains for the chip's grid and bumps on the worst rail.
+M9 pins, is 0.80% (5.61 mV) on ``VDD`` and 0.74% (5.19 mV) on ``VSS`` in
+release 1.3, at clock leaf buffers in the logic band, (70.8, 33.2) um and
+(189.3, 37.3) um. Release 1.1 dropped 0.94% and 0.80%. The specification
+allows 3% on each rail from the bumps to the cells, so 2.20% of the 3%
+remains for the chip's grid and bumps on the worst rail.
 
 Scan
 ----

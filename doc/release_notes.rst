@@ -1,6 +1,116 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds the read-only register ``DROPPED`` at 0x24, which counts the
+parser's drop events modulo 256, and reads ``ID`` version 2. The change was
+made in the metal layers alone, on the final layout of release 1.2: the
+ports, the abstract, every cell and its place, the fill and the outline are
+those of 1.2. It is layout run bfa17 (Runs, section Release 1.3), built by
+``make final`` from the commit that holds this section, which rebuilds the
+base from commit ea44384 and patches it. Its figures were recorded by
+``signoff run --record`` (SIGNOFF PASS, 29 passed with frozen) and committed
+in 50b92a8. ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of
+efc5610 with an empty build folder rebuilt the base and the patch byte for
+byte and gave SIGNOFF PASS (30 passed), and every own check passed with its
+fault target. The first release run, at 50b92a8, failed the sign-off
+command's size, equiv and gatesim checks because patch mode did not yet
+synthesize the new RTL (Sign-off runs, section Release 1.3).
+
+What changed
+~~~~~~~~~~~~
+
+- ``DROPPED`` (Mender-BFA interface, section Registers): each of ``HEADER``,
+  ``MASK``, ``STALE`` and ``LENGTH`` raised in a cycle adds one, two length
+  errors in one cycle add one, a core reset clears the count and a
+  configuration reset alone keeps it. Reads of 0x24 complete with OKAY and
+  writes there are ignored with OKAY (release 1.2: SLVERR); 0x28 and above
+  still answer SLVERR.
+- The RTL keeps the count in ``bfa_parser`` on the free clock, with its
+  increment and clear in the D logic. The layout builds it on eight spare
+  flip-flops, clocked from four ``core_clk`` leaves that only buffers feed and
+  joined to chains 0 and 1 inside those leaves' runs, and on 74 spare gates.
+  The read data, read response and write response of 0x24 are rebuilt on
+  spares at the D pins of their registers, and the two changed version bits
+  swap their tie nets.
+- The testbench has a twelfth run, ``dropped``, and the tests of 1.1 that
+  read ``ID`` or 0x24 follow the change, each marked with it.
+- ``make final`` in this release builds the base from its commit and the
+  patch on it (``LAYOUT_SOURCE = patch``), and ``make base-check`` compares the
+  base with the digest of its release run.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 20 24
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+     - Source of 1.3
+   * - Setup slack at SS, both modes
+     - +23.0 ps
+     - +22.9 ps
+     - release run
+   * - Hold slack at FF, both modes
+     - +8.2 ps
+     - +8.2 ps
+     - release run
+   * - Power on the workload
+     - 82.6 mW
+     - 82.6 mW, SRAMs estimated
+     - release run
+   * - Static IR drop, VDD and VSS
+     - 0.80%, 0.74%
+     - 0.80%, 0.74%
+     - release run
+   * - ``core_clk`` insertion delay at SS (mean), skew; crossing
+     - 300.6 ps, 29.8 ps; 13.8 ps
+     - 300.6 ps, 29.8 ps; 14.1 ps
+     - clock report
+   * - SRAM clock lead at FF
+     - 68.7 ps
+     - 68.8 ps
+     - flow
+   * - Cells added, removed, resized, moved; nets routed again
+     - 
+     - 0, 0, 0, 0; 152
+     - frozen check
+   * - Spares used
+     - 
+     - 82 of 910 (8 SDFHx1, 74 gates), farthest 79.0 um from the point it serves
+     - patch report
+   * - Synthesized cells of the RTL
+     - 79,945
+     - 79,629
+     - release run
+   * - Coverage, lines and branches
+     - 99.87%, 99.83%
+     - 100%, 100%
+     - release run
+   * - Mutants, all and control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20 (99 and 102 proved to change no output)
+     - release run
+
+Known limits
+~~~~~~~~~~~~
+
+- The two targets of release 1.1 on the clock tree and hold repair stay open
+  with the figures of 1.2, since a metal-only release keeps the trees and
+  adds no cell.
+- A few timing cases of ``DROPPED`` that the specification leaves open are not
+  checked cycle by cycle (Mender-BFA verification, section What is not
+  covered).
+- The equivalence check names the spare flip-flops of the patch after their
+  RTL registers (Tools, section Equivalence).
+- The limits of release 1.1 on the shift mode, the SRAM view, the shift
+  read-back of the views and the DRC sample hold unchanged.
+
 Release 1.2
 -----------
 

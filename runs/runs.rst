@@ -889,7 +889,9 @@ Its final report lists no slew, capacitance or fanout violation.
 
 The patch of bfa17 uses 82 spares (8 SDFHx1, 12 NOR2, 12 AOI22, 11 OAI22,
 10 NAND2, 10 AO222, 8 INV, 5 XNOR2, 4 XOR2, 2 BUFx2), the farthest 79.0 um
-from the point it serves, and routes 146 nets again. The counter flops are
+from the point it serves, and routes 146 nets again (the frozen check
+counts 152 rerouted nets; the six more were not looked at one by one, and the
+router may move the wires of untouched neighbours). The counter flops are
 5 to 29 um from the parser's event registers, on four ungated leaves, each
 joined to its leaf's run of the chain. The sign-off command's frozen check
 on bfa17 against the base's DEF reports 0 cells added, removed, resized or

@@ -5,6 +5,106 @@ The whole runs are ``signoff run signoff/bfa.toml``, in the ``func`` and
 ``shift`` modes at every corner that the limits name, on the final DEF, GDS
 and netlist of ``make final``.
 
+Release 1.3
+-----------
+
+Release 1.3 is layout run bfa17 (Runs, section Release 1.3), the base bfa14
+with the patch of ``flow/patch.tcl``. Its configuration adds the frozen check
+against the base's final DEF (``build/base/src/build/bfa/6_final.def``,
+rebuilt by ``make base``), keeping base layers, pins, pin order and outline,
+and its synthesized netlist is that of the new RTL. The record run was
+``signoff run signoff/bfa.toml --record -j 6`` on the layout built by ``make
+final`` in a worktree of the release commit's content (55 minutes), and its
+``runs/signoff.csv`` was committed in 50b92a8. Verdict::
+
+   SIGNOFF PASS bfa: 29 passed; not applicable: antenna, rebuilt, levels,
+   faults, record
+
+The first release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of 50b92a8 with an empty build folder, rebuilt the base and the patch
+and passed every own check but the equivalence check and its fault target,
+and the sign-off command failed::
+
+   SIGNOFF FAIL bfa (not signed off): 26 passed; failed: gatesim, size, equiv, record
+   synth/build error files.synth: there is no file build/bfa/1_synth.v
+
+In patch mode nothing had built the netlist of the new RTL, which the
+sign-off command and the own equivalence check take as the release's
+synthesized netlist: the work tree and CI had run ``make synth`` apart.
+Commit efc5610 makes ``make final`` synthesize it too.
+
+The second release run, in a clean clone of efc5610 with an empty build
+folder (19:12 to 20:13, the sign-off command at ``-j 6`` beside the own
+checks at four threads), rebuilt the base (SHA-256 a76a8134...) and the
+patched layout, whose ``6_final.def`` equals that of the record run byte for
+byte. Every own check passed, every fault target failed its broken input,
+and the accumulator report agreed with the sign-off timing. Verdict::
+
+   SIGNOFF PASS bfa: 30 passed; not applicable: antenna, rebuilt, levels,
+   faults
+
+Its figures equal those of the record run (the record check, 18 of 18 items
+passed). Its mutant draw left control survivors 102 and 110 and set 99 aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - setup_slack_ns (both modes, every corner; SS)
+     - +0.0230
+     - +0.0229
+   * - hold_slack_ns (FF)
+     - +0.0082
+     - +0.0082
+   * - power_mw (clock, SRAMs with the limits' 2.5 mW each)
+     - 82.6 (10.0, 42.9)
+     - 82.6 (10.0, 42.9)
+   * - ir_drop_pct, VDD and VSS
+     - 0.80 (5.61 mV) and 0.74 (5.19 mV)
+     - 0.80 (5.61 mV) and 0.74 (5.19 mV)
+   * - cells_added, cells_removed, cells_resized, cells_moved, nets_rerouted
+     - 
+     - 0, 0, 0, 0, 152
+   * - placed_cells, registers
+     - 91,956, 26,774
+     - 91,956, 26,782
+   * - synth_cells (of the RTL)
+     - 79,945
+     - 79,629
+   * - wire_length_um
+     - 874,110
+     - 877,893
+   * - drc_violations, router_violations
+     - 0, 0
+     - 0, 0
+   * - lines_percent, branches_percent
+     - 99.87, 99.83
+     - 100, 100
+   * - mutants_percent, control_mutants_percent
+     - 100 (30 of 30), 90 (18 of 20)
+     - 100 (30 of 30), 90 (18 of 20)
+   * - clock_arrival core_clk, cfg_clk at SS (ns)
+     - 0.3076, 0.2998
+     - 0.3076, 0.3001
+   * - clock_skew_ns, clock_slew_ps
+     - 0.0287, 41.0
+     - 0.0284, 41.0
+
+From the record run's report::
+
+   PASS  frozen       4 of 4 items passed
+   base_layers 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes
+   PASS  equiv        6 of 6 items passed, 577 s
+   PASS  coverage     3 of 3 items passed, 1357 s
+   lines 100 % (at least 90), 2304 of 2304 covered
+   branches 100 % (at least 90), 1187 of 1187 covered
+
+The mutant draw caught mutant 5, which inverts bit 1 of the step added to
+``DROPPED``, with the run ``partial``. Its control survivors were 99 and 102,
+both proved to change no output (``make prove-mutants``).
+
 Release 1.2
 -----------
 
