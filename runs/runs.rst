@@ -887,7 +887,8 @@ a NOR2 and an AO222 so the bits do not all take the one OAI22 of each island,
 and counts a substitute form 8 um further off than the cell it stands for.
 Its final report lists no slew, capacitance or fanout violation.
 
-The patch of bfa17 uses 82 spares (8 SDFHx1, 12 NOR2, 12 AOI22, 11 OAI22,
+The patch report of bfa17 (``runs/bfa17_patch.rpt``) lists every spare used, its kind and
+its distance from the point it serves. The patch uses 82 spares (8 SDFHx1, 12 NOR2, 12 AOI22, 11 OAI22,
 10 NAND2, 10 AO222, 8 INV, 5 XNOR2, 4 XOR2, 2 BUFx2), the farthest 79.0 um
 from the point it serves, and routes 146 nets again (the frozen check
 counts 152 rerouted nets; the six more were not looked at one by one, and the
