@@ -69,7 +69,7 @@ record runs.
 
 ## Using it
 
-    .ci/run                         # the project's test, as CI runs it
+    .ci/run                         # the project's test, as CI runs it (24 steps, 16 minutes, commit efc5610)
     make final                      # the release layout: rebuild the base, then the patch (about 8 minutes)
     make base base-check            # rebuild the base of release 1.2 from its commit and compare its digest
     make signoff                    # sign-off command beside every own check, its fault target,
