@@ -29,7 +29,7 @@ LOGS := $(OUT)/logs
 REPORTS := $(OUT)/reports
 STAMPS := $(OUT)/stamps
 
-.PHONY: all synth floorplan place timing check-slack cts groute route eco final views signoff early check-floorplan check-floorplan-fault check-floorplan-leaf-fault check-floorplan-spare-fault bench-engine picture \
+.PHONY: all synth floorplan place timing path-classes check-slack cts groute route eco final views signoff early check-floorplan check-floorplan-fault check-floorplan-leaf-fault check-floorplan-spare-fault bench-engine picture \
     hold-cells \
     tool-names clean FORCE
 .DEFAULT_GOAL := all
@@ -96,6 +96,20 @@ timing: $(OUT)/3_place.odb
 	@mkdir -p $(LOGS) $(REPORTS)
 	DEF_FILE=$(OUT)/3_place.def SDC_FILE=constraints/func.sdc REPORTS=$(REPORTS) STAGE=3_place \
 	$(OPENROAD) flow/timing.tcl 2>&1 | tee $(LOGS)/3_place_timing.log
+
+# Slack by path class on a routed layout with extracted wires: setup at the slow corner against
+# the +15 ps margin, hold at the fast corner against +6 ps, one corner in each session.
+CLASS_DEF ?= $(OUT)/6_final.def
+CLASS_SPEF_DIR ?= build/signoff/bfa/parasitics
+CLASS_SPEF_SS ?= $(CLASS_SPEF_DIR)/SS.spef
+CLASS_SPEF_FF ?= $(CLASS_SPEF_DIR)/FF.spef
+CLASS_REPORTS ?= $(REPORTS)
+path-classes: $(CLASS_DEF)
+	@mkdir -p $(LOGS) $(CLASS_REPORTS)
+	DEF_FILE=$(CLASS_DEF) SPEF_FILE=$(CLASS_SPEF_SS) SDC_FILE=constraints/func.sdc CORNER=slow MARGIN=15 \
+	    REPORT=$(CLASS_REPORTS)/path_classes_setup_SS.rpt $(OPENROAD) scripts/path_classes.tcl 2>&1 | tee $(LOGS)/path_classes_SS.log
+	DEF_FILE=$(CLASS_DEF) SPEF_FILE=$(CLASS_SPEF_FF) SDC_FILE=constraints/func.sdc CORNER=fast MARGIN=6 \
+	    REPORT=$(CLASS_REPORTS)/path_classes_hold_FF.rpt $(OPENROAD) scripts/path_classes.tcl 2>&1 | tee $(LOGS)/path_classes_FF.log
 
 # Hold the placed setup slack at the slow corner to its target. Hold is not judged before the
 # clock tree is built.

@@ -2,9 +2,10 @@
 
 # core_clk and cfg_clk
 # cfg_clk is divided from core_clk outside the block and rises with every second core_clk edge,
-# so both clocks share the waveform origin and are timed together.
-create_clock -name core_clk -period 740.7 [get_ports core_clk]
-create_clock -name cfg_clk -period 1481.4 -waveform {0 740.7} [get_ports cfg_clk]
+# so both clocks share the waveform origin and are timed together. The configuration period is
+# exactly twice the core period, so that the timer finds a common period of two core cycles.
+create_clock -name core_clk -period 666.7 [get_ports core_clk]
+create_clock -name cfg_clk -period 1333.4 -waveform {0 666.7} [get_ports cfg_clk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -60,9 +61,9 @@ set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 # endpoint is left unconstrained. Chain 15 holds the cfg_clk registers.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_outside -max 370 $core_scan_in
+set_input_delay {*}$core_outside -max 333 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 370 $core_scan_out
+set_output_delay {*}$core_outside -max 333 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$cfg_outside -max 740 [get_ports {scan_in[15]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[15]}]
@@ -73,5 +74,5 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
 # core_rst_n and cfg_rst_n are asynchronous and reach only their own two-flop synchronisers.
 # Bound the wire to one core_clk period and drop the hold check, which a pin with no clock
 # relation cannot keep.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay 666.7 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -71,5 +71,5 @@ set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 # core_rst_n and cfg_rst_n are asynchronous and reach only their own two-flop synchronisers.
 # Bound the wire to one functional core_clk period and drop the hold check, which a pin with no
 # clock relation cannot keep.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay 666.7 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -75,3 +75,8 @@ max = 256
 [[goal]]
 figure = "die_area_um2"
 max = 59774
+
+# speed grade of release 2.0: core_clk at 1.5 GHz at the slow corner; cfg_clk stays half of it
+[[goal]]
+figure = "period_ns"
+max = 0.6667

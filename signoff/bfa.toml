@@ -49,8 +49,8 @@ reason = "flip-flops are swapped to scan flip-flops after the floorplan and stit
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.37]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
 
 [[timing.port]]
 name = "scan_*"
