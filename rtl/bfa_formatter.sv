@@ -198,9 +198,12 @@ module bfa_formatter #(
     end
   end
 
+  // st_tready reaches only register D pins and no clock-gate enable: each gate opens for a beat
+  // that could move, and the registers hold their value by a select when st_tready says that it
+  // does not.
   bfa_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load || !rst_n),
+    .enable      (skid_valid_q || send || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -208,14 +211,16 @@ module bfa_formatter #(
   // The sideband is reset with the valid bit, so st_tuser and st_tlast are known from reset on
   // even though they mean nothing while st_tvalid is low. The data is not reset.
   always_ff @(posedge out_clk) begin
-    data_q <= skid_valid_q ? skid_data_q : beat_data;
+    if (out_load) begin
+      data_q <= skid_valid_q ? skid_data_q : beat_data;
+    end
   end
 
   always_ff @(posedge out_clk) begin
     if (!rst_n) begin
       user_out_q <= '0;
       last_out_q <= 1'b0;
-    end else begin
+    end else if (out_load) begin
       user_out_q <= skid_valid_q ? skid_user_q : beat_user;
       last_out_q <= skid_valid_q ? skid_last_q : beat_last;
     end
@@ -223,15 +228,17 @@ module bfa_formatter #(
 
   bfa_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (send),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_data_q <= beat_data;
-    skid_user_q <= beat_user;
-    skid_last_q <= beat_last;
+    if (skid_load) begin
+      skid_data_q <= beat_data;
+      skid_user_q <= beat_user;
+      skid_last_q <= beat_last;
+    end
   end
 
   assign st_tdata  = data_q;
@@ -252,8 +259,9 @@ module bfa_formatter #(
     assign dependent_tone[k] = field_q[16 * k + 11];
   end
 
-  // The sounding's last beat is taken. Only the published registers and DONE act in this cycle, and
-  // the bookkeeping behind them follows a cycle later to keep st_tready to a shallow enable.
+  // The sounding's last beat is taken. Only finished_q and DONE take it in this cycle, and the
+  // published registers and the bookkeeping follow a cycle later, so st_tready reaches three
+  // registers.
   assign finished = st_tvalid_q && st_tready && last_out_q;
 
   always_ff @(posedge clk) begin
@@ -325,9 +333,20 @@ module bfa_formatter #(
     end
   end
 
+  // The registers take the new sounding a cycle after its last beat, and the outputs show it from
+  // the beat's own edge through finished_q. st_tready then ends at finished_q and the DONE
+  // registers beside the port, while the published registers sit by the register read mux at the
+  // far edge. The values do not change in that cycle, since count_q, the identity and the flags
+  // move on finished_q as well.
+  logic [31:0] sounding_next;
+  logic [31:0] sounding_users_next;
+
+  assign sounding_next       = {count_q + 8'd1, 7'b0, current[14:6], 2'b00, current[5:0]};
+  assign sounding_users_next = {dependent_q, weak_q, current[30:23], current[22:15]};
+
   bfa_clock_gate u_publish_gate (
     .clk         (clk),
-    .enable      (finished || !rst_n),
+    .enable      (finished_q || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (publish_clk)
   );
@@ -337,8 +356,8 @@ module bfa_formatter #(
       sounding_q       <= '0;
       sounding_users_q <= '0;
     end else begin
-      sounding_q       <= {count_q + 8'd1, 7'b0, current[14:6], 2'b00, current[5:0]};
-      sounding_users_q <= {dependent_q, weak_q, current[30:23], current[22:15]};
+      sounding_q       <= sounding_next;
+      sounding_users_q <= sounding_users_next;
     end
   end
 
@@ -353,8 +372,8 @@ module bfa_formatter #(
     end
   end
 
-  assign sounding       = sounding_q;
-  assign sounding_users = sounding_users_q;
+  assign sounding       = finished_q ? sounding_next : sounding_q;
+  assign sounding_users = finished_q ? sounding_users_next : sounding_users_q;
   assign done_event     = done_stretch_q;
 
 endmodule

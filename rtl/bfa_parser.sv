@@ -86,16 +86,11 @@ module bfa_parser (
   logic [15:0]  pin_keep_q;
   logic         pin_user_q;
   logic         pin_last_q;
-  logic         pin_clk;
 
-  bfa_clock_gate u_pin_gate (
-    .clk         (clk),
-    .enable      (fb_tvalid && ready_q),
-    .test_enable (scan_en),
-    .gated_clk   (pin_clk)
-  );
-
-  always_ff @(posedge pin_clk) begin
+  // The input registers take a beat in every cycle, valid or not, on the free clock. fb_tvalid
+  // then reaches only register D pins, and the registers share the clock arrival of the port
+  // budgets at every corner. A beat is used only where pin_valid_q marks it.
+  always_ff @(posedge clk) begin
     pin_data_q <= fb_tdata;
     pin_keep_q <= fb_tkeep;
     pin_user_q <= fb_tuser;
