@@ -114,11 +114,5 @@ fill_cells = DECAPx10_ASAP7_75t_$(1) DECAPx6_ASAP7_75t_$(1) DECAPx4_ASAP7_75t_$(
 export FILL_CELLS := $(call fill_cells,L) $(call fill_cells,SL)
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
-# Release layout
-# flow builds every layer from the RTL. patch takes the base layout of BASE_COMMIT, rebuilt from
-# that commit's own files, and builds the change of function on its spare cells in metal alone.
-export LAYOUT_SOURCE := patch
-export BASE_COMMIT := ea4438462006658874593a929734aee65029a040
-
 # Engines, as the RTL parameter NUM_ENGINES sets them
 export NUM_ENGINES := 2

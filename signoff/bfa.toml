@@ -8,11 +8,6 @@ synth = "build/bfa/1_synth.v"
 def = "build/bfa/6_final.def"
 gds = "build/bfa/6_final.gds"
 
-# A metal-only release keeps the base's cells, fill, pins and outline
-[frozen]
-start = "build/base/src/build/bfa/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
