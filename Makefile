@@ -65,7 +65,7 @@ LAYOUT_VARS = TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL SLOW_LIB_FILES TYPICAL_
 FLOORPLAN_VARS = $(LAYOUT_VARS) MAKE_TRACKS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_ROWS CORE_SITES PLACE_SITE \
     MACRO_CHANNEL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y ROW_MIN_WIDTH TAP_CELL_NAME TAPCELL_DISTANCE \
     IO_PLACER_H IO_PLACER_V
-PLACE_VARS = $(LAYOUT_VARS) PLACE_DENSITY PORT_BUFFER SPARE_COLUMNS SPARE_ROWS SPARE_SEARCH SPARE_LOWER_ROW SPARE_UPPER_ROW
+PLACE_VARS = $(LAYOUT_VARS) PLACE_DENSITY PORT_BUFFER PLACE_SETUP_SLACK_MARGIN SPARE_COLUMNS SPARE_ROWS SPARE_SEARCH SPARE_LOWER_ROW SPARE_UPPER_ROW
 settings_of = $(PNR_VERSION) $(foreach name,$(1),$(name)=$($(name)))
 
 FLOORPLAN_INPUTS = $(OUT)/1_synth.v constraints/func.sdc flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
@@ -166,12 +166,13 @@ $(OUT)/5_route.odb: $(STAMPS)/route.sum
 	$(PNR) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 # ECO on the routed layout
-# The cfg_clk root is balanced again and the last hold misses are repaired on extracted wires.
+# The cfg_clk root is balanced again and the last setup and hold misses are repaired on extracted
+# wires.
 ECO_INPUTS = $(OUT)/5_route.odb constraints/func.sdc flow/setup.tcl flow/clock_taps.tcl flow/eco.tcl
 eco: $(OUT)/5_2_eco.odb
 
 $(STAMPS)/eco.sum: FORCE | $(OUT)/5_route.odb
-	$(call content_stamp,$(ECO_INPUTS),$(call settings_of,$(ROUTE_VARS) ROUTE_ITERATIONS FILL_CELLS RCX_RULES ECO_HOLD_SLACK_MARGIN))
+	$(call content_stamp,$(ECO_INPUTS),$(call settings_of,$(ROUTE_VARS) ROUTE_ITERATIONS FILL_CELLS RCX_RULES ECO_HOLD_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN))
 
 $(OUT)/5_2_eco.odb: $(STAMPS)/eco.sum
 	@mkdir -p $(LOGS) $(REPORTS)

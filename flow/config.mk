@@ -72,6 +72,7 @@ export SPARE_UPPER_ROW := nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L inv 
 # Placement
 export PLACE_DENSITY := 0.72
 export PORT_BUFFER := BUFx4_ASAP7_75t_L
+export PLACE_SETUP_SLACK_MARGIN := 0
 export PLACE_SETUP_SLACK_MIN := -37
 
 # Clock trees
@@ -99,9 +100,14 @@ export SRAM_CLOCK_SPACING := *2
 export SRAM_TRUNK_LAYERS := M6-M7
 export SRAM_CLOCK_LEAD_MIN := 45
 export SRAM_CLOCK_LEAD_MARGIN := 30
-export SETUP_SLACK_MARGIN := 5
+# Repair margins after the tree
+# Sign-off asks +15 ps of setup at SS, and its extraction read 5 ps worse than the flow's on the
+# routed layout, so the ECO on extracted wires aims at +20 ps and the repairs on estimated wires
+# at +25 ps.
+export SETUP_SLACK_MARGIN := 25
 export HOLD_SLACK_MARGIN := 6
 export ECO_HOLD_SLACK_MARGIN := 7
+export ECO_SETUP_SLACK_MARGIN := 20
 export CTS_ROOT_DELAY_BUFFER := BUFx4f_ASAP7_75t_L
 export CTS_ROOT_BALANCE := 10
 

@@ -27,7 +27,10 @@ remove_fillers
 global_route -start_incremental
 trim_clock_root cfg_clk core_clk $::env(CTS_ROOT_DELAY_BUFFER)
 
-# Repair the last hold misses on extracted wires
+# Repair the last setup and hold misses on extracted wires
+# Setup is repaired first, so that the hold cells go in behind the final sizes.
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
 set_dont_use $::env(HOLD_CELLS)

@@ -34,7 +34,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_SLACK_MARGIN)
 detailed_placement
 check_placement
 estimate_parasitics -placement
