@@ -56,11 +56,11 @@ equiv_drop_scan_out = \
     s{^(\s*)output(\s+\[\d+:\d+\]\s+scan_out\s*;)}{$$1wire$$2}m or die "no scan_out output\n"; \
     print
 
-# Name the spare flops that a metal-only patch put to use after the RTL registers they build
-# The checker pairs registers by name; unnamed, the search did not pair the counter bits within
-# 20 minutes, and named it proved the netlist in 2. The names guide the search only, so a wrong
-# map still fails the proof.
-EQUIV_REGISTER_MAP ?= $(wildcard $(OUT)/patch_registers.txt)
+# Name the spare flops that a metal-only change put to use after the RTL registers they build
+# The checker pairs registers by name; unnamed, the search did not pair the counter bits of
+# release 1.3 within 20 minutes, and named it proved the netlist in 2. The names guide the search
+# only, so a wrong map still fails the proof. The change's ECO stage writes the map.
+EQUIV_REGISTER_MAP ?= $(wildcard $(OUT)/eco_registers.txt)
 equiv_name_spares = \
     BEGIN { open my $$map, "<", shift @ARGV or die "no register map\n"; \
         while (<$$map>) { my ($$spare, $$register) = split; $$names{$$spare} = $$register } } \
@@ -81,7 +81,7 @@ equiv-inputs: $(EQUIV_NETLIST)
 	    2>&1 | tee $(LOGS)/equiv_reference.log
 	@echo "equiv: taking scan_out off a copy of $(EQUIV_NETLIST)"
 	@perl -0777 -ne '$(equiv_drop_scan_out)' $(EQUIV_NETLIST) > $(equiv_netlist)
-	$(if $(EQUIV_REGISTER_MAP),@echo "equiv: naming the patch's spare flops after their RTL registers ($(EQUIV_REGISTER_MAP))"; \
+	$(if $(EQUIV_REGISTER_MAP),@echo "equiv: naming the spare flops after their RTL registers ($(EQUIV_REGISTER_MAP))"; \
 	    perl -i -pe '$(equiv_name_spares)' $(EQUIV_REGISTER_MAP) $(equiv_netlist))
 	@echo "equiv: writing the job $(equiv_dir)/$(equiv_name).yaml"
 	@$(call equiv_job,equiv/netlist/$(equiv_name).v,equiv/$(equiv_name).json,$(equiv_dir)/$(equiv_name).yaml)
