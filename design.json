@@ -28,13 +28,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.7407,
-      "target_ns": 0.7407
+      "period_ns": 0.6667,
+      "target_ns": 0.6667
     },
     {
       "port": "cfg_clk",
-      "period_ns": 1.4814,
-      "target_ns": 1.4814
+      "period_ns": 1.3334,
+      "target_ns": 1.3334
     }
   ],
   "reset": {
