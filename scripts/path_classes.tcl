@@ -78,6 +78,8 @@ while {[gets $file line] >= 0} {
         error "Path classes: line not understood in $listing: $line"
     }
     incr timed
+    set raw_start $start
+    set raw_stop $stop
     set start [path_object $start]
     set stop [path_object $stop]
     foreach class $classes {
@@ -89,6 +91,7 @@ while {[gets $file line] >= 0} {
     if {![info exists worst($name)] || $slack < $worst($name)} {
         set worst($name) $slack
         set worst_path($name) "$start -> $stop"
+        set worst_pins($name) [list $raw_start $raw_stop]
     }
     if {$slack < $margin} {
         incr short($name)
@@ -110,3 +113,21 @@ foreach class $classes {
 puts $out [format "%-64s %9d %11s %9d" total $total "" $total_short]
 close $out
 puts [exec cat $::env(REPORT)]
+
+# Write the worst path of each class in full
+proc path_point {name} {
+    if {[string first / $name] >= 0} { return [get_pins $name] }
+    return [get_ports $name]
+}
+set worst_report $::env(REPORT).worst
+file delete $worst_report
+foreach class $classes {
+    set name [lindex $class 0]
+    if {!$count($name)} continue
+    lassign $worst_pins($name) from to
+    set header "# $name: [format %.1f $worst($name)] ps"
+    exec echo $header >> $worst_report
+    report_checks -path_delay $side -from [path_point $from] -to [path_point $to] -format full_clock_expanded \
+        -digits 1 >> $worst_report
+}
+puts "Path classes: worst path of each class in $worst_report"
