@@ -289,3 +289,71 @@ work began.
        specification states that two length errors in one cycle add one.
      - ``test=dropped`` against the model: each reason alone, a mid-report
        header that is dropped, one that carries ``fb_tlast``, and the wrap.
+
+Release 2.0
+-----------
+
+Release 2.0 is the block at 1.5 GHz. Its plan was read against the
+requirements, the landed design of release 1.3 with its run records and the
+sign-off command's notes on timing and closing, by arithmetic and without
+runs, and five faults were found between the faster clock, the ports, the
+locked testbench and the clock trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``cfg_clk`` at 1,333.3 ps is not twice 666.7 ps. The timer finds no
+       common period and times each ``cfg_clk`` launch against the
+       ``core_clk`` edge 0.1 ps later, so every path from a configuration
+       register into the core fails by its whole delay.
+     - high
+     - ``cfg_clk`` is exactly twice the core period, 1,333.4 ps, with its
+       rising edge on a ``core_clk`` rising edge.
+     - The worst ``cfg_clk`` to ``core_clk`` path of ``make path-classes``
+       on the 2.0 layout, timed with a 666.7 ps relation, and sign-off timing
+       logs without a warning.
+   * - G2
+     - ``fb_tvalid`` enables the parser's input-register gate and
+       ``st_tready`` the formatter's output, skid and publish gates. An
+       enable is checked at the gate's clock pin, ahead of the registers'
+       mean, and no pipeline register can go into a same-cycle handshake.
+     - high
+     - The handshake inputs reach only register D pins. The parser's input
+       registers load in every cycle, the formatter's gates open for a beat
+       that could move with ``st_tready`` selecting the load, and the
+       published ``SOUNDING`` registers load a cycle later behind a select
+       that shows the new value from the handshake's edge.
+     - The handshake class of ``make path-classes`` on the 1.3 layout at the
+       2.0 clocks (26.6 ps short) and on the 2.0 layout, and the setup of the
+       sign-off runs of 2.0. The locked bench passes unchanged.
+   * - G3
+     - The locked top-level bench checks the AXI4-Lite read response one
+       ``cfg_clk`` cycle after the address and the edge at which
+       ``SOUNDING`` is sampled, and the parser's read-modify-write needs its
+       five-cycle gap. A stage in either fails the bench.
+     - medium
+     - No stage goes into the register read path or the read-modify-write.
+       The core-to-configuration reads close in one core period.
+     - The locked bench in the sign-off runs of 2.0, and the
+       core-to-configuration class of ``make path-classes``.
+   * - G4
+     - A new ``ID`` version fails the locked benches, which expect version 2.
+     - medium
+     - ``ID`` keeps version 2.
+     - The locked top-level and unit benches, unchanged.
+   * - G5
+     - A shallower ``core_clk`` tree cannot keep the 45 ps SRAM clock lead
+       (run bfa9: 259.8 ps with a lead of 41.2 ps), and the SRAM figures of
+       the plan were understated.
+     - medium
+     - The trees stay near 300 ps, and only the lead above 45 ps at FF may be
+       spent.
+     - ``make check-clocks`` at every corner (lead, skew, crossing) and hold
+       at FF with the hold-repair count, in the sign-off runs of 2.0.

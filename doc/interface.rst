@@ -22,12 +22,12 @@ Ports
      - in
      - 1
      -
-     - Core clock, 740.7 ps
+     - Core clock, 666.7 ps
    * - ``cfg_clk``
      - in
      - 1
      -
-     - Configuration clock, 1,481.4 ps, divided from ``core_clk`` outside the
+     - Configuration clock, 1,333.4 ps, divided from ``core_clk`` outside the
        block, rising with every second ``core_clk`` rising edge
    * - ``core_rst_n``
      - in

@@ -83,7 +83,9 @@ Input and FIFO
 ~~~~~~~~~~~~~~
 
 The ``fb_*`` pins go straight into the pin registers (``pin_*_q``), which load
-on every accepted beat. In the next cycle the beat moves into the FIFO, and
+in every cycle on the free clock, so that ``fb_tvalid`` reaches only the D pin
+of ``pin_valid_q`` and no clock-gate enable. Only a beat that ``pin_valid_q``
+marks as accepted is read. In the next cycle the beat moves into the FIFO, and
 the tkeep comparisons, the fixed header fields and the header's token, user
 and average SNR are reduced to a flags word that shifts along beside the data.
 The head of the flags is therefore a register, which keeps the header rules
@@ -282,15 +284,21 @@ q\ :sub:`2j`\ [191:128], q\ :sub:`2j+1`\ [191:64]), and after the fourth pair
 the field beat (``part_q`` 3). A tone takes 21 cycles when ``st_tready``
 stays high.
 
-A beat is sent whenever the skid register is free, so only the output
-register, the skid register and the publish gate see ``st_tready``. The
-``st_*`` outputs come straight from the output register, and ``st_tvalid`` is
-masked by the domain reset. A core reset drops the tone under way.
+A beat is sent whenever the skid register is free, so ``st_tready`` reaches
+only the output register, the skid register, ``finished_q`` and the ``DONE``
+registers, and only their D pins. The clock gates of the output and skid
+registers open for a beat that could move, and ``st_tready`` selects whether
+the registers load. The ``st_*`` outputs come straight from the output
+register, and ``st_tvalid`` is masked by the domain reset. A core reset drops
+the tone under way.
 
 Weak and dependent users are gathered from the field beat as it is sent. When
-the field beat of the last tone is taken, ``SOUNDING`` and
-``SOUNDING_USERS`` load in that cycle and ``DONE`` is raised as a pulse of two
-``core_clk`` cycles. The identity FIFO and the flags advance a cycle later.
+the field beat of the last tone is taken, ``DONE`` is raised as a pulse of two
+``core_clk`` cycles, and ``SOUNDING`` and ``SOUNDING_USERS`` show the new
+values from that edge. Their registers load a cycle later, behind a select on
+``finished_q``, together with the identity FIFO and the flags, whose values do
+not change in that cycle. The registers therefore sit by the register read
+mux, and ``st_tready`` stays beside its pin.
 
 Configuration
 -------------

@@ -358,9 +358,10 @@ runs one tone ahead into a third working set.
 Clocks and resets
 -----------------
 
-``core_clk`` has a period of 740.7 ps. ``cfg_clk`` has twice that period, rises
-with every second ``core_clk`` edge, and is timed with ``core_clk`` as
-synchronous, so signals cross between the two without synchronizers and
+``core_clk`` has a period of 666.7 ps (1.5 GHz, release 2.0; 740.7 ps in the
+1.35 GHz grade of release 1.3). ``cfg_clk`` has exactly twice that period,
+1,333.4 ps, rises with every second ``core_clk`` edge, and is timed with
+``core_clk`` as synchronous, so signals cross between the two without synchronizers and
 every such path is timed. No asynchronous clock exists.
 
 Transfers between the domains follow three patterns:
@@ -650,16 +651,22 @@ Timing budgets
    * - Path
      - Budget at the slow corner
    * - Period
-     - 740.7 ps, less 22 ps setup uncertainty and a 5% derate
+     - 666.7 ps, less 22 ps setup uncertainty and a 5% derate
    * - Lane accumulator loop
      - About 500 ps in LVT (clock to output, select, 28-bit add, saturation,
-       setup) against about 684 ps available
+       setup) against about 610 ps available
    * - Feedback inputs
-     - 400 ps outside, so each input is registered next to its pin
-   * - Steering outputs
-     - 300 ps outside, so each output comes straight from a register
+     - 400 ps outside, which leaves 244.7 ps inside less the uncertainty, so
+       each input is registered next to its pin
+   * - Steering outputs and ``st_tready``
+     - 300 ps outside, which leaves 344.7 ps inside, so each output comes
+       straight from a register
+   * - Stream handshake inputs
+     - ``fb_tvalid`` and ``st_tready`` reach register D pins only, never a
+       clock-gate enable, whose check falls at the gate's clock pin ahead of
+       the registers' mean
    * - AXI4-Lite and ``irq``
-     - 740 ps outside of 1,481 ps
+     - 740 ps outside of 1,333.4 ps, which leaves 571.4 ps inside
 
 Each interface's outside delay applies in both directions. The base threshold
 voltage is LVT, and SLVT, limited to 35% of cells, goes to the lanes first.
@@ -673,8 +680,9 @@ extraction replace the block's ideal port and its own view of the wires. The
 block therefore keeps at least 6 ps of hold slack at the fast corner in both
 modes at sign-off, and at least 15 ps of setup slack at the slow corner, so
 that the chip's own clock skew and wiring have room. The flow repairs hold to a
-margin of 6 ps (``HOLD_SLACK_MARGIN``) and setup to 5 ps on estimated wires,
-and an ECO on the routed layout repairs hold again to 7 ps on extracted wires
-(``ECO_HOLD_SLACK_MARGIN``), 1 ps above the target for what sign-off's own
-extraction may read differently. Hold is repaired with the ASAP7 delay cells
+margin of 6 ps (``HOLD_SLACK_MARGIN``) and setup to 25 ps on estimated wires,
+and an ECO on the routed layout repairs setup to 20 ps and hold to 7 ps on
+extracted wires (``ECO_SETUP_SLACK_MARGIN``, ``ECO_HOLD_SLACK_MARGIN``), above
+the targets by what sign-off's own extraction may read differently (5 ps of
+setup in release 2.0). Hold is repaired with the ASAP7 delay cells
 (HB1xp67 to HB4xp67), which give the most delay for their area.

@@ -45,8 +45,9 @@ The testbench takes these plusargs:
    * - ``+test=NAME``
      - The run, from the table of runs below. Default ``workload``.
    * - ``+period_ns=P``
-     - ``core_clk`` period in ns. Default 0.7407. ``cfg_clk`` has twice the
-       period and rises with every second ``core_clk`` rising edge.
+     - ``core_clk`` period in ns. Default 0.7407, and the sign-off command
+       passes 0.6667 from the design file. ``cfg_clk`` has twice the period
+       and rises with every second ``core_clk`` rising edge.
    * - ``+seed=N``
      - Seed of the testbench's own random numbers (gaps, ``st_tready``,
        angle and delta data of generated reports). Default 1.

@@ -890,9 +890,7 @@ Its final report lists no slew, capacitance or fanout violation.
 The patch report of bfa17 (``runs/bfa17_patch.rpt``) lists every spare used, its kind and
 its distance from the point it serves. The patch uses 82 spares (8 SDFHx1, 12 NOR2, 12 AOI22, 11 OAI22,
 10 NAND2, 10 AO222, 8 INV, 5 XNOR2, 4 XOR2, 2 BUFx2), the farthest 79.0 um
-from the point it serves, and routes 146 nets again (the frozen check
-counts 152 rerouted nets; the six more were not looked at one by one, and the
-router may move the wires of untouched neighbours). The counter flops are
+from the point it serves, and routes 146 nets again. The counter flops are
 5 to 29 um from the parser's event registers, on four ungated leaves, each
 joined to its leaf's run of the chain. The sign-off command's frozen check
 on bfa17 against the base's DEF reports 0 cells added, removed, resized or
@@ -903,3 +901,252 @@ the eight counter flops with ``dropped_q`` after 20 minutes, since the spares'
 names say nothing. Named after their RTL registers in the checked copy
 (``patch_registers.txt``, written by the patch stage), the netlist was proved
 equal in 118 s.
+
+The frozen check counts 152 rerouted nets against the patch's 146. It compares
+each net's shapes by name, layer by layer, so a via that moves by one track
+counts. The six other nets keep the connections that they had in 1.2. In
+each, a touched net's new wire or via took the untouched net's track, or the
+next one, and the detailed router moved a short piece of the untouched net
+while it cleared the patch's violations (48 after its first iteration, 35 of
+them M2 spacing, then 16, 10 and 0). The patch stage's final DEF equals the
+final DEF of bfa17, so all six come from that detailed route. The pairs were
+read from the DEFs' coordinates, not from a DRC run of each iteration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - What moved
+     - Touched net in its place
+   * - ``_0071_``
+     - M4 wire above ``u_cfg.rdata_q[2]`` starts 0.38 um later, bridged on M5
+       and M6
+     - ``u_cfg._0114_``, the old D net of ``rdata_q[2]``, now on a spare INV
+   * - ``clknet_leaf_263_core_clk``
+     - via stack on the CLK pin of ``u_membank.reference_q[0][6]`` moved down
+       the pin by 0.14 um
+     - ``net15249``, a scan enable net that gained a spare flop's SE pin on
+       the same M2 track
+   * - ``net6537``
+     - VIA23 and VIA34 stack moved one M3 track
+     - ``net8913``, a scan enable net that gained the SE pins of two spare
+       flops, whose new M3 wire runs through the old stack
+   * - ``u_parser._2400_``
+     - M4 bridge beside island r3c00 moved one track with its vias
+     - ``eco_next3``, whose new VIA34 sits on the same M4 track
+   * - ``u_parser._3287_``
+     - VIA12 and VIA23 on ``u_parser._5707_.Y`` moved by 36 nm
+     - ``net8938``, a scan enable net that gained a spare flop's SE pin
+   * - ``u_parser._3848_``
+     - M4 jog above ``u_cfg.have_address_q`` moved one track with its vias
+     - ``u_cfg._0044_``, the QN of ``have_address_q``, which gained two
+       inputs of a spare AOI22
+
+None of the six is a spare tie net, a fill cell's or a supply net. The 13 tie
+nets that lost a load are among the 146, since the patch touches a pin's old
+net when it moves the pin.
+
+Release 2.0
+-----------
+
+Release 2.0 is the block at 1.5 GHz: ``core_clk`` at 666.7 ps and
+``cfg_clk`` at exactly twice that, 1,333.4 ps with its rising edge on a
+``core_clk`` rising edge, every layer built again from the RTL in the frozen
+outline. The runs are ``make final`` at eight threads, figures on the flow's
+extraction unless a line says otherwise.
+
+The 1.3 layout at the 2.0 clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make path-classes`` timed the routed layout of release 1.3 (bfa17) with
+the 2.0 constraints and the sign-off command's parasitics of its release
+run, setup at SS and hold at FF, one corner in each session. It sorts each
+endpoint's worst path into a class by the names of its start and end (the
+first class that matches takes it). 1,193 of 56,037 setup endpoints were
+short of +15 ps, and no hold endpoint was short of +6 ps (worst +8.2 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst setup at SS (ps)
+     - Short of +15 ps
+   * - Lane multipliers, partial products ``part_q``
+     - 2,428
+     - -51.1
+     - 479
+   * - Lane multipliers, product stage
+     - 1,535
+     - -50.6
+     - 95
+   * - Norm unit multipliers (rkk, scale, threshold, squares, rsqrt)
+     - 3,130
+     - -48.5
+     - 422
+   * - Givens rotator multipliers
+     - 504
+     - -46.3
+     - 85
+   * - Givens rotator, other (angle count to the trig table)
+     - 2,044
+     - -43.4
+     - 43
+   * - Stream handshake inputs (``fb_tvalid``, ``st_tready``)
+     - 10
+     - -26.6 (at ``u_publish_gate``)
+     - 2
+   * - Norm sum loop ``norm_q``
+     - 108
+     - -21.2
+     - 14
+   * - Memory banks (SRAM read data ``data_q``)
+     - 3,841
+     - -14.8
+     - 10
+   * - Feedback input data (``fb_tdata`` to ``pin_data_q``)
+     - 146
+     - -7.8
+     - 36
+   * - Lane accumulators ``acc_re_q``, ``acc_im_q``
+     - 895
+     - -1.4
+     - 4
+   * - Lane sums ``sum_re_q``, ``sum_im_q``
+     - 798
+     - +9.3
+     - 3
+   * - Basis broadcast into the lanes
+     - 1,064
+     - +27.4
+     - 0
+   * - Configuration-to-core paths
+     - 120
+     - +62.5
+     - 0
+   * - Core-to-configuration reads
+     - 40
+     - +107.5
+     - 0
+   * - SRAM inputs
+     - 2,016
+     - +167.6
+     - 0
+   * - Outputs to ports
+     - 201
+     - +43.2
+     - 0
+   * - Other classes (lane datapath, norm and engine control, parser, fetch,
+       formatter, AXI4-Lite and scan inputs, spare cells)
+     - 37,157
+     - +17.6 or more
+     - 0
+
+The multipliers of both stages, the norm unit and the Givens rotator are
+short by about the same 60 ps, which is what 740.7 ps less 666.7 ps takes
+from paths that had +23 to +28 ps. They were synthesized for 740.7 ps.
+
+Trial runs
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup SS placed, routed (ps)
+     - Hold FF (ps)
+     - core_clk mean SS, skew (ps)
+     - Hold-repair cells
+   * - bfa18
+     - RTL of 1.3, synthesized for 666.7 ps
+     - +16.0, -7.6
+     - +9.3
+     - 287.9, 31.9
+     - 2,980
+   * - bfa19
+     - handshakes on D pins (parser gate on ``ready_q``), repairs after the
+       tree at +25 ps, placement repair at +25 ps
+     - +2.2, +1.9
+     - +9.2
+     - 290.1, 46.5
+     - 2,790
+   * - bfa20
+     - bfa19 with setup repair at +20 ps in the routed ECO, high effort of
+       the layout tool
+     - -5.1, +20.1
+     - +8.1
+     - 281.1, 43.6
+     - 3,244
+   * - bfa21
+     - bfa20 at normal effort
+     - +2.2, +20.0
+     - +9.2
+     - 290.1, 46.5
+     - 2,740
+   * - bfa22
+     - parser input registers on the free clock
+     - +3.7, +20.0
+     - +9.1
+     - 297.3, 51.9
+     - 3,302
+   * - bfa23
+     - bfa22 with the placement repair at +0 ps
+     - -2.1, -3.6
+     - +9.3
+     - 312.8, 42.3
+     - 3,103
+   * - bfa24
+     - ``SOUNDING`` registers load a cycle after the last beat
+     - +19.2, +25.3
+     - +9.3
+     - 298.0, 32.0
+     - 3,019
+   * - bfa25
+     - bfa24 with the repairs after the tree at +5 ps, as in 1.3
+     - +19.2, +19.9
+     - +9.0
+     - 298.0, 29.9
+     - 2,910
+
+Synthesis for 666.7 ps alone closed the placed layout (bfa18, +16.0 ps with
+ideal clocks), with 82,478 cells against 79,629 and an SLVT share of 12.7%
+against about 10%. No class was short at placement, so no pipeline register
+was added: the plan adds one only where placed slack at 666.7 ps is short.
+The lane accumulators had +132 ps and more at placement, so neither the loop's
+adder nor its cells were changed.
+
+The routed layout of bfa18 missed by 7.6 ps at ``pin_data_q``. The feedback
+inputs have 400 ps outside, and three hold cells (110 ps at SS) stood between
+the port buffer and each input register. The register hung on the parser's
+input gate, whose branch arrived 33 ps after the mean at FF and 12 ps before
+it at SS, so the hold repair at FF cost setup at SS::
+
+   fb_tdata[66] (in)             719.7
+   input128/Y (BUFx2)            757.8
+   hold17528/Y ... hold21555/Y   902.9
+   u_parser.pin_data_q[66]/D     -7.6 slack (VIOLATED)
+
+Runs bfa19 to bfa21 moved the handshakes off the gate enables and added
+setup repair to the routed ECO, which closed to its margin of +20 ps. The
+clock tree's skew then grew past the 40 ps bound (43.6 to 51.9 ps at SS), with
+the latest registers on the SRAM write-data gates of the memory banks and the
+field gates of engine 0. In bfa22 the input registers moved to the free clock,
+and in bfa23 the path from ``st_tready`` to ``sounding_q`` missed by
+3.6 ps after repair: the port is on the east edge and the published registers
+sit 300 um away beside the register read mux, with a chain of nine buffers
+and inverters between. Run bfa24 has those registers load a cycle after the
+last beat behind a select that shows the new value from the handshake's
+edge, so ``st_tready`` ends at three registers beside its pin. It closed at
++25.3 ps with a skew of 32.0 ps, and the sign-off command's timing of the same
+layout (``--only`` the timing checks) gave +20.2 ps setup at SS and +9.3 ps
+hold at FF.
+
+Run bfa25 repairs at +5 ps after the tree, as release 1.3 did, and leaves
+the placement of bfa24. It ends 5.4 ps lower, at +19.9 ps, with 109 fewer hold
+cells, so the release keeps the +25 ps of bfa24.
+
+The skew of bfa19 to bfa23 was not traced to one cause. The late registers
+sat at the far end of small gate branches that the placement repair had pulled
+toward their data, and the same settings gave 32.0 ps with the ``SOUNDING``
+change in bfa24. ``make check-clocks`` holds every release to the bound.
