@@ -95,22 +95,22 @@ The interface document lists each port with its width and protocol.
 Clocks
 ------
 
-``core_clk`` runs at 740.7 ps (1.35 GHz). ``cfg_clk`` is ``core_clk``
-divided by two outside the block and must arrive in phase with it: it rises
-with every second ``core_clk`` edge, and the block times the two as one
-synchronous pair. In the shift mode the tester drives both at 100 MHz from one
-edge. Both pins lie on the south edge, and each has its own tree inside the
-block. The ``cfg_clk`` tree is delayed at its root so that both arrive at the
-registers together.
+``core_clk`` runs at 666.7 ps (1.5 GHz) in release 2.0 and at 740.7 ps
+(1.35 GHz) in release 1.3. ``cfg_clk`` is ``core_clk`` divided by two
+outside the block, exactly twice its period (1,333.4 ps in 2.0), and must
+arrive in phase with it: it rises with every second ``core_clk`` edge, and
+the block times the two as one synchronous pair. In the shift mode the tester
+drives both at 100 MHz from one edge. Both pins lie on the south edge, and
+each has its own tree inside the block. The ``cfg_clk`` tree is delayed at
+its root so that both arrive at the registers together.
 
 Balance the chip's clock to the insertion delay below, the mean arrival at
 the registers from the pin, which is the same in both modes. The figures come
-from the final report of run bfa17 of release 1.3 (the flow's extraction),
-whose trees are those of release 1.2 with eight ``DROPPED`` registers more.
-Release 1.1 had a ``core_clk`` mean of 298.5, 218.5 and 174.1 ps at the slow,
-typical and fast corners, so a chip balanced to 1.1 must move its taps to
-this block by +2.2, +8.2 and +12.0 ps. The means of release 1.2 are within 0.1 ps of these, so the taps of
-1.2 serve 1.3.
+from the clock report (``make check-clocks``) of the record run of release
+2.0 on layout bfa24 (the flow's extraction). Release 1.3 had a ``core_clk``
+mean of 300.7, 226.7 and 186.1 ps at the slow, typical and fast corners, so a
+chip balanced to 1.3 must move its taps to this block by -2.8, -2.5 and
+-2.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -123,45 +123,45 @@ this block by +2.2, +8.2 and +12.0 ps. The means of release 1.2 are within 0.1 p
      - Skew (ps)
    * - ``core_clk``, slow
      - 26,668
-     - 288.9
-     - 300.7
-     - 318.7
-     - 29.8
+     - 283.6
+     - 297.9
+     - 315.6
+     - 32.1
    * - ``cfg_clk``, slow
      - 114
-     - 288.8
-     - 299.2
-     - 304.9
-     - 16.1
+     - 290.3
+     - 301.0
+     - 307.1
+     - 16.7
    * - ``core_clk``, typical
      - 26,668
-     - 217.9
-     - 226.7
-     - 243.1
-     - 25.2
+     - 213.1
+     - 224.2
+     - 239.2
+     - 26.0
    * - ``cfg_clk``, typical
      - 114
-     - 211.0
-     - 219.1
-     - 224.3
-     - 13.3
+     - 212.2
+     - 221.2
+     - 225.9
+     - 13.7
    * - ``core_clk``, fast
      - 26,668
-     - 178.0
-     - 186.1
-     - 202.5
-     - 24.4
+     - 174.3
+     - 183.7
+     - 197.7
+     - 23.3
    * - ``cfg_clk``, fast
      - 114
-     - 165.9
-     - 172.8
-     - 177.8
-     - 11.9
+     - 166.7
+     - 175.0
+     - 179.2
+     - 12.5
 
 The SRAM clocks pass a clock gate each, and the gates are clocked from the
 ``core_clk`` pin by a tree of their own, ahead of the register mean by at
-least 68.8 ps at the fast corner in release 1.3, so they need no balancing
-from the chip.
+least 70.4 ps at the fast corner in release 2.0 (118.2 ps at the slow one),
+so they need no balancing from the chip.
 In the shift mode ``scan_en`` opens the gates and the SRAMs are clocked
 every cycle. The block's own check bounds the register skew at 40 ps and the
 difference between the two clocks at crossing registers at 35 ps
@@ -200,14 +200,19 @@ meets this block's registers at its own arrival plus the budget.
      - 300 ps
    * - AXI4-Lite and ``irq``
      - ``cfg_clk``
-     - 740 ps of 1,481 ps
+     - 740 ps of 1,333.4 ps
    * - ``scan_in``, ``scan_out`` (shift mode)
      - ``core_clk``, ``cfg_clk`` for chain 15
      - 4 ns of 10 ns
 
 The block was signed off with a BUFx4 driving every input and 4 fF on every
 output. Each input is registered next to its pin and each steering output
-comes straight from a register behind a port buffer.
+comes straight from a register behind a port buffer. The handshake inputs
+``fb_tvalid`` and ``st_tready`` reach only register D pins, never a clock-gate
+enable. At 1.5 GHz, after the 22 ps of setup uncertainty, the budgets leave
+244.7 ps inside the block for the feedback stream, 344.7 ps for the steering
+stream and 571.4 ps for AXI4-Lite and ``irq``, of which the block keeps 15 ps
+unused at the slow corner.
 
 Power
 -----
@@ -217,19 +222,18 @@ which run north to south over the die. Connect the chip's grid to them from
 above. The block's own grid runs M1 and M2 rails, M5 and M6 straps with a
 macro grid over the SRAMs, M7 straps that feed M8, and M8 and M9 straps.
 
-The block draws 82.6 mW on the sign-off workload at 1.35 GHz in release 1.3
-(record and release runs of layout bfa17; 83.3 mW in release 1.1, 153.7 mW in
-release 1.0): 42.9 mW in the sixteen SRAMs, 10.0 mW in the clock network and
-2.35 mW of leakage at the typical corner, of which the 910 spare cells take
-about 1 uW. The SRAM figure is an estimate from their Liberty, which sees
+The block draws 88.7 mW on the sign-off workload at 1.5 GHz in release 2.0
+(record run of layout bfa24; 82.6 mW at 1.35 GHz in release 1.3): 43.0 mW in
+the sixteen SRAMs, 11.8 mW in the clock network and 2.36 mW of leakage at the
+typical corner. The SRAM figure is an estimate from their Liberty, which sees
 each macro clocked on its accesses alone, and the 2.5 mW for every SRAM that
 the specification counts. Glitch power is left out.
 
 The static drop inside the block at that power, with the supplies ideal at the
-M9 pins, is 0.80% (5.61 mV) on ``VDD`` and 0.74% (5.19 mV) on ``VSS`` in
-release 1.3, at clock leaf buffers in the logic band, (70.8, 33.2) um and
-(189.3, 37.3) um. Release 1.1 dropped 0.94% and 0.80%. The specification
-allows 3% on each rail from the bumps to the cells, so 2.20% of the 3%
+M9 pins, is 1.00% (7.00 mV) on ``VDD`` and 1.03% (7.24 mV) on ``VSS`` in
+release 2.0, at clock leaf buffers in the logic band, (242.8, 38.6) um and
+(119.8, 43.7) um. Release 1.3 dropped 0.80% and 0.74%. The specification
+allows 3% on each rail from the bumps to the cells, so 1.97% of the 3%
 remains for the chip's grid and bumps on the worst rail.
 
 Scan
@@ -310,7 +314,29 @@ From release 1.2 the block carries 910 spare cells for your own changes in
 metal. They stand in 65 islands of 14 cells, one island at each point of a
 12 by 10 grid over the core (pitch 28.3 by 17.0 um) that a placement row
 covers: 60 islands in the band below the SRAM row and 5 in the strip east of
-it. Each island holds two rows of cells, all LVT.
+it. Each island holds two rows of cells, all LVT. In release 2.0 every spare
+stands at the place, in the orientation and of the kind that it had in
+release 1.2 (the final DEFs of layout runs bfa24 and bfa14 compared), and all
+910 are free.
+
+The map of release 2.0 gives the lower left corner of each island's TIELO
+(um). The island's other cells lie within 3 um of it, in its row and the row
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Columns
+     - Place
+   * - 0 to 4
+     - 00 to 11
+     - x = 16.79, 45.09, 73.39, 100.28, 129.92, 158.22, 186.52, 214.81,
+       243.11, 271.35, 299.65, 329.29 for columns 00 to 11; y = 10.26, 27.27,
+       44.28, 61.29, 78.30 for rows 0 to 4
+   * - 5 to 9
+     - 11
+     - x = 327.94; y = 95.04, 112.05, 129.06, 146.07, 163.08
 
 .. list-table::
    :header-rows: 1
@@ -359,29 +385,33 @@ a new revision is set by moving a bit's load to a tie cell of the other kind.
 Metal-only changes
 ------------------
 
-Release 1.3 was made this way, and your own changes of function can follow it
-(Runs, section Release 1.3).
+Release 1.3 was made in metal on release 1.2 (Runs, section Release 1.3), and
+a later change on release 2.0 takes the same form:
 
-1. Write the change in the RTL first, in a form that spare cells can build.
-   New registers go on the free clock, with their enable and clear in the D
-   logic, because most clock leaves near any unit are behind a clock gate.
-2. Take the base's final DEF. ``make base`` rebuilds that of release 1.2 from
-   its commit, and ``make base-check`` compares it with the digest of its
-   release run.
-3. Build the changed registers' fan-in on the nearest free spares
-   (``flow/patch.tcl``): connect the spare inputs, leave unused inputs on the
-   island's tie, clock each new flip-flop from a ``core_clk`` leaf that only
-   buffers feed from the pin, join it to the scan chain between two
-   registers of that leaf, destroy the wires of every touched net and route
-   them again. Add, remove, move or resize no instance.
-4. Prove the result: the sign-off command's frozen check against the base's
-   final DEF (base layers, pins, pin order, outline), its equivalence check
-   against the resynthesized RTL, and the whole sign-off. The abstract must
-   equal the base's (``make check-lef-base``).
+1. The frozen design stays as it is. Its RTL, constraints and scripts are not
+   edited, so that ``make final`` rebuilds its final layout, which is the
+   start of the change.
+2. The RTL change, and any test change, is a patch in ``eco/`` that make
+   applies to a copy of the sources. Write it in a form that spare cells can
+   build: new registers go on the free clock, with their enable and clear in
+   the D logic, because most clock leaves near any unit are behind a clock
+   gate.
+3. The ECO is a script on the final layout built from the procedures of
+   ``flow/spare_eco.tcl``: take the nearest free spares of a fitting kind,
+   leave unused inputs on the island's tie, clock each new flip-flop from a
+   ``core_clk`` leaf that only buffers feed from the pin, join it to the scan
+   chain between two registers of that leaf, and route only the touched nets
+   again. Add, remove, move or resize no instance. ``make spare-eco-trial``
+   shows the procedures on the 2.0 layout: a parity flip-flop on two spares,
+   eight nets routed again, no router violation.
+4. The change has its own sign-off configuration with the same limits, its
+   own targets and a ``[frozen]`` table that holds the base layers, pins, pin
+   order and outline of the final layout of 2.0, and it is signed off whole,
+   with the equivalence check against the patched RTL.
 
-A patch keeps the block's LEF, so the chip's floorplan and routing stay as
-they are. The timing views, netlist, parasitics and GDS change, so take them
-all again from the patched layout.
+A change in metal keeps the block's LEF, so the chip's floorplan and routing
+stay as they are. The timing views, netlist, parasitics and GDS change, so take
+them all again from the changed layout.
 
 SRAM model
 ----------
@@ -410,22 +440,23 @@ hold slack at the fast corner and 15 ps of setup slack at the slow corner
      - TT
      - FF
    * - Setup, functional mode
-     - +28.3
-     - +122.0
-     - +167.0
+     - +20.2
+     - +90.5
+     - +125.5
    * - Setup, shift mode
-     - +700.7
-     - +712.4
-     - +720.2
+     - +621.7
+     - +635.7
+     - +644.2
    * - Hold, both modes
-     - +25.9
-     - +14.7
-     - +9.0
+     - +24.2
+     - +14.5
+     - +9.3
 
-These are the sign-off command's figures on its own extraction in the release
-run, equal to those of the record run of bfa7. Of the 9.0 ps of hold at FF,
-3.0 ps are left over after the 6 ps that flat timing may take, and of the 28.3
-ps of setup at SS, 13.3 ps are left after the 15 ps kept for the chip.
+These are the sign-off command's figures on its own extraction for layout run
+bfa24 of release 2.0, in the record run (Sign-off runs, section Release 2.0).
+Of the 9.3 ps of hold at FF, 3.3 ps are left over after the 6 ps that flat
+timing may take, and of the 20.2 ps of setup at SS, 5.2 ps are left after the
+15 ps kept for the chip.
 
 Accumulator slack report
 ------------------------
@@ -538,8 +569,8 @@ with the worst endpoint slack of the register's D and SI pins in the sign-off
 timing of the same mode and corner. It fails where a functional figure
 differs by more than 1 ps, and ``make accumulator-compare-fault`` shows it
 failing on a figure moved by 2 ps and on a missing session. ``make signoff``
-runs both once the sign-off command ends. In the release run of release 1.1
-every functional figure of the 192 agreed to 0.000 ps:
+runs both once the sign-off command ends. In the record run of release 2.0
+every functional figure of the 96 agreed to 0.000 ps:
 
 .. list-table::
    :header-rows: 1
@@ -548,32 +579,34 @@ every functional figure of the 192 agreed to 0.000 ps:
      - Setup, report = sign-off (ps)
      - Hold, report = sign-off (ps)
    * - functional, slow
-     - 57.158
-     - 31.876
+     - 47.938
+     - 32.978
    * - functional, typical
-     - 246.860
-     - 20.317
+     - 219.301
+     - 20.157
    * - functional, fast
-     - 347.992
-     - 13.211
+     - 309.215
+     - 13.579
 
-In the shift mode the report read up to 17.4 ps more setup and 4.9 ps more
-hold than sign-off, on the lane 1 accumulators of engine 0. The sign-off
+In the shift mode the report read up to 25.7 ps more setup and 3.3 ps more
+hold than sign-off in that run, on the lane 2 and lane 0 accumulators of
+engine 0 (release 1.1: 17.4 and 4.9 ps). The sign-off
 command times the clock gates from its own copy of the cell Liberty without
 the ``when`` condition on the falling CLK to GCLK arc, and in release 1.1 the
 lane stages that feed the accumulators hang behind clock gates, so in the
 shift mode the report can read more slack than sign-off. That is why only
 the functional mode must agree. With the flow's own ``6_final.spef`` the
-report reads a few ps less setup at the slow corner (52.7 against 57.2 ps),
-because sign-off extracts the layout again with its own via resistances.
+report reads a few ps less setup at the slow corner (43.5 against 47.9 ps in
+release 2.0), because sign-off extracts the layout again with its own via
+resistances.
 
 What was checked and what was not
 ---------------------------------
 
-Checked, on the layout of release 1.1:
+Checked, on the layout of release 2.0:
 
-- The whole sign-off command with ``--release`` (Sign-off runs, section
-  Release 1.1):
+- The whole sign-off command with ``--record`` and with ``--release``
+  (Sign-off runs, section Release 2.0):
   bench, coverage and mutants on the RTL, the bench on the synthesized and
   final netlists, equivalence and RTL checks, crossings, placement, grid,
   routing, power, static IR drop, DRC on the windows that the command samples,
@@ -584,10 +617,8 @@ Checked, on the layout of release 1.1:
   the lane accumulator report and its agreement with the sign-off timing, the
   clock tree bounds, the SLVT share, the four-state outputs after reset and
   the equivalence of the routed netlist, the SRAM stale-read assertion and the
-  ``FLUSH`` case and edge bench, each with a fault target that was seen to
-  fail. The clock report's fault target passed its broken input in the
-  release run and was made stronger afterwards (Sign-off runs, section
-  Release 1.1).
+  ``FLUSH`` case and edge bench, and the spare cell ECO trial, each with a
+  fault target that was seen to fail.
 - The views, read back with the open tools, and the Liberty against the
   block's own timing at ten ports within 2 ps.
 

@@ -1,6 +1,125 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.5 GHz grade of the block: ``core_clk`` at 666.7 ps at
+SS 0.63 V 100 C and ``cfg_clk`` at exactly twice that, 1,333.4 ps, with its
+rising edge on a ``core_clk`` rising edge. The function at the ports, the
+register map and ``ID`` (version 2) are those of release 1.3, and the outline,
+the pins and their order, the budgets and the spare islands are kept. Every
+layer is built again from the RTL. It is layout run bfa24 (Runs, section
+Release 2.0), and its figures were recorded by ``make signoff
+SIGNOFF_FLAGS=--record`` (SIGNOFF PASS, 28 passed) in ebc8378.
+
+What changed
+~~~~~~~~~~~~
+
+- Constraints: ``core_clk`` at 666.7 ps and ``cfg_clk`` at 1,333.4 ps, the
+  reset bound at one core period and the scan ports at half a period in the
+  functional mode. The outside delays stay 400, 300 and 740 ps, which leave
+  244.7, 344.7 and 571.4 ps inside after the uncertainty.
+- ``fb_tvalid`` and ``st_tready`` reach only register D pins. On the 1.3
+  layout at the 2.0 clocks the handshake class was 26.6 ps short at the
+  publish gate's enable. The parser's input registers now load in every
+  cycle on the free clock, the formatter's output and skid gates open for a
+  beat that could move with ``st_tready`` selecting the load, and the
+  ``SOUNDING`` and ``SOUNDING_USERS`` registers load a cycle after the last
+  beat behind a select on ``finished_q`` that shows the new values from the
+  beat's edge. What the ports show is unchanged cycle for cycle.
+- Synthesis targets 666.7 ps (82,763 cells, 3.9% more than 1.3), and the
+  routed ECO repairs setup to +20 ps on extracted wires before it repairs
+  hold. No pipeline register was added: every path class had slack at
+  placement, with the multipliers of both stages, the norm unit and the Givens
+  rotator at +19 ps and more.
+- The head of the repository builds every layer from the RTL. The patch of
+  release 1.3 and its base rebuild left it; their reusable parts are the
+  procedures of ``flow/spare_eco.tcl``, shown by ``make spare-eco-trial``.
+- ``make path-classes`` reports the slack of every endpoint class on a routed
+  layout at SS and FF.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 20 24
+
+   * - Figure
+     - Release 1.3
+     - Release 2.0
+     - Source of 2.0
+   * - Setup slack at SS, functional mode
+     - +22.9 ps at 740.7 ps
+     - +20.2 ps at 666.7 ps
+     - record run
+   * - Hold slack at FF, both modes
+     - +8.2 ps
+     - +9.3 ps
+     - record run
+   * - Power on the workload
+     - 82.6 mW at 1.35 GHz
+     - 88.7 mW at 1.5 GHz, SRAMs estimated
+     - record run
+   * - Static IR drop, VDD and VSS
+     - 0.80%, 0.74%
+     - 1.00%, 1.03%
+     - record run
+   * - ``core_clk`` insertion delay at SS (mean), skew; crossing
+     - 300.6 ps, 29.8 ps; 14.1 ps
+     - 297.9 ps, 32.1 ps; 17.6 ps
+     - clock report
+   * - SRAM clock lead at FF
+     - 68.8 ps
+     - 70.4 ps
+     - clock report
+   * - Lane accumulators, setup at SS and hold at FF
+     - +66.3 ps, +13.7 ps
+     - +47.9 ps, +13.6 ps
+     - accumulator report on the sign-off parasitics
+   * - Hold-repair cells
+     - 2,798
+     - 3,019
+     - flow
+   * - Synthesized and placed cells
+     - 79,629, 91,956
+     - 82,763, 96,566
+     - record run
+   * - SLVT share
+     - 16.1%
+     - 16.7%
+     - SLVT check
+   * - Coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+     - record run
+   * - Mutants, all and control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20 (99 and 102 proved to change no output)
+     - record run
+
+Known limits
+~~~~~~~~~~~~
+
+- The two targets of release 1.1 on the clock tree's insertion delay and the
+  hold-repair cells stay open with the figures of 2.0.
+- The feedback inputs are the closest paths at sign-off (+20.2 ps at
+  ``pin_data_q``), with three hold cells each behind the port buffer.
+- The power figure rests on the SRAMs' typical-only model and the limits'
+  2.5 mW for each SRAM, and leaves glitch power out.
+- The limits of release 1.1 on the shift mode, the SRAM view, the shift
+  read-back of the views and the DRC sample hold unchanged.
+
+Rebuilding release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 stays the 1.35 GHz grade. Check out efc5610 with its full
+history and run ``make final``: it rebuilds the base of release 1.2 from
+commit ea44384 and the metal patch on it, and ``make base-check`` compares
+the base with the digest of its release run (Tools, section Releases made in
+metal alone).
+
 Release 1.3
 -----------
 
@@ -9,8 +128,9 @@ parser's drop events modulo 256, and reads ``ID`` version 2. The change was
 made in the metal layers alone, on the final layout of release 1.2: the
 ports, the abstract, every cell and its place, the fill and the outline are
 those of 1.2. It is layout run bfa17 (Runs, section Release 1.3), built by
-``make final`` from the commit that holds this section, which rebuilds the
-base from commit ea44384 and patches it. Its figures were recorded by
+``make final`` in a checkout of efc5610, which rebuilds the base from commit
+ea44384 and patches it (Tools, section Releases made in metal alone). The
+head of the repository builds release 2.0. Its figures were recorded by
 ``signoff run --record`` (SIGNOFF PASS, 29 passed with frozen) and committed
 in 50b92a8. ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of
 efc5610 with an empty build folder rebuilt the base and the patch byte for

@@ -1150,3 +1150,87 @@ The skew of bfa19 to bfa23 was not traced to one cause. The late registers
 sat at the far end of small gate branches that the placement repair had pulled
 toward their data, and the same settings gave 32.0 ps with the ``SOUNDING``
 change in bfa24. ``make check-clocks`` holds every release to the bound.
+
+Slack by class on the 2.0 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make path-classes`` on the final layout of bfa24 with the parasitics of
+its sign-off record run: no endpoint is short of +15 ps of setup at SS or of
++6 ps of hold at FF. The port classes read up to 3.7 ps better here than in
+the sign-off command's timing (+23.9 ps against +20.2 ps at ``pin_data_q``),
+because the register that the port budgets count from, the one nearest the
+mean clock arrival, is chosen again in each session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst setup at SS (ps)
+     - Worst hold at FF (ps)
+   * - Feedback input data (``fb_tdata`` to ``pin_data_q``)
+     - 146
+     - +23.9 (+20.2 in sign-off)
+     - +16.5
+   * - Norm unit multipliers
+     - 3,128
+     - +29.7
+     - +10.8
+   * - Lane multipliers, partial products ``part_q``
+     - 2,430
+     - +30.9
+     - +10.8
+   * - Stream handshake inputs (``fb_tvalid``, ``st_tready``)
+     - 288 setup, 7 hold
+     - +33.8
+     - +20.1
+   * - Lane multipliers, product stage
+     - 1,533
+     - +34.4
+     - +13.1
+   * - Norm sum loop ``norm_q``
+     - 108
+     - +34.9
+     - +12.6
+   * - Lane sums
+     - 799
+     - +35.5
+     - +12.8
+   * - Givens rotator multipliers
+     - 504
+     - +37.5
+     - +12.6
+   * - Memory banks
+     - 3,731
+     - +38.2
+     - +10.6
+   * - Givens rotator, other
+     - 2,044
+     - +40.1
+     - +12.6
+   * - Lane accumulators
+     - 896
+     - +47.9
+     - +13.6
+   * - Configuration-to-core paths
+     - 345
+     - +53.6 (a 666.7 ps relation from ``cfg_clk`` to ``core_clk``)
+     - +16.9
+   * - Core-to-configuration reads
+     - 74
+     - +165.5
+     - +34.1
+   * - SRAM inputs
+     - 2,016
+     - +166.2
+     - +36.4
+   * - Other classes
+     - 37,994
+     - +33.0 or more
+     - +9.3 or more
+
+The worst setup path of each class is written out with its clock edges in
+``build/bfa/reports/path_classes_setup_SS.rpt.worst``. The one into
+``pin_data_q`` still carries three HB2xp67 hold cells (120 ps at SS) behind
+the port buffer, because the register's clock arrives at the fast corner
+later against the mean than at the slow one.

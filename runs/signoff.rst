@@ -5,6 +5,77 @@ The whole runs are ``signoff run signoff/bfa.toml``, in the ``func`` and
 ``shift`` modes at every corner that the limits name, on the final DEF, GDS
 and netlist of ``make final``.
 
+Release 2.0
+-----------
+
+Release 2.0 is layout run bfa24 (Runs, section Release 2.0), every layer
+built from the RTL at 666.7 ps. Its configuration has no frozen table. The
+record run was ``make signoff SIGNOFF_FLAGS=--record`` in the working tree of
+the release's content (23:07 to 00:03, the sign-off command at ``-j 6``
+beside the own checks at four threads), and its ``runs/signoff.csv`` was
+committed in ebc8378. Every own check passed, every fault target failed its
+broken input, and the accumulator report agreed with the sign-off timing.
+Verdict::
+
+   SIGNOFF PASS bfa: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 2.0, record run
+   * - period_ns (core_clk, cfg_clk)
+     - 0.7407, 1.4814
+     - 0.6667, 1.3334
+   * - setup_slack_ns (SS, functional; shift)
+     - +0.0229
+     - +0.0202; +0.6217
+   * - hold_slack_ns (FF, both modes)
+     - +0.0082
+     - +0.0093
+   * - power_mw (clock, SRAMs with the limits' 2.5 mW each, leakage)
+     - 82.6 (10.0, 42.9, 2.35)
+     - 88.7 (11.8, 43.0, 2.36)
+   * - ir_drop_pct, VDD and VSS
+     - 0.80 (5.61 mV) and 0.74 (5.19 mV)
+     - 1.00 (7.00 mV) and 1.03 (7.24 mV)
+   * - placed_cells, registers
+     - 91,956, 26,782
+     - 96,566, 26,782
+   * - synth_cells (of the RTL)
+     - 79,629
+     - 82,763
+   * - utilisation_pct, cell_area_um2
+     - 68.8, 17,041
+     - 69.7, 17,535
+   * - wire_length_um
+     - 877,893
+     - 885,965
+   * - drc_violations, router_violations
+     - 0, 0
+     - 0, 0
+   * - lines_percent, branches_percent
+     - 100, 100
+     - 100, 100
+   * - mutants_percent, control_mutants_percent
+     - 100 (30 of 30), 90 (18 of 20)
+     - 100 (30 of 30), 90 (18 of 20)
+   * - clock_arrival core_clk, cfg_clk at SS (ns)
+     - 0.3076, 0.3001
+     - 0.3045, 0.3015
+   * - clock_skew_ns, port_skew_ns, clock_slew_ps
+     - 0.0284, 0.0136, 41.0
+     - 0.0308, 0.0071, 39.0
+
+The sign-off command's rtl check proved 24,784 of the 26,798 register next
+states equal to the RTL and left 2,014, the partial products of the
+multipliers, to 20,000 random cycles. The own equivalence check
+(``make equiv``) proved the whole routed netlist equal to the RTL in 74 s.
+The mutant draw's control survivors were 99 and 102, both proved to change
+no output (``make prove-mutants``).
+
 Release 1.3
 -----------
 
