@@ -279,7 +279,8 @@ work began.
        which ``make base`` rebuilds from the base's commit and ``make
        base-check`` compares with the digest of its release run.
      - The frozen check (base layers, pins, pin order, outline) in the
-       release run of 1.3, and ``make base-check`` in CI.
+       release run of 1.3, and ``make base-check`` in CI up to release 1.3
+       (commit efc5610 holds both).
    * - E4
      - A header in the middle of a report raises ``LENGTH`` for that report
        and can raise ``HEADER``, ``MASK`` or ``STALE`` for itself in the same

@@ -38,6 +38,9 @@ What changed
   procedures of ``flow/spare_eco.tcl``, shown by ``make spare-eco-trial``.
 - ``make path-classes`` reports the slack of every endpoint class on a routed
   layout at SS and FF.
+- The engines' pipeline is that of 1.3, so the engine unit bench and the
+  schedule model stand as they were. The top-level testbench, its models and
+  the test cases are those of 1.3 and pass unchanged.
 
 Figures
 ~~~~~~~

@@ -831,7 +831,8 @@ The base was rebuilt with an empty build folder in a clean clone of ea44384
 (the first release attempt), in a clean clone of f1b6d26 (the release run),
 and under ``make base`` of release 1.3 from ``git archive`` of ea44384 (twice,
 one of them in a CI trial), at six and eight threads. Every final DEF equals
-that of bfa14 byte for byte (SHA-256 a76a8134..., ``runs/base_layout.sha256``).
+that of bfa14 byte for byte (SHA-256 a76a8134..., ``runs/base_layout.sha256`` in
+commits up to efc5610).
 
 Release 1.3
 -----------
