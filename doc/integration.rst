@@ -5,16 +5,17 @@ These notes are for the chip that places four Mender-BFA blocks, one for each
 80 MHz segment. The block is flat and hardened: a die of 343.764 x 173.880 um
 with its signal pins on the west, east and south edges, its supplies on M9
 straps, and two clocks that the chip delivers in phase. Every figure below
-names the run that made it. The current layout is run bfa17 of release 1.3
-(Runs, section Release 1.3), signed off in the whole sign-off runs of the
-release (Sign-off runs, section Release 1.3). Figures that name release 1.0
-or 1.1 were not taken again.
+names the run that made it. The current layout is run bfa24 of release 2.0,
+the 1.5 GHz grade (Runs, section Release 2.0), signed off in the whole
+sign-off runs of the release (Sign-off runs, section Release 2.0). Figures
+that name release 1.0, 1.1 or 1.3 were not taken again.
 
-Release 1.3 adds the read-only register ``DROPPED`` at 0x24 and reads ``ID``
-version 2 (Mender-BFA interface, section Registers). It was made in metal
-alone on the layout of release 1.2, so its abstract, pins and outline are
-those of 1.2 and the chip's floorplan and routing to the block stay as they
-are. Take the netlist, parasitics, timing views and GDS again.
+Release 2.0 keeps the function, the register map with ``ID`` version 2, the
+outline, the pins and their order of release 1.3, so the chip's floorplan and
+routing to the block stay as they are. Every layer of the block is new, and
+the clocks are faster, so take the abstract, netlist, parasitics, timing views
+and GDS again and balance the chip's clock to the insertion delay below.
+Release 1.3 stays the 1.35 GHz grade.
 
 Views
 -----
