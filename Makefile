@@ -285,7 +285,7 @@ hold-cells: $(OUT)/6_final.def
 
 # Whole sign-off and the project's own checks
 # The sign-off command reads the final netlist, DEF and GDS, and runs in the background while the
-# own checks run: scan chains, lane accumulators and their report, clock trees, floorplan, SLVT
+# own checks run: scan chains, the accumulator and norm sum report, clock trees, floorplan, SLVT
 # share, four-state outputs, equivalence, each with the fault target that shows it failing once,
 # and the hand-off views with their read-back. Once the sign-off command ends, the accumulator
 # report is compared with its timing. SIGNOFF_FLAGS takes --release and --record.

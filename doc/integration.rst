@@ -58,7 +58,7 @@ Liberty against the block's own timing at ten ports (Hand-off views).
      - Constraints of each mode at the block's ports
      - ``make views``
    * - ``accumulators.rpt``, ``accumulators.csv``
-     - Lane accumulator slack report (below)
+     - Lane accumulator and norm sum slack report (below)
      - ``make accumulator-report``
 
 Pins
@@ -462,11 +462,30 @@ timing may take, and of the 20.2 ps of setup at SS, 5.2 ps are left after the
 Accumulator slack report
 ------------------------
 
-Each of the eight lanes holds two 28-bit accumulator registers, ``acc_re_q``
-and ``acc_im_q``, which feed themselves through the clear-or-load select and
-the saturating add in one cycle. The report gives the slack of these sixteen
-registers on the extracted layout, at every corner, and confirms that each one
-is still a single register stage. You make it with::
+The report covers every register of the block that feeds itself in one
+cycle. Each of the eight lanes holds two accumulators, and the norm stage of
+each engine holds the sum of squares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 10 45
+
+   * - Register
+     - Count
+     - Bits
+     - Loop
+   * - ``acc_re_q``, ``acc_im_q``
+     - 8 for each engine
+     - 28
+     - Clear-or-load select and saturating add
+   * - ``norm_q``
+     - 1 for each engine
+     - 27
+     - Select of zero on the first element, and add of the two squares
+
+The report gives the slack of these eighteen registers on the extracted layout,
+at every corner, and confirms that each one is still a single register stage.
+You make it with::
 
     make accumulator-report THREADS=4
 
@@ -482,10 +501,16 @@ with ACC_SPEF_slow, ACC_SPEF_typical and ACC_SPEF_fast.
 
 A session reads the SPEF before the constraints and marks the clock tree as
 built, so that the port budgets count from the mean clock arrival, as they do
-at sign-off. This matters for the accumulators because the scan inputs start
+at sign-off. This matters for the report because the scan inputs start
 paths to the first bit of some scan chains. Clocks are propagated, and the
 uncertainties and derates are those of the functional and shift constraints,
 with nothing added. The report lists the derates as the timer holds them.
+
+In the shift mode a session moves the case analysis from the ``scan_en`` port
+to the SE pins of the scan flip-flops. The timer drops the clock gates' CLK to
+GCLK arc when their SE pin is held constant, and the norm sums, like every
+register behind a clock gate, would then have no clock. Each flip-flop still
+takes SI, and the gate enables are data, so no clock arrival changes.
 
 The results are written to ``build/checks/accumulators``: the report as text
 (``accumulators.rpt``) and as CSV (``accumulators.csv``), and a result file and
@@ -498,9 +523,11 @@ Figures
 ~~~~~~~
 
 The text report holds one table for each check below. Each table has a row for
-each accumulator, named by its hierarchy (for example
-``g_engine[0].u_engine.g_lane[1].u_lane.acc_re_q``), and a column pair for each
-corner. Slack is given in ps, to 0.1 ps in the text and to 0.001 ps in the CSV.
+each register, named by its hierarchy (for example
+``g_engine[0].u_engine.g_lane[1].u_lane.acc_re_q`` or
+``g_engine[1].u_engine.u_norm.norm_q``), and a column pair for each corner. The
+accumulators come first and the norm sums follow under a heading of their own.
+Slack is given in ps, to 0.1 ps in the text and to 0.001 ps in the CSV.
 
 .. list-table::
    :header-rows: 1
@@ -512,8 +539,9 @@ corner. Slack is given in ps, to 0.1 ps in the text and to 0.001 ps in the CSV.
    * - Functional setup
      - all
      - Worst setup slack of every path that ends at a bit of the register:
-       its own loop, the product sum, the load operand, the clear and load
-       controls, and the scan input (SI) of each bit
+       its own loop, the scan input (SI) of each bit, and for an accumulator
+       the product sum, the load operand and the clear and load controls, or
+       for a norm sum the two squares and the first-element control
    * -
      - loop
      - Worst setup slack of the paths from the register's own bits to its own
@@ -527,51 +555,55 @@ corner. Slack is given in ps, to 0.1 ps in the text and to 0.001 ps in the CSV.
 
 The scan input of each bit is timed in both modes, as at sign-off, and the
 worst hold path of most registers ends there. The text report closes with the
-worst figure of each table at each corner, together with the start and end of
-its path.
+worst figure of each table at each corner, for the accumulators and for the
+norm sums apart, together with the start and end of its path.
 
-The register stage table gives two counts for each accumulator. The count of
-bits is the number of flip-flops named ``acc_re_q[n]`` or ``acc_im_q[n]``,
-which must be 28, with n running from 0 to 27. The count of closed bits is the
+The register stage table gives two counts for each register, beside the width
+of its kind. The count of bits is the number of flip-flops named
+``acc_re_q[n]``, ``acc_im_q[n]`` or ``norm_q[n]``, which must equal the width
+in the table above, with n running from 0 up. The count of closed bits is the
 number of those bits whose D input is reached from their own clock pin through
 combinational logic alone. A register that is split, retimed or renamed, or
 that has a pipeline register inside its loop, fails one of the two counts.
 
-The CSV file has one row per accumulator, with the columns ``accumulator``,
-``bits`` and ``closed``, followed by one column per corner, table and scope,
-such as ``slow_func_setup_all_ps`` or ``fast_shift_hold_loop_ps``.
+The CSV file has one row per register, with the columns ``register``, ``kind``
+(``accumulator`` or ``norm sum``), ``bits`` and ``closed``, followed by one
+column per corner, table and scope, such as ``slow_func_setup_all_ps`` or
+``fast_shift_hold_loop_ps``.
 
 Verdict
 ~~~~~~~
 
-The last line of the report reads ``Accumulators: 16 registers, 6 of 6
-sessions, 0 failures`` when everything passes. Each failure is printed on a
-line that starts with ``FAIL`` and names the session, and the target then
-exits with status 1. A failure is any of the following:
+The last line of the report reads ``Accumulators: 16 accumulators, 2 norm
+sums, 6 of 6 sessions, 0 failures`` when everything passes. Each failure is
+printed on a line that starts with ``FAIL`` and names the session, and the
+target then exits with status 1. A failure is any of the following:
 
 - negative slack in any figure,
-- a register with other than 28 bits, or a bit that does not close on itself,
-- a register without a path in one of the figures, or other than sixteen
-  registers,
+- a register with other than the bits of its kind, or a bit that does not
+  close on itself,
+- a register without a path in one of the figures, or a count of either kind
+  other than the table above gives for the block's two engines,
 - a session that has no result, whose result ends early, or whose timer holds
   no derate.
 
 ``make check-accumulators`` runs the same report and passes only on the
 line above. ``make check-accumulators-fault`` shows that it fails on a copy of
-the DEF in which bit 7 of ``acc_im_q`` in lane 1 of each engine is renamed, on a
-missing session and on a result with negative slack.
+the DEF in which bit 7 of ``acc_im_q`` in lane 1 and bit 5 of ``norm_q`` of each
+engine are renamed, on a missing session and on a result with negative slack.
 
 Agreement with sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make accumulator-compare`` times the accumulators again with the SPEF that
-the sign-off command extracted for each corner, and compares every figure
-with the worst endpoint slack of the register's D and SI pins in the sign-off
-timing of the same mode and corner. It fails where a functional figure
-differs by more than 1 ps, and ``make accumulator-compare-fault`` shows it
-failing on a figure moved by 2 ps and on a missing session. ``make signoff``
-runs both once the sign-off command ends. In the record run of release 2.0
-every functional figure of the 96 agreed to 0.000 ps:
+``make accumulator-compare`` times the accumulators and norm sums again with
+the SPEF that the sign-off command extracted for each corner, and compares
+every figure with the worst endpoint slack of the register's D and SI pins in
+the sign-off timing of the same mode and corner. It fails where a functional
+figure differs by more than 1 ps, and ``make accumulator-compare-fault`` shows
+it failing on two figures moved by 2 ps (one accumulator and one norm sum) and
+on a missing session. ``make signoff`` runs both once the sign-off command
+ends. The record run of release 2.0 covered the accumulators alone, and every
+functional figure of the 96 agreed to 0.000 ps:
 
 .. list-table::
    :header-rows: 1
@@ -596,10 +628,15 @@ command times the clock gates from its own copy of the cell Liberty without
 the ``when`` condition on the falling CLK to GCLK arc, and in release 1.1 the
 lane stages that feed the accumulators hang behind clock gates, so in the
 shift mode the report can read more slack than sign-off. That is why only
-the functional mode must agree. With the flow's own ``6_final.spef`` the
-report reads a few ps less setup at the slow corner (43.5 against 47.9 ps in
-release 2.0), because sign-off extracts the layout again with its own via
-resistances.
+the functional mode must agree. Since the norm sums joined the report, a
+shift session holds ``scan_en`` at the flip-flops alone, as described above,
+so the report clocks the registers behind the gates as well. On the layout of
+the record run, every shift figure then agreed with sign-off within 0.001 ps,
+and the functional figures of the norm sums agreed to 0.000 ps (setup
++34.874 ps at SS, hold +12.548 ps at FF). The shift figures are still shown,
+not required. With the flow's own ``6_final.spef`` the report
+reads a few ps less setup at the slow corner (43.5 against 47.9 ps in release
+2.0), because sign-off extracts the layout again with its own via resistances.
 
 What was checked and what was not
 ---------------------------------

@@ -1,15 +1,24 @@
 #!/usr/bin/env python3
-# Lane accumulator slack report
+# Lane accumulator and norm sum slack report
 
 import argparse
 import csv
 import os
+import re
 import sys
 
 CORNERS = ("slow", "typical", "fast")
 FIGURES = (("func", "setup", "Functional setup"), ("func", "hold", "Functional hold"), ("shift", "hold", "Shift hold"))
 SCOPES = ("all", "loop")
-WIDTH = 28
+KINDS = (("accumulator", "accumulators", re.compile(r"\.g_lane\[\d+\]\.u_lane\.acc_(?:re|im)_q$"), 28),
+         ("norm sum", "norm sums", re.compile(r"\.u_norm\.norm_q$"), 27))
+
+
+def kind_of(register):
+    for kind in KINDS:
+        if kind[2].search(register):
+            return kind
+    return None
 
 
 def read_session(path, fail, name):
@@ -47,10 +56,11 @@ def read_session(path, fail, name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Merge the accumulator timing sessions into one table.")
+    parser = argparse.ArgumentParser(description="Merge the accumulator and norm sum timing sessions into one table.")
     parser.add_argument("--dir", required=True)
     parser.add_argument("--sessions", required=True, help="MODE-CORNER names, space separated")
-    parser.add_argument("--registers", type=int, required=True)
+    parser.add_argument("--accumulators", type=int, required=True)
+    parser.add_argument("--norms", type=int, required=True, help="norm sum registers")
     parser.add_argument("--text", required=True)
     parser.add_argument("--csv", required=True)
     args = parser.parse_args()
@@ -81,19 +91,31 @@ def main():
         sessions[(mode, corner)] = session
         print(f"Accumulators: read {name}, {len(session['registers'])} registers", flush=True)
 
+    # Group the registers by kind
+    expected = {"accumulator": args.accumulators, "norm sum": args.norms}
+    found_names = {register for session in sessions.values() for register in session["registers"]}
+    for register in sorted(found_names):
+        if kind_of(register) is None:
+            fail(f"{register} is neither an accumulator nor a norm sum")
+    groups = [(kind, sorted(register for register in found_names if kind_of(register) == kind)) for kind in KINDS]
+    registers = [register for _, members in groups for register in members]
+
     # Judge the register stage and the slack of each session
-    registers = sorted({register for session in sessions.values() for register in session["registers"]})
     for (mode, corner), session in sessions.items():
         name = f"{mode}-{corner}"
-        if len(session["registers"]) != args.registers:
-            fail(f"{name}: {len(session['registers'])} accumulators found, {args.registers} expected")
+        for kind in KINDS:
+            label, plural = kind[:2]
+            count = sum(1 for register in session["registers"] if kind_of(register) == kind)
+            if count != expected[label]:
+                fail(f"{name}: {count} {plural} found, {expected[label]} expected")
         for register in registers:
+            width = kind_of(register)[3]
             found = session["registers"].get(register)
             if found is None or "bits" not in found:
                 fail(f"{name}: {register} is missing")
                 continue
-            if found["bits"] != WIDTH or found["indices"] != list(range(WIDTH)):
-                fail(f"{name}: {register} has {found['bits']} register bits, not {WIDTH} (split, retimed or renamed)")
+            if found["bits"] != width or found["indices"] != list(range(width)):
+                fail(f"{name}: {register} has {found['bits']} register bits, not {width} (split, retimed or renamed)")
             if found.get("closed") != found["bits"]:
                 fail(f"{name}: {register} closes {found.get('closed', 0)} of {found['bits']} bits on themselves")
             for fault in found["faults"]:
@@ -114,7 +136,11 @@ def main():
         found = sessions.get((mode, corner), {}).get("registers", {}).get(register, {}).get("slack", {})
         return found.get((check, scope))
 
-    lines = ["Lane accumulator slack", ""]
+    def stage(register):
+        found = [session["registers"][register] for session in sessions.values() if register in session["registers"]]
+        return min(item.get("bits", 0) for item in found), min(item.get("closed", 0) for item in found)
+
+    lines = ["Lane accumulator and norm sum slack", ""]
     for (mode, corner), session in sorted(sessions.items(), key=lambda item: (item[0][0], CORNERS.index(item[0][1]))):
         lines.append(f"{mode:5} {corner:8} {session.get('def', '?')} with {session.get('spef', '?')}")
     derates = sorted({derate for session in sessions.values() for derate in session["derates"]})
@@ -122,33 +148,37 @@ def main():
     lines += ["", "Slack in ps. 'all' is the worst path that ends at the register, 'loop' the worst from its own bits."]
     name_width = max([len(register) for register in registers] + [11])
     for mode, check, title in FIGURES:
-        lines += ["", title, f"{'accumulator':{name_width}}" + "".join(f"  {corner:>15}" for corner in CORNERS),
-                  f"{'':{name_width}}" + "  {:>7} {:>7}".format(*SCOPES) * len(CORNERS)]
-        for register in registers:
-            cells = []
-            for corner in CORNERS:
-                for scope in SCOPES:
-                    found = figure(register, mode, corner, check, scope)
-                    cells.append(f"{found[0]:7.1f}" if found else f"{'-':>7}")
-            lines.append(f"{register:{name_width}}" + "".join(f"  {cells[at]} {cells[at + 1]}" for at in range(0, len(cells), 2)))
+        lines += ["", title]
+        for (label, _, _, _), members in groups:
+            lines += [f"{label:{name_width}}" + "".join(f"  {corner:>15}" for corner in CORNERS),
+                      f"{'':{name_width}}" + "  {:>7} {:>7}".format(*SCOPES) * len(CORNERS)]
+            for register in members:
+                cells = []
+                for corner in CORNERS:
+                    for scope in SCOPES:
+                        found = figure(register, mode, corner, check, scope)
+                        cells.append(f"{found[0]:7.1f}" if found else f"{'-':>7}")
+                lines.append(f"{register:{name_width}}" + "".join(f"  {cells[at]} {cells[at + 1]}" for at in range(0, len(cells), 2)))
 
-    lines += ["", "Register stage", f"{'accumulator':{name_width}}  {'bits':>4}  {'closed':>6}"]
-    for register in registers:
-        stage = [session["registers"][register] for session in sessions.values() if register in session["registers"]]
-        bits = min(found.get("bits", 0) for found in stage)
-        closed = min(found.get("closed", 0) for found in stage)
-        lines.append(f"{register:{name_width}}  {bits:4}  {closed:6}")
+    lines += ["", "Register stage"]
+    for (label, _, _, width), members in groups:
+        lines.append(f"{label:{name_width}}  {'bits':>4}  {'closed':>6}  {'width':>5}")
+        for register in members:
+            bits, closed = stage(register)
+            lines.append(f"{register:{name_width}}  {bits:4}  {closed:6}  {width:5}")
 
     lines += ["", "Worst by corner"]
     for corner in CORNERS:
         for mode, check, title in FIGURES:
-            found = [(figure(register, mode, corner, check, "all"), register) for register in registers]
-            found = [item for item in found if item[0]]
-            if found:
-                (slack, start, end), register = min(found)
-                lines.append(f"{corner:8} {title.lower():17} {slack:7.1f} ps  {start} to {end}")
+            for (_, plural, _, _), members in groups:
+                found = [(figure(register, mode, corner, check, "all"), register) for register in members]
+                found = [item for item in found if item[0]]
+                if found:
+                    (slack, start, end), register = min(found)
+                    lines.append(f"{corner:8} {title.lower():17} {plural:12} {slack:7.1f} ps  {start} to {end}")
 
-    verdict = f"Accumulators: {len(registers)} registers, {len(sessions)} of {len(names)} sessions, {len(failures)} failures"
+    counts = ", ".join(f"{len(members)} {plural}" for (_, plural, _, _), members in groups)
+    verdict = f"Accumulators: {counts}, {len(sessions)} of {len(names)} sessions, {len(failures)} failures"
     lines += ["", verdict]
     with open(args.text, "w") as text:
         text.write("\n".join(lines) + "\n")
@@ -156,10 +186,9 @@ def main():
     with open(args.csv, "w", newline="") as table:
         writer = csv.writer(table)
         columns = [f"{corner}_{mode}_{check}_{scope}_ps" for corner in CORNERS for mode, check, _ in FIGURES for scope in SCOPES]
-        writer.writerow(["accumulator", "bits", "closed"] + columns)
+        writer.writerow(["register", "kind", "bits", "closed"] + columns)
         for register in registers:
-            stage = [session["registers"][register] for session in sessions.values() if register in session["registers"]]
-            row = [register, min(found.get("bits", 0) for found in stage), min(found.get("closed", 0) for found in stage)]
+            row = [register, kind_of(register)[0], *stage(register)]
             for corner in CORNERS:
                 for mode, check, _ in FIGURES:
                     for scope in SCOPES:

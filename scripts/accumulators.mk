@@ -1,6 +1,6 @@
-# Lane accumulator timing
+# Lane accumulator and norm sum timing
 
-# Time the lane accumulators on the extracted layout
+# Time the lane accumulators and norm sums on the extracted layout
 ACC_DEF ?= $(OUT)/6_final.def
 ACC_SPEF ?= $(OUT)/6_final.spef
 ACC_SPEF_slow ?= $(ACC_SPEF)
@@ -12,6 +12,11 @@ ACC_LIBS_fast = $(FAST_LIB_FILES)
 ACC_DIR ?= $(CHECKS)/accumulators
 ACC_SESSIONS ?= func-slow func-typical func-fast shift-slow shift-typical shift-fast
 ACC_TIMEOUT ?= 900
+
+# Count the registers of each kind
+ACC_ACCUMULATORS = $$((8 * $(NUM_ENGINES)))
+ACC_NORMS = $(NUM_ENGINES)
+ACC_COUNTS = --accumulators $(ACC_ACCUMULATORS) --norms $(ACC_NORMS)
 
 .PHONY: accumulator-report accumulator-sessions check-accumulators check-accumulators-fault \
     accumulator-compare accumulator-compare-slacks accumulator-compare-fault
@@ -52,24 +57,28 @@ accumulator-report:
 	@$(MAKE) --no-print-directory -k -j$(THREADS) THREADS=1 accumulator-sessions || \
 	    echo "accumulator-report: a session failed, see its log in $(ACC_DIR)"
 	python3 scripts/accumulator_report.py --dir $(ACC_DIR) --sessions "$(ACC_SESSIONS)" \
-	    --registers $$((8 * $(NUM_ENGINES))) --text $(ACC_DIR)/accumulators.rpt --csv $(ACC_DIR)/accumulators.csv
+	    $(ACC_COUNTS) --text $(ACC_DIR)/accumulators.rpt --csv $(ACC_DIR)/accumulators.csv
 
 check-accumulators:
 	$(call run_check,check-accumulators,$(ACC_DIR)/check.log,^Accumulators: .* 0 failures$$,\
 	    $(MAKE) --no-print-directory accumulator-report)
 
-# Show that the check fails on a copy in which bit 7 of acc_im_q in lane 1 of each engine has
-# another name, on a missing session and on negative slack
+# Show that the check fails on a copy in which bit 7 of acc_im_q in lane 1 and bit 5 of norm_q
+# of each engine have other names, on a missing session and on negative slack
 ACC_FAULT_DIR := $(CHECKS)/accumulators_fault
-ACC_MERGE_FAULT = python3 scripts/accumulator_report.py --registers $$((8 * $(NUM_ENGINES))) \
+ACC_MERGE_FAULT = python3 scripts/accumulator_report.py $(ACC_COUNTS) \
     --text $(ACC_FAULT_DIR)/merge.rpt --csv $(ACC_FAULT_DIR)/merge.csv
 
 check-accumulators-fault:
 	@mkdir -p $(ACC_FAULT_DIR)/negative
-	sed 's/g_lane\\\[1\\\]\.u_lane\.acc_im_q\\\[7\\\]/g_lane\\[1\\].u_lane.acc_im_bit7/g' $(ACC_DEF) > $(ACC_FAULT_DIR)/renamed_bit.def
+	sed -e 's/g_lane\\\[1\\\]\.u_lane\.acc_im_q\\\[7\\\]/g_lane\\[1\\].u_lane.acc_im_bit7/g' \
+	    -e 's/u_norm\.norm_q\\\[5\\\]/u_norm.norm_bit5/g' $(ACC_DEF) > $(ACC_FAULT_DIR)/renamed_bit.def
 	$(call expect_failure,check-accumulators-fault,$(ACC_FAULT_DIR)/check.log,FAIL .*acc_im_q has 27 register bits,\
 	    $(MAKE) --no-print-directory accumulator-report ACC_DIR=$(ACC_FAULT_DIR) \
 	    ACC_DEF=$(ACC_FAULT_DIR)/renamed_bit.def ACC_SESSIONS=func-typical)
+	@grep -q 'FAIL .*norm_q has 26 register bits' $(ACC_FAULT_DIR)/check.log || \
+	    { echo "check-accumulators-fault: FAIL, the renamed norm_q bit was not reported (log $(ACC_FAULT_DIR)/check.log)"; exit 1; }
+	@echo "check-accumulators-fault: PASS, the renamed norm_q bit was reported"
 	$(call expect_failure,check-accumulators-fault,$(ACC_FAULT_DIR)/missing.log,FAIL shift-typical: no result,\
 	    $(ACC_MERGE_FAULT) --dir $(ACC_FAULT_DIR) --sessions "func-typical shift-typical")
 	awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$3 == "setup" && !done { $$5 = -$$5; done = 1 } { print }' \
@@ -88,7 +97,7 @@ ACC_COMPARE_MODES ?= func
 ACC_COMPARE_OPTIONS ?=
 ACC_COMPARE = python3 scripts/compare_accumulators.py --signoff '$(ACC_COMPARE_SLACKS)' \
     --spef '$(SIGNOFF_DIR)/parasitics/{corner}.spef' --agree '$(ACC_COMPARE_MODES)' \
-    --registers $$((8 * $(NUM_ENGINES))) $(ACC_COMPARE_OPTIONS)
+    $(ACC_COUNTS) $(ACC_COMPARE_OPTIONS)
 
 accumulator-compare:
 	@status=0; $(MAKE) --no-print-directory accumulator-report ACC_DIR=$(ACC_SIGNOFF_DIR) \
@@ -102,17 +111,21 @@ accumulator-compare-slacks:
 	$(call run_check,accumulator-compare,$(ACC_SIGNOFF_DIR)/compare.log,^Accumulator compare: .* 0 failures$$,\
 	    $(ACC_COMPARE) --report $(ACC_SIGNOFF_DIR) --sessions "$(ACC_SESSIONS)")
 
-# Show that the comparison fails on a copy in which the first functional setup figure at the
-# typical corner is 2 ps larger, and on a missing session
+# Show that the comparison fails on a copy in which the first functional setup figure of an
+# accumulator and of a norm sum at the typical corner are 2 ps larger, and on a missing session
 ACC_COMPARE_FAULT_DIR := $(CHECKS)/accumulators_compare_fault
 
 accumulator-compare-fault:
 	@mkdir -p $(ACC_COMPARE_FAULT_DIR)
-	awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$3 == "setup" && $$4 == "all" && !done { $$5 = sprintf("%.3f", $$5 + 2); done = 1 } { print }' \
+	awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$3 == "setup" && $$4 == "all" { kind = ($$2 ~ /norm_q$$/) } \
+	    $$1 == "slack" && $$3 == "setup" && $$4 == "all" && !done[kind] { $$5 = sprintf("%.3f", $$5 + 2); done[kind] = 1 } { print }' \
 	    $(ACC_SIGNOFF_DIR)/func-typical.tsv > $(ACC_COMPARE_FAULT_DIR)/func-typical.tsv
-	@test "$$(diff $(ACC_SIGNOFF_DIR)/func-typical.tsv $(ACC_COMPARE_FAULT_DIR)/func-typical.tsv | grep -c '^>')" = 1 || \
-	    { echo "accumulator-compare-fault: FAIL, no setup figure in $(ACC_SIGNOFF_DIR)/func-typical.tsv"; exit 1; }
-	$(call expect_failure,accumulator-compare-fault,$(ACC_COMPARE_FAULT_DIR)/changed.log,^FAIL func-typical setup .* ps apart .more than 1,\
+	@test "$$(diff $(ACC_SIGNOFF_DIR)/func-typical.tsv $(ACC_COMPARE_FAULT_DIR)/func-typical.tsv | grep -c '^>')" = 2 || \
+	    { echo "accumulator-compare-fault: FAIL, no setup figure of each kind in $(ACC_SIGNOFF_DIR)/func-typical.tsv"; exit 1; }
+	$(call expect_failure,accumulator-compare-fault,$(ACC_COMPARE_FAULT_DIR)/changed.log,^FAIL func-typical setup .*acc_.._q: .* ps apart .more than 1,\
 	    $(ACC_COMPARE) --report $(ACC_COMPARE_FAULT_DIR) --sessions func-typical)
+	@grep -q '^FAIL func-typical setup .*norm_q: .* ps apart .more than 1' $(ACC_COMPARE_FAULT_DIR)/changed.log || \
+	    { echo "accumulator-compare-fault: FAIL, the moved norm_q figure was not reported (log $(ACC_COMPARE_FAULT_DIR)/changed.log)"; exit 1; }
+	@echo "accumulator-compare-fault: PASS, the moved norm_q figure was reported"
 	$(call expect_failure,accumulator-compare-fault,$(ACC_COMPARE_FAULT_DIR)/missing.log,^FAIL func-fast: no report,\
 	    $(ACC_COMPARE) --report $(ACC_COMPARE_FAULT_DIR) --sessions func-fast)

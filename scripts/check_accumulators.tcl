@@ -1,4 +1,4 @@
-# Lane accumulator timing session
+# Lane accumulator and norm sum timing session
 
 source [file dirname [info script]]/../flow/setup.tcl
 
@@ -23,6 +23,24 @@ read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+set flops {}
+foreach cell [all_registers -edge_triggered -cells] {
+    dict set flops [get_full_name $cell] 1
+}
+
+# Hold scan_en at the scan flip-flops alone in the shift mode
+# The gates' Liberty loses the CLK to GCLK arc under a constant on SE, which would leave every
+# register behind a clock gate unclocked, the norm sums among them. The case moves from the port
+# to the SE pins of the flip-flops, so each still takes SI and the gate enables stay data.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_enables {}
+    foreach pin [get_fanout -from [get_ports scan_en] -flat -endpoints_only] {
+        if {[dict exists $flops [get_full_name [get_cells -of_objects $pin]]]} { lappend scan_enables $pin }
+    }
+    set_case_analysis 1 $scan_enables
+    puts "Accumulators $mode $corner: scan_en held at [llength $scan_enables] flip-flop pins"
+}
 puts "Accumulators $mode $corner: design read in [elapsed]"
 
 set result [open $::env(RESULT).part w]
@@ -39,17 +57,14 @@ foreach line [split [read $sdc] \n] {
 }
 close $sdc
 
-# Collect the register bits of each accumulator
+# Collect the register bits of each accumulator and norm sum
 set registers {}
+set pattern {^(g_engine\[\d+\]\.u_engine\.(?:g_lane\[\d+\]\.u_lane\.acc_(?:re|im)_q|u_norm\.norm_q))\[(\d+)\]}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ ""} [$inst getName]]
-    if {[regexp {^(g_engine\[\d+\]\.u_engine\.g_lane\[\d+\]\.u_lane\.acc_(?:re|im)_q)\[(\d+)\]} $name -> register bit]} {
+    if {[regexp $pattern $name -> register bit]} {
         dict lappend registers $register [list $bit [$inst getName]]
     }
-}
-set flops {}
-foreach cell [all_registers -edge_triggered -cells] {
-    dict set flops [get_full_name $cell] 1
 }
 set clock_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Lane accumulator slack against sign-off
+# Lane accumulator and norm sum slack against sign-off
 
 import argparse
 import os
@@ -9,7 +9,8 @@ import sys
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 CHECKS = {"max": "setup", "min": "hold"}
 PINS = ("D", "SI")
-ACCUMULATOR = re.compile(r"^(g_engine\[\d+\]\.u_engine\.g_lane\[\d+\]\.u_lane\.acc_(?:re|im)_q)\[(\d+)\]")
+REGISTER = re.compile(r"^(g_engine\[\d+\]\.u_engine\.(?:g_lane\[\d+\]\.u_lane\.acc_(?:re|im)_q|u_norm\.norm_q))\[(\d+)\]")
+KINDS = (("accumulators", re.compile(r"\.acc_(?:re|im)_q$")), ("norm sums", re.compile(r"\.u_norm\.norm_q$")))
 REPORT_KINDS = ("session", "derate", "register", "closed", "slack", "no_path", "not_flop", "no_pins", "open_bit", "end")
 SHIFT_REASON = ("The sign-off command times the clock gates from its own copy of the cell Liberty, which lacks the "
                 "'when' condition on the falling CLK to GCLK arc. Shift hold paths launched behind a clock gate "
@@ -59,7 +60,7 @@ def read_signoff(path, fail, name):
                         raise ValueError("not a slack line")
                     slack = float(fields[4]) * 1000
                     instance, _, pin = fields[5].rpartition("/")
-                    found = ACCUMULATOR.match(instance)
+                    found = REGISTER.match(instance)
                     if not found or pin not in PINS:
                         continue
                     register, bit = found.group(1), int(found.group(2))
@@ -80,14 +81,15 @@ def read_signoff(path, fail, name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare the accumulator report with sign-off's endpoint slacks.")
+    parser = argparse.ArgumentParser(description="Compare the accumulator and norm sum report with sign-off's endpoint slacks.")
     parser.add_argument("--report", required=True, help="folder of the accumulator report's MODE-CORNER.tsv")
     parser.add_argument("--signoff", required=True,
                         help="sign-off endpoint slacks, with {mode} and {corner} (SS, TT or FF) in the path")
     parser.add_argument("--spef", help="parasitics that the report must have read, with {corner} in the path")
     parser.add_argument("--sessions", default="func-slow func-typical func-fast shift-slow shift-typical shift-fast")
     parser.add_argument("--agree", default="func", help="modes whose figures must agree")
-    parser.add_argument("--registers", type=int, required=True)
+    parser.add_argument("--accumulators", type=int, required=True)
+    parser.add_argument("--norms", type=int, required=True, help="norm sum registers")
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
     parser.add_argument("--filtered", action="store_true",
                         help="the sign-off files are filtered copies that hold no end line")
@@ -133,63 +135,67 @@ def main():
             spef = args.spef.replace("{corner}", CORNERS[corner])
             if os.path.normpath(session[3]) != os.path.normpath(spef):
                 fail(f"{name}: the report read {session[3]}, not the sign-off parasitics {spef}")
-        if len(report["bits"]) != args.registers:
-            fail(f"{name}: the report holds {len(report['bits'])} accumulators, {args.registers} expected")
+        for (plural, pattern), expected in zip(KINDS, (args.accumulators, args.norms)):
+            count = sum(1 for register in report["bits"] if pattern.search(register))
+            if count != expected:
+                fail(f"{name}: the report holds {count} {plural}, {expected} expected")
         for register in sorted({register for register, _ in signoff["registers"]}):
             if register not in report["bits"]:
                 fail(f"{name}: sign-off times {register}, which the report lacks")
 
         # Compare each register's worst slack
         for check in ("setup", "hold"):
-            differences = []
-            for register, bits in sorted(report["bits"].items()):
-                ours = report["slack"].get((register, check))
-                theirs = signoff["registers"].get((register, check))
-                if ours is None:
-                    fail(f"{name}: the report has no {check} figure for {register}")
+            for plural, pattern in KINDS:
+                differences = []
+                members = {register: bits for register, bits in report["bits"].items() if pattern.search(register)}
+                for register, bits in sorted(members.items()):
+                    ours = report["slack"].get((register, check))
+                    theirs = signoff["registers"].get((register, check))
+                    if ours is None:
+                        fail(f"{name}: the report has no {check} figure for {register}")
+                        continue
+                    if theirs is None:
+                        fail(f"{name}: sign-off has no {check} slack at {register}")
+                        continue
+                    absent = {(bit, pin) for bit in bits for pin in PINS} - signoff["pins"][(register, check)]
+                    if absent:
+                        bit, pin = min(absent)
+                        fail(f"{name}: sign-off has no {check} slack at {len(absent)} pins of {register}, "
+                             f"such as bit {bit} pin {pin}")
+                    difference = round(ours[0] - theirs[0], 3) + 0.0
+                    differences.append((difference, register, ours, theirs))
+                    if abs(difference) > args.tolerance and mode in agree:
+                        fail(f"{name} {check} {register}: report {ours[0]:.3f} ps ({ours[1]} to {ours[2]}), "
+                             f"sign-off {theirs[0]:.3f} ps ({theirs[1]} to {theirs[2]}), "
+                             f"{difference:+.3f} ps apart (more than {args.tolerance} ps)")
+                if not differences:
                     continue
-                if theirs is None:
-                    fail(f"{name}: sign-off has no {check} slack at {register}")
-                    continue
-                absent = {(bit, pin) for bit in bits for pin in PINS} - signoff["pins"][(register, check)]
-                if absent:
-                    bit, pin = min(absent)
-                    fail(f"{name}: sign-off has no {check} slack at {len(absent)} pins of {register}, "
-                         f"such as bit {bit} pin {pin}")
-                difference = round(ours[0] - theirs[0], 3) + 0.0
-                differences.append((difference, register, ours, theirs))
-                if abs(difference) > args.tolerance and mode in agree:
-                    fail(f"{name} {check} {register}: report {ours[0]:.3f} ps ({ours[1]} to {ours[2]}), "
-                         f"sign-off {theirs[0]:.3f} ps ({theirs[1]} to {theirs[2]}), "
-                         f"{difference:+.3f} ps apart (more than {args.tolerance} ps)")
-            if not differences:
-                continue
-            figures += len(differences)
+                figures += len(differences)
 
-            # Keep the worst figures and the largest difference of the check
-            largest = max(differences, key=lambda item: abs(item[0]))
-            apart = [item for item in differences if abs(item[0]) > args.tolerance]
-            if mode in agree:
-                result = "differ" if apart else "agree"
-            else:
-                result = "shown"
-                if apart:
-                    difference, register, ours, theirs = largest
-                    notes.append(f"{name} {check}: {len(apart)} of {len(differences)} accumulators differ by more "
-                                 f"than {args.tolerance} ps, at most {difference:+.3f} ps at {register} "
-                                 f"(report {ours[1]} to {ours[2]}, sign-off {theirs[1]} to {theirs[2]})")
-            rows.append((mode, corner, check, min(item[2][0] for item in differences),
-                         min(item[3][0] for item in differences), largest[0], len(differences),
-                         signoff["worst"].get(check), result))
+                # Keep the worst figures and the largest difference of the check
+                largest = max(differences, key=lambda item: abs(item[0]))
+                apart = [item for item in differences if abs(item[0]) > args.tolerance]
+                if mode in agree:
+                    result = "differ" if apart else "agree"
+                else:
+                    result = "shown"
+                    if apart:
+                        difference, register, ours, theirs = largest
+                        notes.append(f"{name} {check}: {len(apart)} of {len(differences)} {plural} differ by more "
+                                     f"than {args.tolerance} ps, at most {difference:+.3f} ps at {register} "
+                                     f"(report {ours[1]} to {ours[2]}, sign-off {theirs[1]} to {theirs[2]})")
+                rows.append((mode, corner, check, plural, min(item[2][0] for item in differences),
+                             min(item[3][0] for item in differences), largest[0], len(differences),
+                             signoff["worst"].get(check), result))
 
     # Print the table
-    print("\nLane accumulator slack in ps, report against sign-off endpoint slacks over the D and SI pins")
+    print("\nLane accumulator and norm sum slack in ps, report against sign-off endpoint slacks over the D and SI pins")
     print(f"Modes that must agree within {args.tolerance} ps: {' '.join(agree) or 'none'}\n")
-    print(f"{'mode':6}{'corner':9}{'check':7}{'report':>10}{'sign-off':>10}{'largest':>10}{'figures':>9}"
+    print(f"{'mode':6}{'corner':9}{'check':7}{'registers':14}{'report':>10}{'sign-off':>10}{'largest':>10}{'figures':>9}"
           f"{'design':>10}  result")
-    for mode, corner, check, ours, theirs, largest, count, design, result in rows:
+    for mode, corner, check, plural, ours, theirs, largest, count, design, result in rows:
         design = f"{design:10.3f}" if design is not None else f"{'-':>10}"
-        print(f"{mode:6}{corner:9}{check:7}{ours:10.3f}{theirs:10.3f}{largest:+10.3f}{count:9}{design}  {result}")
+        print(f"{mode:6}{corner:9}{check:7}{plural:14}{ours:10.3f}{theirs:10.3f}{largest:+10.3f}{count:9}{design}  {result}")
     print("\n'largest' is the report's figure less sign-off's, where they differ most. "
           "'design' is sign-off's worst over the whole design.")
     if notes:

@@ -40,7 +40,7 @@ release is described in Release notes.
 | Stream handshakes | reach D pins only, +15 ps at SS | on clock-gate enables | D pins only; +33.8 ps | `make path-classes` |
 | Power on the workload | at most 110 mW | 82.6 mW | 88.7 mW | sign-off (SRAMs at their model and the limits' 2.5 mW each) |
 | Lane accumulators | one cycle, one 28-bit stage each, 16 | +66.3 ps setup at SS, +13.7 ps hold at FF | +47.9 ps, +13.6 ps | `make accumulator-compare` |
-| Norm sum loop `norm_q` | one stage, reported beside the accumulators | not reported | +34.9 ps, +12.6 ps | `make path-classes` |
+| Norm sum loop `norm_q` | one stage, reported beside the accumulators | not reported | +34.9 ps, +12.5 ps | `make accumulator-compare` |
 | core_clk insertion delay, SS | near 300 ps (2.0); at most 220 ps (1.1 target) | 300.6 ps, 220 ps not met | 297.9 ps, 220 ps not met | `make check-clocks` |
 | Clock trees | skew at most 40 ps, crossing at most 35 ps | skew 29.8 ps, crossing 14.1 ps | skew 32.1 ps, crossing 17.6 ps | `make check-clocks` |
 | SRAM clock lead | at least 45 ps at every corner | 68.8 ps at FF | 70.4 ps at FF | `make check-clocks` |
