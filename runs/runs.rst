@@ -113,6 +113,24 @@ Runs
      - 0
      - 339.4 x 169.6
      - 79,992
+   * - Release 2.0 clocks, RTL of 1.3 (bfa18)
+     - GDS
+     - -7.6 (extracted, at 666.7 ps)
+     - -53.0
+     - +9.3 (extracted)
+     - 0 edges short of tracks
+     - 0
+     - 339.4 x 169.6
+     - 82,478
+   * - Release 2.0 (bfa24)
+     - GDS
+     - +25.3 (extracted, at 666.7 ps)
+     - 0
+     - +9.3 (extracted)
+     - 0 edges short of tracks
+     - 0
+     - 339.4 x 169.6
+     - 82,763
 
 The first two runs are ``make place`` at eight threads with ideal clocks, and
 their hold is read before any clock tree or hold repair. The routed runs are
