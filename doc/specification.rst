@@ -5,8 +5,8 @@ Mender-BFA turns the compressed beamforming reports of up to eight
 single-stream stations into a per-tone orthonormal steering set for an
 eight-antenna transmitter. One block serves one 80 MHz segment and the chip
 carries four. The stations sound with smoothing off and Ng = 4 grouping, so a
-report holds 250 tones. The block is a flat ASAP7 design at 1.35 GHz with two
-tone engines and sixteen 256x128 SRAMs.
+report holds 250 tones. The block is a flat ASAP7 design at 1.5 GHz (release
+2.0; 1.35 GHz in release 1.3) with two tone engines and sixteen 256x128 SRAMs.
 
 The ports, the report and output formats and the registers are in the
 interface document. This document gives the function, every rounding point of
@@ -670,6 +670,16 @@ Timing budgets
 
 Each interface's outside delay applies in both directions. The base threshold
 voltage is LVT, and SLVT, limited to 35% of cells, goes to the lanes first.
+
+Some latencies are fixed by the ports and the locked testbench, so a register
+stage added for timing must stay off them. The AXI4-Lite read response comes
+one ``cfg_clk`` cycle after the address, so the reads that start in the core
+(``STATUS``, ``SOUNDING``, ``SOUNDING_USERS``, ``DROPPED``) close in one core
+period without a stage. ``SOUNDING`` shows the new value from the edge at which
+the last beat is taken. The parser's read-modify-write of the delta SNR keeps
+its five-cycle gap and its 64-cycle delta rate, so SRAM stages on it would come
+in pairs. Latency on the Gram-Schmidt chain is held to 256 cycles a tone by the
+engine's schedule model.
 
 Margins for chip timing
 ~~~~~~~~~~~~~~~~~~~~~~~
