@@ -11,7 +11,11 @@ register map and ``ID`` (version 2) are those of release 1.3, and the outline,
 the pins and their order, the budgets and the spare islands are kept. Every
 layer is built again from the RTL. It is layout run bfa24 (Runs, section
 Release 2.0), and its figures were recorded by ``make signoff
-SIGNOFF_FLAGS=--record`` (SIGNOFF PASS, 28 passed) in ebc8378.
+SIGNOFF_FLAGS=--record`` (SIGNOFF PASS, 28 passed) in ebc8378. ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of 7f3991d with an empty build
+folder rebuilt the layout byte for byte and gave SIGNOFF PASS (29 passed), and
+every own check passed with its fault target (Sign-off runs, section Release
+2.0).
 
 What changed
 ~~~~~~~~~~~~
@@ -56,19 +60,19 @@ Figures
    * - Setup slack at SS, functional mode
      - +22.9 ps at 740.7 ps
      - +20.2 ps at 666.7 ps
-     - record run
+     - release run
    * - Hold slack at FF, both modes
      - +8.2 ps
      - +9.3 ps
-     - record run
+     - release run
    * - Power on the workload
      - 82.6 mW at 1.35 GHz
      - 88.7 mW at 1.5 GHz, SRAMs estimated
-     - record run
+     - release run
    * - Static IR drop, VDD and VSS
      - 0.80%, 0.74%
      - 1.00%, 1.03%
-     - record run
+     - release run
    * - ``core_clk`` insertion delay at SS (mean), skew; crossing
      - 300.6 ps, 29.8 ps; 14.1 ps
      - 297.9 ps, 32.1 ps; 17.6 ps
@@ -81,6 +85,10 @@ Figures
      - +66.3 ps, +13.7 ps
      - +47.9 ps, +13.6 ps
      - accumulator report on the sign-off parasitics
+   * - Norm sum loops ``norm_q``, setup at SS and hold at FF
+     - not reported
+     - +34.9 ps, +12.5 ps
+     - accumulator report on the sign-off parasitics
    * - Hold-repair cells
      - 2,798
      - 3,019
@@ -88,7 +96,7 @@ Figures
    * - Synthesized and placed cells
      - 79,629, 91,956
      - 82,763, 96,566
-     - record run
+     - release run
    * - SLVT share
      - 16.1%
      - 16.7%
@@ -96,11 +104,11 @@ Figures
    * - Coverage, lines and branches
      - 100%, 100%
      - 100%, 100%
-     - record run
+     - release run
    * - Mutants, all and control
      - 30 of 30, 18 of 20
      - 30 of 30, 18 of 20 (99 and 102 proved to change no output)
-     - record run
+     - release run
 
 Known limits
 ~~~~~~~~~~~~

@@ -69,6 +69,21 @@ Verdict::
      - 0.0284, 0.0136, 41.0
      - 0.0308, 0.0071, 39.0
 
+The release run was ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
+of 7f3991d with an empty build folder (00:20 to 01:22, the sign-off command at
+``-j 6`` beside the own checks at four threads). It built the layout from the
+RTL again, and its ``6_final.def`` equals that of the record run byte for
+byte. Every own check passed, every fault target failed its broken input, and
+the accumulator and norm sum report agreed with the sign-off timing, every
+functional figure to 0.000 ps and every shift figure within 0.001 ps.
+Verdict::
+
+   SIGNOFF PASS bfa: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+
+Its figures equal those of the record run (the record check, 18 of 18 items
+passed), and its mutant draw left the same control survivors, 99 and 102.
+
 The sign-off command's rtl check proved 24,784 of the 26,798 register next
 states equal to the RTL and left 2,014, the partial products of the
 multipliers, to 20,000 random cycles. The own equivalence check

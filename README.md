@@ -14,8 +14,11 @@ block with `core_clk` at 666.7 ps and `cfg_clk` at exactly twice that, every
 layer built again from the RTL in the frozen outline. It is layout run bfa24
 (Runs, section Release 2.0). Its figures were recorded by `make signoff
 SIGNOFF_FLAGS=--record` (SIGNOFF PASS, 28 passed, with every own check and
-fault target passing) in commit ebc8378, and the release run is described in
-Sign-off runs, section Release 2.0. The RTL changed only where the timing at
+fault target passing) in commit ebc8378. `make signoff SIGNOFF_FLAGS=--release`
+in a clean clone of 7f3991d with an empty build folder rebuilt the layout byte
+for byte and gave SIGNOFF PASS (29 passed, the record check among them), with
+every own check and fault target passing, in 62 minutes (Sign-off runs,
+section Release 2.0). The RTL changed only where the timing at
 666.7 ps called for it: the stream handshakes `fb_tvalid` and `st_tready` now
 reach register D pins alone, and `SOUNDING` loads a cycle after the last beat
 behind a select that shows it from the beat's edge. No pipeline register was
@@ -32,7 +35,7 @@ every release since: the `core_clk` insertion delay and the count of
 hold-repair cells. The chip team's notes are in Integration notes, and each
 release is described in Release notes.
 
-| Target | Specification | Release 1.3, 1.35 GHz (bfa17, efc5610) | Release 2.0, 1.5 GHz (bfa24) | Source of 2.0 |
+| Target | Specification | Release 1.3, 1.35 GHz (bfa17, efc5610) | Release 2.0, 1.5 GHz (bfa24, 7f3991d) | Source of 2.0 |
 |---|---|---|---|---|
 | core_clk period | 740.7 ps (1.3), at most 666.7 ps (2.0); cfg_clk twice | 740.7 ps, 1,481.4 ps | 666.7 ps, 1,333.4 ps | sign-off |
 | Setup, SS, routed | 22 ps uncertainty, 5% derate; at least +15 ps kept for the chip | +22.9 ps | +20.2 ps (functional), +621.7 ps (shift) | sign-off |
@@ -60,9 +63,10 @@ release is described in Release notes.
 
 "Flow" figures come from `make final` at eight threads on the named run,
 read on the flow's own extraction. The other figures of 2.0 come from the
-record run of bfa24: the sign-off command, which extracts the layout again,
-and the own checks and reports that the row names, run by `make signoff`.
-The figures of 1.3 come from its release run.
+release run of bfa24, which repeated those of its record run: the sign-off
+command, which extracts the layout again, and the own checks and reports that
+the row names, run by `make signoff`. The figures of 1.3 come from its
+release run.
 
 ## Using it
 
