@@ -70,7 +70,7 @@ release run.
 
 ## Using it
 
-    .ci/run                         # the project's test, as CI runs it
+    .ci/run                         # the project's test, as CI runs it (22 steps, 15 minutes, commit df23f45)
     make final                      # the layout from the RTL to GDS (about 5 minutes at eight threads)
     make signoff                    # sign-off command beside every own check, its fault target,
                                     # the clock and accumulator reports and the views
