@@ -215,6 +215,32 @@ enable. At 1.5 GHz, after the 22 ps of setup uncertainty, the budgets leave
 stream and 571.4 ps for AXI4-Lite and ``irq``, of which the block keeps 15 ps
 unused at the slow corner.
 
+The worst setup slack of each port class at the slow corner in release 2.0,
+from ``make path-classes`` on layout bfa24 with the parasitics of its record
+run (Runs, section Release 2.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Worst setup slack at SS (ps)
+     - Worst hold slack at FF (ps)
+   * - ``fb_tdata``, ``fb_tlast``, ``fb_tuser`` into the pin registers
+     - +20.2 in sign-off timing (+23.9 in the class report)
+     - +16.5
+   * - ``fb_tvalid``, ``st_tready``
+     - +33.8
+     - +20.1
+   * - AXI4-Lite inputs
+     - +321.1
+     - +11.7
+   * - Outputs (``fb_tready``, ``st_*``, AXI4-Lite, ``irq``, ``scan_out``)
+     - +67.8
+     - +41.4
+
+The hand-off views of release 2.0 time these ports within 0.62 ps of the
+routed block at every corner (Hand-off views).
+
 Power
 -----
 
