@@ -99,16 +99,23 @@ timing: $(OUT)/3_place.odb
 
 # Slack by path class on a routed layout with extracted wires: setup at the slow corner against
 # the +15 ps margin, hold at the fast corner against +6 ps, one corner in each session.
+# The port budgets count from the reference registers that sign-off named for the same layout and
+# corner; with CLASS_REFERENCES empty the timer picks its own, which can differ by a few ps.
 CLASS_DEF ?= $(OUT)/6_final.def
-CLASS_SPEF_DIR ?= build/signoff/bfa/parasitics
+CLASS_SIGNOFF_DIR ?= build/signoff/bfa
+CLASS_SPEF_DIR ?= $(CLASS_SIGNOFF_DIR)/parasitics
 CLASS_SPEF_SS ?= $(CLASS_SPEF_DIR)/SS.spef
 CLASS_SPEF_FF ?= $(CLASS_SPEF_DIR)/FF.spef
+CLASS_REFERENCES ?= $(CLASS_SIGNOFF_DIR)/timing/func
 CLASS_REPORTS ?= $(REPORTS)
-path-classes: $(CLASS_DEF)
+path-classes:
+	@test -f $(CLASS_DEF) || { echo "path-classes: $(CLASS_DEF) is missing" >&2; exit 1; }
 	@mkdir -p $(LOGS) $(CLASS_REPORTS)
 	DEF_FILE=$(CLASS_DEF) SPEF_FILE=$(CLASS_SPEF_SS) SDC_FILE=constraints/func.sdc CORNER=slow MARGIN=15 \
+	    REFERENCE_SDC=$(if $(CLASS_REFERENCES),$(CLASS_REFERENCES)/SS/effective.sdc) \
 	    REPORT=$(CLASS_REPORTS)/path_classes_setup_SS.rpt $(OPENROAD) scripts/path_classes.tcl 2>&1 | tee $(LOGS)/path_classes_SS.log
 	DEF_FILE=$(CLASS_DEF) SPEF_FILE=$(CLASS_SPEF_FF) SDC_FILE=constraints/func.sdc CORNER=fast MARGIN=6 \
+	    REFERENCE_SDC=$(if $(CLASS_REFERENCES),$(CLASS_REFERENCES)/FF/effective.sdc) \
 	    REPORT=$(CLASS_REPORTS)/path_classes_hold_FF.rpt $(OPENROAD) scripts/path_classes.tcl 2>&1 | tee $(LOGS)/path_classes_FF.log
 
 # Hold the placed setup slack at the slow corner to its target. Hold is not judged before the

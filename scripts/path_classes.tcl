@@ -13,9 +13,52 @@ foreach lib $::env($variable) {
 }
 read_def $::env(DEF_FILE)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF_FILE)
+
+# Count the port budgets from sign-off's reference registers
+# The sign-off helper picks the register nearest the mean clock arrival again in every session,
+# and picks another one here unless it is named. With REFERENCE_SDC, the constraints take the
+# reference pin that sign-off's own constraints of this corner name for each clock.
+set sdc_file $::env(SDC_FILE)
+set reference_text "picked in this session"
+if {[info exists ::env(REFERENCE_SDC)] && $::env(REFERENCE_SDC) ne ""} {
+    set source [open $::env(REFERENCE_SDC)]
+    set effective [read $source]
+    close $source
+    set source [open $::env(SDC_FILE)]
+    set text [read $source]
+    close $source
+    set references {}
+    set names {}
+    foreach {- clock pin} [regexp -all -inline {set_input_delay [^\n]*-clock \[get_clocks \{(\w+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $effective] {
+        if {[dict exists $references "\[at_mean_arrival $clock\]"]} continue
+        dict set references "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
+        lappend names "$clock $pin"
+    }
+    foreach clock [regexp -all -inline {\[at_mean_arrival \w+\]} $text] {
+        if {![dict exists $references $clock]} { error "Path classes: $::env(REFERENCE_SDC) names no reference for $clock" }
+    }
+    set sdc_file [file rootname $::env(REPORT)].sdc
+    set out [open $sdc_file w]
+    foreach line [split $text \n] {
+        if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} continue
+        puts $out [string map $references $line]
+    }
+    close $out
+    set reference_text "from [file tail [file dirname $::env(REFERENCE_SDC)]] sign-off constraints: [join $names {, }]"
+}
+# Time a routed layout on its parasitics, or a placed one on estimated wires with ideal clocks
+if {$::env(SPEF_FILE) ne ""} {
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    read_spef $::env(SPEF_FILE)
+    set wires "parasitics [file tail $::env(SPEF_FILE)]"
+} else {
+    set ::clock_tree_built 0
+    read_sdc $sdc_file
+    source $::env(SET_RC_TCL)
+    estimate_parasitics -placement
+    set wires "wires estimated from the placement, ideal clocks"
+}
 
 # Path classes
 # The first class whose start and end patterns both match takes the path. A start is the
@@ -104,6 +147,7 @@ if {!$timed} { error "Path classes: no path read from $listing" }
 set out [open $::env(REPORT) w]
 set check [expr {$side eq "max" ? "setup" : "hold"}]
 puts $out "# $check at the $corner corner, margin $margin ps, $timed endpoints timed"
+puts $out "# $wires, port budgets counted from reference registers $reference_text"
 puts $out [format "%-64s %9s %11s %9s  %s" class endpoints "worst (ps)" short "worst path"]
 foreach class $classes {
     set name [lindex $class 0]
