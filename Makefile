@@ -30,6 +30,7 @@ REPORTS := $(OUT)/reports
 STAMPS := $(OUT)/stamps
 
 .PHONY: all synth floorplan place timing path-classes check-slack cts groute route eco final views signoff early check-floorplan check-floorplan-fault check-floorplan-leaf-fault check-floorplan-spare-fault bench-engine picture \
+    check-floorplan-die-fault check-floorplan-track-fault check-floorplan-order-fault check-floorplan-utilization-fault floorplan-rows-fault \
     hold-cells \
     tool-names clean FORCE
 .DEFAULT_GOAL := all
@@ -62,13 +63,13 @@ $(OUT)/1_synth.v: $(STAMPS)/synth.sum
 # Each stage hashes the values of the settings that it reads, not the whole settings file.
 LAYOUT_VARS = TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES \
     DONT_USE_CELLS SLVT_MAX_SHARE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAIN_COUNT SPARE_PREFIX
-FLOORPLAN_VARS = $(LAYOUT_VARS) MAKE_TRACKS CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_ROWS CORE_SITES PLACE_SITE \
+FLOORPLAN_VARS = $(LAYOUT_VARS) MAKE_TRACKS DIE_WIDTH DIE_HEIGHT CORE_MARGIN CORE_TOP_MARGIN_MIN CORE_ROWS CORE_SITES PLACE_SITE \
     MACRO_CHANNEL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y ROW_MIN_WIDTH TAP_CELL_NAME TAPCELL_DISTANCE \
-    IO_PLACER_H IO_PLACER_V
+    IO_PLACER_H IO_PLACER_V PIN_GROUP_GAP PIN_BAND_CLEARANCE BAND_GROWTH PLACE_DENSITY
 PLACE_VARS = $(LAYOUT_VARS) PLACE_DENSITY PORT_BUFFER PLACE_SETUP_SLACK_MARGIN SPARE_COLUMNS SPARE_ROWS SPARE_SEARCH SPARE_LOWER_ROW SPARE_UPPER_ROW
 settings_of = $(PNR_VERSION) $(foreach name,$(1),$(name)=$($(name)))
 
-FLOORPLAN_INPUTS = $(OUT)/1_synth.v constraints/func.sdc flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+FLOORPLAN_INPUTS = $(OUT)/1_synth.v constraints/func.sdc flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 floorplan: $(OUT)/2_floorplan.odb
 
 $(STAMPS)/floorplan.sum: FORCE | $(OUT)/1_synth.v
@@ -227,6 +228,60 @@ check-floorplan-fault: $(CHECK_DEF)
 	@grep "FAIL.*orientation" $(OUT)/fault/check.log
 	@echo "check-floorplan-fault: the check failed on the broken copy, as it must"
 
+# Show that the check fails on a copy whose die is the outline of releases 1.0 to 2.0
+check-floorplan-die-fault: $(CHECK_DEF)
+	@mkdir -p $(OUT)/fault
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 343764 173880 ) ;/' $(CHECK_DEF) > $(OUT)/fault/old_die.def
+	@if DEF_FILE=$(OUT)/fault/old_die.def $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/fault/die_check.log 2>&1; then \
+	    echo "check-floorplan-die-fault: the check passed a die of 343.764 x 173.880 um" >&2; exit 1; fi
+	@grep "FAIL: die" $(OUT)/fault/die_check.log
+	@echo "check-floorplan-die-fault: the check failed on the broken copy, as it must"
+
+# Show that the check fails on a copy that has lost its top row, so that the core's top edge is off
+# the macro pins' track rule.
+check-floorplan-track-fault: $(CHECK_DEF)
+	@mkdir -p $(OUT)/fault
+	awk 'NR == FNR { if ($$1 == "ROW" && $$5 > top) top = $$5; next } !($$1 == "ROW" && $$5 == top)' \
+	    $(CHECK_DEF) $(CHECK_DEF) > $(OUT)/fault/off_track.def
+	@if DEF_FILE=$(OUT)/fault/off_track.def $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/fault/track_check.log 2>&1; then \
+	    echo "check-floorplan-track-fault: the check passed a core with 595 rows" >&2; exit 1; fi
+	@grep "FAIL: core top edge" $(OUT)/fault/track_check.log
+	@echo "check-floorplan-track-fault: the check failed on the broken copy, as it must"
+
+# Show that the check fails on a copy in which fb_tdata[3] and fb_tdata[4] have swapped places
+check-floorplan-order-fault: $(CHECK_DEF)
+	@mkdir -p $(OUT)/fault
+	awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } \
+	    pins && $$1 == "-" { pin = $$2 } \
+	    NR == FNR { if (pins && /FIXED/ && (pin == "fb_tdata[3]" || pin == "fb_tdata[4]")) fixed[pin] = $$0; next } \
+	    pins && /FIXED/ && pin == "fb_tdata[3]" { print fixed["fb_tdata[4]"]; next } \
+	    pins && /FIXED/ && pin == "fb_tdata[4]" { print fixed["fb_tdata[3]"]; next } { print }' \
+	    $(CHECK_DEF) $(CHECK_DEF) > $(OUT)/fault/swapped_pins.def
+	@cmp -s $(CHECK_DEF) $(OUT)/fault/swapped_pins.def && { echo "check-floorplan-order-fault: no pins swapped" >&2; exit 1; } || true
+	@if DEF_FILE=$(OUT)/fault/swapped_pins.def $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/fault/order_check.log 2>&1; then \
+	    echo "check-floorplan-order-fault: the check passed two swapped bits" >&2; exit 1; fi
+	@grep "FAIL: .* west pins .*fb_tdata" $(OUT)/fault/order_check.log
+	@echo "check-floorplan-order-fault: the check failed on the broken copy, as it must"
+
+# Show that the check fails on a copy in which every SDFHx1 is drawn as an SDFHx4, which takes the
+# utilization over its bound.
+check-floorplan-utilization-fault: $(CHECK_DEF)
+	@mkdir -p $(OUT)/fault
+	sed 's/ SDFHx1_ASAP7_75t_L / SDFHx4_ASAP7_75t_L /' $(CHECK_DEF) > $(OUT)/fault/grown_cells.def
+	@if DEF_FILE=$(OUT)/fault/grown_cells.def $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/fault/utilization_check.log 2>&1; then \
+	    echo "check-floorplan-utilization-fault: the check passed the grown cells" >&2; exit 1; fi
+	@grep "FAIL: utilization" $(OUT)/fault/utilization_check.log
+	@echo "check-floorplan-utilization-fault: the check failed on the broken copy, as it must"
+
+# Show that the floorplan step stops on a frozen row count off the macro pins' track rule
+floorplan-rows-fault: $(OUT)/1_synth.v
+	@mkdir -p $(OUT)/fault/floorplan/reports
+	@if NETLIST=$(OUT)/1_synth.v SDC_FILE=constraints/func.sdc OUT=$(OUT)/fault/floorplan CORE_ROWS=595 \
+	    $(PNR) flow/floorplan.tcl > $(OUT)/fault/floorplan_rows.log 2>&1; then \
+	    echo "floorplan-rows-fault: the floorplan step took 595 rows" >&2; exit 1; fi
+	@grep "off the macro pins' M4 track rule" $(OUT)/fault/floorplan_rows.log
+	@echo "floorplan-rows-fault: the floorplan step stopped, as it must"
+
 # Show that the check fails on a copy of the final layout in which one scan flop of chain 0 hangs on
 # another clock leaf, so that the chain returns to a leaf that it has left.
 check-floorplan-leaf-fault: $(OUT)/6_final.def
@@ -300,6 +355,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 CHECK_THREADS ?= 4
 OWN_CHECKS = check-floorplan check-floorplan-fault check-floorplan-leaf-fault check-floorplan-spare-fault \
+    check-floorplan-die-fault check-floorplan-track-fault check-floorplan-order-fault check-floorplan-utilization-fault \
+    floorplan-rows-fault \
     check-accumulators check-accumulators-fault accumulator-report check-clocks check-clocks-fault \
     check-scan check-scan-fault check-scan-spare-fault check-slvt check-slvt-fault check-xprop check-xprop-fault \
     check-sram-read check-sram-read-fault check-flush check-flush-fault \

@@ -34,11 +34,14 @@ export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 export SLVT_MAX_SHARE := 35
 
 # Floorplan
-export CORE_UTILIZATION := 66
-export CORE_ASPECT_RATIO := 0.5
+# The die is the chip's slot for the block. The core is derived from it in the floorplan step,
+# and the rows and sites below freeze what that gave for release 2.1.
+export DIE_WIDTH := 330.0
+export DIE_HEIGHT := 165.0
 export CORE_MARGIN := 2.16
-export CORE_ROWS := 628
-export CORE_SITES := 6286
+export CORE_TOP_MARGIN_MIN := 1.9
+export CORE_ROWS := 596
+export CORE_SITES := 6031
 export PLACE_SITE := asap7sc7p5t
 export MACRO_CHANNEL := 5.0
 export MACRO_ROWS_HALO_X := 0.54
@@ -48,6 +51,13 @@ export TAP_CELL_NAME := TAPCELL_ASAP7_75t_L
 export TAPCELL_DISTANCE := 25
 export IO_PLACER_H := M4
 export IO_PLACER_V := M5
+export PIN_GROUP_GAP := 4
+export PIN_BAND_CLEARANCE := 1.0
+# Cells that 2.0 added after its first placement (tree, repair, hold, spares and port buffers)
+export BAND_GROWTH := 1650
+# Bounds of the floorplan check on cells and macros over the core, placed and final
+export UTILIZATION_MIN := 72
+export UTILIZATION_MAX := 80
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 
@@ -70,7 +80,7 @@ export SPARE_UPPER_ROW := nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L inv 
                           delay HB2xp67_ASAP7_75t_L
 
 # Placement
-export PLACE_DENSITY := 0.72
+export PLACE_DENSITY := 0.76
 export PORT_BUFFER := BUFx4_ASAP7_75t_L
 export PLACE_SETUP_SLACK_MARGIN := 0
 export PLACE_SETUP_SLACK_MIN := -37

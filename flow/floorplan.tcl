@@ -39,41 +39,53 @@ set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 
-# Size the core
-# Rows are counted so that the macro row, flush with the top, puts the flipped M4 pins on their
-# tracks (M4 pitch 0.048 from 0.012).
-set summary {}
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set core_height [expr {$core_area / $core_width}]
-set sites [expr {round($core_width / $site_width)}]
-set margin $::env(CORE_MARGIN)
-set rows [expr {round($core_height / $row_height)}]
-set best ""
-for {set candidate [expr {$rows - 4}]} {$candidate <= $rows + 4} {incr candidate} {
-    set top_nm [expr {round(($margin + $candidate * $row_height) * 1000)}]
-    if {($top_nm - 24) % 48 == 0 && ($best eq "" || abs($candidate - $rows) < abs($best - $rows))} {
-        set best $candidate
-    }
+# Derive the core from the die
+# Whole sites fill the width between equal west and east margins. The rows start at the south
+# margin, and their count must put the core's top edge 24 nm past a multiple of 48 nm, where the
+# flipped macros of the row, flush with the top, have their M4 pins on the M4 tracks (pitch 0.048
+# from 0.012). With the 2.16 um south margin that is a count of 4 more than a multiple of 8.
+proc rows_on_track {rows margin row_height} {
+    set top_nm [expr {round(($margin + $rows * $row_height) * 1000)}]
+    expr {($top_nm - 24) % 48 == 0}
 }
-set rows $best
 
-# Keep the outline of the RTL freeze
-# The specification fixes the die, so later netlists, whose area moves the sizing above by a
-# site or two, take the frozen rows and sites.
+set summary {}
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set margin $::env(CORE_MARGIN)
+set sites [expr {int(floor(($die_width - 2 * $margin) / $site_width + 1e-6))}]
+set rows [expr {int(floor(($die_height - $margin - $::env(CORE_TOP_MARGIN_MIN)) / $row_height + 1e-6))}]
+while {$rows > 0 && ![rows_on_track $rows $margin $row_height]} {
+    incr rows -1
+}
+lappend summary [format "die %.3f x %.3f um gives a core of %d rows of %d sites" $die_width $die_height $rows $sites]
+
+# Hold the frozen rows and sites
+# The step stops on frozen values that break the track rule or leave the die.
 if {$::env(CORE_SITES) ne "" && $::env(CORE_ROWS) ne ""} {
-    lappend summary [format "sized for %d rows of %d sites, held at the frozen %d rows of %d sites" \
-        $rows $sites $::env(CORE_ROWS) $::env(CORE_SITES)]
+    if {![rows_on_track $::env(CORE_ROWS) $margin $row_height]} {
+        error [format "Floorplan: %d rows put the core's top edge at %.3f um, off the macro pins' M4 track rule" \
+            $::env(CORE_ROWS) [expr {$margin + $::env(CORE_ROWS) * $row_height}]]
+    }
+    if {$::env(CORE_ROWS) > $rows || $::env(CORE_SITES) > $sites} {
+        error [format "Floorplan: the frozen %d rows of %d sites do not fit the die with its margins" \
+            $::env(CORE_ROWS) $::env(CORE_SITES)]
+    }
+    lappend summary [format "held at the frozen %d rows of %d sites" $::env(CORE_ROWS) $::env(CORE_SITES)]
     set sites $::env(CORE_SITES)
     set rows $::env(CORE_ROWS)
 }
+if {$rows <= 0 || ![rows_on_track $rows $margin $row_height]} {
+    error "Floorplan: no row count on the macro pins' M4 track rule fits the die"
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
+set cell_total [expr {$cell_area + $scan_growth + $macro_area}]
 lappend summary [format "cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area]
-lappend summary [format "core %.3f x %.3f um (%d rows of %d sites), utilization %.1f%%" \
-    $core_width $core_height $rows $sites \
-    [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
+lappend summary [format "core %.3f x %.3f um, margins %.3f west, %.3f east, %.3f south, %.3f north" \
+    $core_width $core_height $margin [expr {$die_width - $margin - $core_width}] $margin \
+    [expr {$die_height - $margin - $core_height}]]
+lappend summary [format "starting utilization %.1f%% of the core" [expr {100.0 * $cell_total / ($core_width * $core_height)}]]
 
 # Fit the macro row
 # Sixteen macros and eight channels must fit the core width. A remainder under ROW_MIN_WIDTH
@@ -97,15 +109,9 @@ if {$remainder < $row_min_width} {
 }
 lappend summary [format "core width %.3f um, macro row %.3f um, channels %.3f um, remainder %.3f um at the east end" \
     $core_width $row_extent $channel $remainder]
-set report [open $::env(OUT)/reports/2_floorplan.rpt w]
-foreach line $summary {
-    puts "Floorplan: $line"
-    puts $report $line
-}
-close $report
 
 initialize_floorplan -site $::env(PLACE_SITE) \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(MAKE_TRACKS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -150,16 +156,9 @@ foreach span $channels {
         [expr {round($right * $dbu)}] [expr {round($core_top * $dbu)}]
 }
 
-# Place the pins
-# The streams and the register port enter the logic band from the sides, below the macro row.
-# Clocks, resets and scan sit on the south edge: core_clk in the middle, the cfg_clk domain
-# near the west end under bfa_cfg, and each scan chain's ends under its strip.
-set band_bottom $margin
-set west_pins [concat [get_ports fb_*] [get_ports axil_*] [get_ports irq]]
-set east_pins [get_ports st_*]
-set_io_pin_constraint -pin_names $west_pins -region left:$band_bottom-$band_top
-set_io_pin_constraint -pin_names $east_pins -region right:$band_bottom-$band_top
-
+# Place the south pins
+# Clocks, resets and scan sit on the south edge: core_clk in the middle, the cfg_clk domain near
+# the west end under bfa_cfg, and each scan chain's ends under its strip.
 set core_chains [expr {$::env(SCAN_CHAIN_COUNT) - 1}]
 set strip [expr {$core_width / $core_chains}]
 set south {}
@@ -183,7 +182,33 @@ foreach item $south {
     place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x 0] -force_to_die_boundary
     set last $x
 }
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+
+# Place the side pins in their written order
+# The streams and the register port enter the logic band from the sides, below the macro row.
+# Each edge's pins are spread over the band at a whole number of M4 tracks, at least two, with
+# a gap of PIN_GROUP_GAP pitches between interfaces, and centred on the band.
+source [file dirname [info script]]/pins.tcl
+set band_bottom $margin
+set track 0.048
+dict for {side groups} $side_pin_order {
+    set slots [expr {($::env(PIN_GROUP_GAP) + 1) * ([llength $groups] - 1)}]
+    foreach group $groups { incr slots [expr {[llength [side_pin_names $block $group]] - 1}] }
+    set usable [expr {$band_top - $band_bottom - 2 * $::env(PIN_BAND_CLEARANCE)}]
+    set pitch [expr {max(2, int(floor($usable / $slots / $track))) * $track}]
+    set y [expr {($band_top + $band_bottom - $slots * $pitch) / 2}]
+    set y [expr {round(($y - 0.012) / $track) * $track + 0.012}]
+    set x [expr {$side eq "west" ? 0 : $die_width}]
+    set first $y
+    foreach group $groups {
+        foreach name [side_pin_names $block $group] {
+            place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list $x $y] -force_to_die_boundary
+            set y [expr {$y + $pitch}]
+        }
+        set y [expr {$y + $::env(PIN_GROUP_GAP) * $pitch}]
+    }
+    lappend summary [format "%s pins %.3f to %.3f um at a pitch of %.3f um" $side $first \
+        [expr {$y - ($::env(PIN_GROUP_GAP) + 1) * $pitch}] $pitch]
+}
 
 # Build the power grid
 source [file dirname [info script]]/pdn.tcl
@@ -208,8 +233,7 @@ foreach inst [$block getInsts] {
 # since both talk alike to the fetch unit and the formatter. The placer closes a region to all
 # other cells, so the regions stay small: a strip by the west pins for the parser and bfa_cfg,
 # and for each engine a box for its norm-and-scale stage, the hub that its four lanes read,
-# at its share of the band with a corridor left under the macro row. Each region is sized at
-# 60% density for its cells.
+# at its share of the band with a corridor left under the macro row.
 proc unit_area {pattern} {
     set block [ord::get_db_block]
     set area 0.0
@@ -234,7 +258,34 @@ proc guide_units {name pattern box} {
     puts [format "Floorplan: %s kept in %.1f-%.1f x %.1f-%.1f um" $name $x0 $x1 $y0 $y1]
 }
 
-set region_density 0.6
+# Size the guides at the band's density at the end of the flow
+# The tree, repair and hold cells join no guide, so the guides are packed as densely as the whole
+# band will be once those cells are in, and the open band is left no fuller than the rest.
+set free_area 0.0
+foreach placement_row [$block getRows] {
+    set box [$placement_row getBBox]
+    set free_area [expr {$free_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+}
+set band_cells 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master getName] eq $::env(TAP_CELL_NAME)} {
+        set free_area [expr {$free_area - $area}]
+    } else {
+        set band_cells [expr {$band_cells + $area}]
+    }
+}
+set start_fill [expr {$band_cells / $free_area}]
+set region_density [expr {($band_cells + $::env(BAND_GROWTH)) / $free_area}]
+lappend summary [format "band %.1f um2 free of taps, cells fill %.1f%% at the start and about %.1f%% with %s um2 of growth" \
+    $free_area [expr {100 * $start_fill}] [expr {100 * $region_density}] $::env(BAND_GROWTH)]
+if {$region_density >= $::env(PLACE_DENSITY)} {
+    error [format "Floorplan: the band ends at %.1f%%, at or above the placement density target of %s" \
+        [expr {100 * $region_density}] $::env(PLACE_DENSITY)]
+}
+
 set band_height [expr {$band_top - $band_bottom}]
 set west_pattern {^u_(parser|cfg|cfg_reset_sync)\.}
 set strip_width [expr {ceil([unit_area $west_pattern] / ($region_density * $band_height) / $site_width) * $site_width}]
@@ -257,6 +308,13 @@ foreach engine $engines {
     guide_units engine_$engine $pattern [list [expr {$centre - $hub_width / 2}] $band_bottom \
         [expr {$centre + $hub_width / 2}] [expr {$band_bottom + $hub_height}]]
 }
+
+set report [open $::env(OUT)/reports/2_floorplan.rpt w]
+foreach line $summary {
+    puts "Floorplan: $line"
+    puts $report $line
+}
+close $report
 
 report_vt_share
 save_stage 2_floorplan

@@ -29,9 +29,16 @@ proc is_spare {inst} { string match $::env(SPARE_PREFIX)* [plain_name $inst] }
 # Settings
 check [expr {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUTING_LAYER) eq "M7"}] \
     "signal routing layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) (M2-M7)"
-check [expr {$::env(CORE_UTILIZATION) == 66}] "outline sized for $::env(CORE_UTILIZATION)% utilization (66%)"
 
 # Outline and utilization
+# The die is the chip's slot, and the core's top edge must put the flipped macros' M4 pins on
+# their tracks: 24 nm past a multiple of 48 nm.
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+check [expr {[$die xMin] == 0 && [$die yMin] == 0 && abs($die_width - $::env(DIE_WIDTH)) < 0.0005 && abs($die_height - $::env(DIE_HEIGHT)) < 0.0005}] \
+    [format "die %.3f x %.3f um (%s x %s um)" $die_width $die_height $::env(DIE_WIDTH) $::env(DIE_HEIGHT)]
+check [expr {abs($die_width - 2 * $die_height) < 0.0005}] [format "die is 2:1 (%.4f)" [expr {$die_width / $die_height}]]
 set core [$block getCoreArea]
 set core_x0 [$core xMin]
 set core_y0 [$core yMin]
@@ -51,10 +58,17 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
-set ratio [expr {$core_width / $core_height}]
-check [expr {abs($ratio - 2.0) < 0.02}] [format "core %.2f x %.2f um is 2:1 (%.3f)" $core_width $core_height $ratio]
-check [expr {$utilization >= 64.0 && $utilization <= 72.0}] \
-    [format "utilization of cells and macros over the core %.1f%% (64-72%%)" $utilization]
+set rows [llength [lsort -unique [lmap placement_row [$block getRows] { [$placement_row getBBox] yMin }]]]
+set top_nm [expr {round([um $core_y1] * 1000)}]
+check [expr {($top_nm - 24) % 48 == 0}] \
+    [format "core top edge %.3f um on the macro pins' M4 track rule (%d rows of %.3f um)" [um $core_y1] $rows $core_width]
+check [expr {$core_x0 > [$die xMin] && $core_y0 > [$die yMin] && $core_x1 < [$die xMax] && $core_y1 < [$die yMax]}] \
+    [format "core %.3f x %.3f um inside the die with margins %.3f, %.3f, %.3f, %.3f um" $core_width $core_height \
+        [um [expr {$core_x0 - [$die xMin]}]] [um [expr {[$die xMax] - $core_x1}]] \
+        [um [expr {$core_y0 - [$die yMin]}]] [um [expr {[$die yMax] - $core_y1}]]]
+check [expr {$utilization >= $::env(UTILIZATION_MIN) && $utilization <= $::env(UTILIZATION_MAX)}] \
+    [format "utilization of cells and macros over the core %.1f%% (%s-%s%%)" $utilization \
+        $::env(UTILIZATION_MIN) $::env(UTILIZATION_MAX)]
 
 # Macro row
 check [expr {[llength $macros] == 16}] "[llength $macros] macros (16)"
@@ -168,6 +182,30 @@ dict for {key count} $counts {
     lassign $key side ok
     if {$ok} { check 1 "$count ports on the $side edge where they belong" }
 }
+# Side pin order
+# Each edge's pins must stand from south to north in the written order of the floorplan.
+source [file dirname [info script]]/../flow/pins.tcl
+dict for {side groups} $side_pin_order {
+    set wanted {}
+    foreach group $groups { lappend wanted {*}[side_pin_names $block $group] }
+    set found {}
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND} || [pin_side $bterm] ne $side} continue
+        set box [$bterm getBBox]
+        lappend found [list [expr {[$box yMin] + [$box yMax]}] [plain_name $bterm]]
+    }
+    set found [lmap item [lsort -integer -index 0 $found] { lindex $item 1 }]
+    set first ""
+    for {set index 0} {$index < max([llength $wanted], [llength $found])} {incr index} {
+        if {[lindex $wanted $index] ne [lindex $found $index]} {
+            set first [format "at place %d %s stands where %s belongs" $index \
+                [expr {[lindex $found $index] eq "" ? "nothing" : [lindex $found $index]}] [lindex $wanted $index]]
+            break
+        }
+    }
+    check [expr {$first eq ""}] [format "%d %s pins from south to north in the written order %s" [llength $found] $side $first]
+}
+
 set clock_box [[$block findBTerm core_clk] getBBox]
 set clock_x [um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
 set middle [expr {([um $core_x0] + [um $core_x1]) / 2}]

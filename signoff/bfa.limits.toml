@@ -70,11 +70,11 @@ output_ns = [0.0, 0.740]
 figure = "bench_tone_cycles"
 max = 256
 
-# outline fixed at RTL freeze: die 343.764 x 173.880 um around a core of 339.444 x 169.560 um,
-# 2:1 at 66% utilization of the synthesized cells, their scan flops and the sixteen SRAMs
+# outline of release 2.1: the chip's slot of 330.0 x 165.0 um, 2:1 (release 2.0 and earlier:
+# die 343.764 x 173.880 um, 2:1 at 66% utilization, fixed at the RTL freeze of release 1.0)
 [[goal]]
 figure = "die_area_um2"
-max = 59774
+max = 54450
 
 # speed grade of release 2.0: core_clk at 1.5 GHz at the slow corner; cfg_clk stays half of it
 [[goal]]
