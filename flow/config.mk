@@ -109,7 +109,9 @@ export SRAM_CLOCK_WIDTH := *3
 export SRAM_CLOCK_SPACING := *2
 export SRAM_TRUNK_LAYERS := M6-M7
 export SRAM_CLOCK_LEAD_MIN := 45
-export SRAM_CLOCK_LEAD_MARGIN := 30
+# Lead aimed at on estimated wires: the routed lead of 2.0 (70 ps at FF) and the 25 ps by which
+# the tree stage's estimate reads above extraction
+export SRAM_CLOCK_LEAD_AIM := 90
 # Repair margins after the tree
 # Sign-off asks +15 ps of setup at SS, and its extraction read 5 ps worse than the flow's on the
 # routed layout, so the ECO on extracted wires aims at +20 ps and the repairs on estimated wires

@@ -54,7 +54,7 @@ save_stage 4_cts_tree
 # The SRAM tree loads the core_clk port, so it is built before cfg_clk is balanced to core_clk.
 tap_sram_clocks $sram_gates core_clk
 detailed_placement
-hold_sram_lead core_clk $::env(CTS_ROOT_DELAY_BUFFER) [expr {$::env(SRAM_CLOCK_LEAD_MIN) + $::env(SRAM_CLOCK_LEAD_MARGIN)}]
+hold_sram_lead core_clk $::env(CTS_ROOT_DELAY_BUFFER) $::env(SRAM_CLOCK_LEAD_AIM)
 report_sram_clock_lead $::env(OUT)/reports/4_cts_tree_sram_lead.rpt core_clk $::env(SRAM_CLOCK_LEAD_MIN)
 
 # Balance cfg_clk to core_clk
