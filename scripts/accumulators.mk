@@ -87,13 +87,13 @@ check-accumulators-fault:
 	    $(ACC_MERGE_FAULT) --dir $(ACC_FAULT_DIR)/negative --sessions func-typical)
 
 # Compare the report, made with the sign-off command's parasitics, with its endpoint slacks
-# Only the modes in ACC_COMPARE_MODES must agree. In the shift mode the sign-off command times
-# the clock gates from a Liberty copy without the 'when' condition on the falling CLK to GCLK arc,
-# so the shift figures are shown for information.
+# The modes in ACC_COMPARE_MODES must agree. The shift sessions hold scan_en at the flip-flops'
+# SE pins alone, so the clock gates keep their CLK to GCLK arc as in sign-off, and both modes
+# are held to the tolerance.
 SIGNOFF_DIR ?= build/signoff/bfa
 ACC_SIGNOFF_DIR ?= $(CHECKS)/accumulators_signoff
 ACC_COMPARE_SLACKS ?= $(SIGNOFF_DIR)/timing/{mode}/{corner}/sta.tsv
-ACC_COMPARE_MODES ?= func
+ACC_COMPARE_MODES ?= func shift
 ACC_COMPARE_OPTIONS ?=
 ACC_COMPARE = python3 scripts/compare_accumulators.py --signoff '$(ACC_COMPARE_SLACKS)' \
     --spef '$(SIGNOFF_DIR)/parasitics/{corner}.spef' --agree '$(ACC_COMPARE_MODES)' \
