@@ -358,3 +358,77 @@ locked testbench and the clock trees.
        spent.
      - ``make check-clocks`` at every corner (lead, skew, crossing) and hold
        at FF with the hold-repair count, in the sign-off runs of 2.0.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 in the chip's slot of 330.0 by 165.0 um. Its plan
+was read against the requirements, the landed design of release 2.0 with its
+run records and the reports of a rebuild of its layout, by reading and
+arithmetic without runs, and five faults were found between the smaller
+outline, the floorplan rules, the clock trees, the pins and the checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A core of 595 rows puts its top edge at 162.810 um, and all of the
+       flipped macros' M4 pins 18 nm off their tracks, while the floorplan
+       step skipped its track test on frozen rows. With equal 2.16 um
+       margins the legal 596 rows make the die 165.24 um tall, over the
+       slot, and the check held the core, not the die, at 2:1.
+     - high
+     - The die is drawn at 330.0 by 165.0 um. The core is 596 rows of 6,031
+       sites with a north margin of 1.92 um. The floorplan step stops on a
+       row count off the track rule, frozen or derived, and the 2:1 test is
+       on the die.
+     - ``make check-floorplan`` (die, 2:1, track rule) with
+       ``check-floorplan-die-fault`` and ``check-floorplan-track-fault``,
+       ``make floorplan-rows-fault`` on 595 rows, and the router's zero
+       violations on the 2.1 layout, macro pins included.
+   * - C2
+     - The SRAM clock lead is also the SRAM read paths' time. A tree cut to
+       a 45 ps lead at FF would take about 42 ps at SS from the memory-bank
+       class (+38.2 ps in 2.0).
+     - high
+     - The tree stage aims at a lead of 90 ps on estimated wires, so that
+       only what the SRAM clock path gets shorter comes out of the register
+       tree, and the lead is read on extracted wires.
+     - ``make check-clocks`` at every corner on the routed layout (lead
+       65.6 ps at FF in run b21e), and the memory-bank class of
+       ``make path-classes`` at +15 ps or more at SS.
+   * - C3
+     - With the region guides at 60% and the tree, repair and hold cells in
+       no guide, the open band would fill to about 70% against a placement
+       density target of 0.72.
+     - medium
+     - The guides are sized at the band's density at the end of the flow
+       (67.2%), and the density target is 0.76. Each floorplan trial is
+       judged at global route.
+     - The global-route figures of each trial in Runs, section Release 2.1,
+       and setup at SS of at least +15 ps on the routed layout.
+   * - C4
+     - The pin placer scrambled the bits of each bus within its block of
+       pins, and a new outline gives a new order.
+     - medium
+     - The floorplan places the side pins from a written order, each
+       interface together, each bus in bit order, handshakes beside their
+       payload.
+     - ``make check-floorplan`` compares the DEF's order with the list, and
+       ``check-floorplan-order-fault`` swaps ``fb_tdata[3]`` and
+       ``fb_tdata[4]``.
+   * - C5
+     - The floorplan check required 66% utilization and a 2:1 core within
+       0.02, and the 2.1 core is 2.024:1 at about 73% starting utilization.
+     - medium
+     - The specification records that the chip's slot sets the 2.1 outline
+       and that 66% belongs to the outline of 1.0 to 2.0. The check's
+       utilization bounds are 72 to 80%, set from the 2.1 figures.
+     - ``make check-floorplan`` on the placed and final layouts (74.6% and
+       76.7%) with ``check-floorplan-utilization-fault``.

@@ -358,8 +358,8 @@ runs one tone ahead into a third working set.
 Clocks and resets
 -----------------
 
-``core_clk`` has a period of 666.7 ps (1.5 GHz, release 2.0; 740.7 ps in the
-1.35 GHz grade of release 1.3). ``cfg_clk`` has exactly twice that period,
+``core_clk`` has a period of 666.7 ps (1.5 GHz, releases 2.0 and 2.1; 740.7 ps
+in the 1.35 GHz grade of release 1.3). ``cfg_clk`` has exactly twice that period,
 1,333.4 ps, rises with every second ``core_clk`` edge, and is timed with
 ``core_clk`` as synchronous, so signals cross between the two without synchronizers and
 every such path is timed. No asynchronous clock exists.
@@ -447,27 +447,114 @@ enables are clock-gated through ``bfa_clock_gate``, whose test enable is
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle sized for 66% utilization, counting standard
-cells after scan insertion and the macros over the core area. It is fixed at
-RTL freeze from the measured area. Each macro is 16.72 by 84 um with its pins
-on its west edge, so the sixteen form one row flush with the north core edge.
-The two macros of a user sit side by side, bank A as S and bank B as FS, with
-their pin edges facing a shared channel, which brings the clock, enable and
-address pins within 6 um of the logic band. Pairs abut back to back, user 0
-at the west end. Rows inside the channels and in any strip narrower than
-14 um beside a macro are removed and covered by hard placement blockages,
-because they would get no tap cells.
+From release 2.1 the die is the slot that the chip gives each of its four
+blocks, 330.0 by 165.0 um, exactly 2:1. Releases 1.0 to 2.0 used a 2:1 core
+sized at RTL freeze for 66% utilization of the standard cells after scan
+insertion and the macros (die 343.764 by 173.880 um). That 66% belongs to
+the outline of 1.0 to 2.0. The chip's slot now sets the outline, and the
+same netlist fills it to 73.1% at the start and 76.7% at the end of the flow.
+
+The core is derived from the die. Whole sites of 0.054 um fill the width
+between west and east margins of 2.16 um, which gives 6,031 sites, a core
+325.674 um wide. The rows start at a south margin of 2.16 um, so the rows
+keep the M2 track grid of earlier releases. The macro row sits flush with the
+core's top edge, and the flipped macros have their M4 pins on the M4 tracks
+(pitch 0.048 um from 0.012 um) only when that edge lies 0.024 um past a
+multiple of 0.048 um. With the 2.16 um south margin the row count must
+therefore be 4 more than a multiple of 8. The largest such count that leaves
+at least 1.9 um above the core is 596 rows, a core 160.920 um tall with a
+north margin of 1.920 um. The next legal count, 588, would give up 2.16 um of
+the logic band. The floorplan step stops on a frozen row count that breaks
+this rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Release 2.1
+     - Releases 1.0 to 2.0
+   * - Die
+     - 330.000 x 165.000 um
+     - 343.764 x 173.880 um
+   * - Core
+     - 325.674 x 160.920 um, 596 rows of 6,031 sites
+     - 339.444 x 169.560 um, 628 rows of 6,286 sites
+   * - Margins (west, east, south, north)
+     - 2.160, 2.166, 2.160, 1.920 um
+     - 2.160 um on every side
+   * - Starting utilization
+     - 73.1%
+     - 66.6%
+   * - Macro row
+     - 307.520 um, channels of 5.0 um
+     - 307.520 um, channels of 5.0 um
+   * - Strip east of the macro row
+     - 18.154 um
+     - 31.924 um
+   * - Logic band below the macro row
+     - 2.16 to 78.00 um, 75.84 um tall
+     - 2.16 to 86.64 um, 84.48 um tall
+   * - Band free of taps, and its fill at the floorplan
+     - 26,035 um2, 60.9%
+     - 31,171 um2, 50.8%
+
+Each macro is 16.72 by 84 um with its pins on its west edge, so the sixteen
+form one row flush with the north core edge. The two macros of a user sit
+side by side, bank A as S and bank B as FS, with their pin edges facing a
+shared channel, which brings the clock, enable and address pins within 6 um
+of the logic band. Pairs abut back to back, user 0 at the west end. The strip
+east of the row is wider than the 14 um that a row segment needs for its tap
+cells, so it stays placement room. Rows inside the channels and in any strip
+narrower than 14 um beside a macro are removed and covered by hard placement
+blockages, because they would get no tap cells. The halo below the macro row
+is 1.08 um.
+
+The parser and the configuration unit sit at the west end of the band, the
+engines in the middle (engine 0 west of engine 1) and the formatter at the
+east end. Region guides hold the parser and ``bfa_cfg`` in a strip by the
+west pins, and each engine's norm-and-scale stage, the hub that its four
+lanes read, in a box at the middle of its share of the band, with a 20 um
+corridor left under the macro row. The clock tree, repair and hold cells join
+no guide, so the guides are sized at the density that the whole band reaches
+at the end of the flow: the cells at the floorplan plus the 1,650 um2 that
+release 2.0 added after its first placement, over the band's area, 67.2%.
+The open band then ends no fuller than the guides. The placement density
+target is 0.76, above that end fill. Each guide's size is found by query
+from the cells of its unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Guide
+     - Release 2.1
+   * - Parser and ``bfa_cfg``
+     - 2.2 to 21.9 um by 2.2 to 78.0 um
+   * - Engine 0 norm-and-scale stage
+     - 80.5 to 116.3 um by 2.2 to 58.0 um
+   * - Engine 1 norm-and-scale stage
+     - 233.5 to 269.2 um by 2.2 to 58.0 um
 
 The feedback stream and AXI4-Lite pins lie on the west edge and the steering
-stream on the east edge, within the logic band's height. The parser and the
-configuration unit sit at the west end of the band, the engines in the
-middle (engine 0 west of engine 1) and the formatter at the east end. Clock,
-reset and scan pins lie on the south edge, ``core_clk`` near the middle.
+stream on the east edge, within the logic band's height. The floorplan
+places them from a written order, each interface together with a gap of
+four pitches between interfaces, each bus from bit 0 upward and each
+channel's handshakes beside its payload. From south to north the west edge
+carries ``irq``, then AXI4-Lite (read data, read address, write response,
+write data and write address channels), then the feedback stream, and the
+east edge carries the steering stream. The pins are spread over the band on
+whole M4 tracks and centred on it: 247 west pins at 0.288 um from 3.516 um
+to 76.668 um, and 143 east pins at 0.480 um from 6.012 um to 74.172 um. The
+integration notes list the positions. Clock, reset and scan pins lie on the
+south edge, ``core_clk`` at the middle, the ``cfg_clk`` domain near the west
+end under ``bfa_cfg`` and each scan chain's ends under its strip.
 
-Signal routing uses M2 to M7. Power uses M1 and M2 rails, M5 and M6 straps
-with a macro grid of M5 straps over the macros' M4 pins, and M8 and M9
-straps. The M9 straps are the block's power pins. Each SRAM counts 2.5 mW,
-all sixteen active.
+Signal routing uses M2 to M7. Power uses M1 and M2 rails, M5 (vertical) and
+M6 (horizontal) straps at a 5.4 um pitch with a macro grid of M5 straps at
+2.7 um over the macros' M4 pins, and M7, M8 and M9 straps at a 21.6 um pitch.
+The straps are laid from the core's origin at the same pitches as before, so
+the 2.1 core carries 15 M7 and M9 straps per rail across its width (16 in
+2.0) and 30 M6 straps per rail over its height (32). The M9 straps are the
+block's power pins. Each SRAM counts 2.5 mW, all sixteen active.
 
 Spare cells
 ~~~~~~~~~~~
@@ -478,13 +565,16 @@ regular grid over the whole core, and a grid point that falls on a macro, a
 macro channel or its halo is dropped, which leaves the logic band: the band
 below the macro row and the strip east of it.
 
-- Grid: 12 columns of 28.3 um and 10 rows of 17.0 um over the core, each
-  island at the middle of its cell of the grid. That gives 60 islands in the
-  band below the macros and 5 in the east strip, 65 in all. Every point of
-  the logic band then lies within 14 um in x and 9 um in y of an island,
-  about 23 um apart at most, so a gate rebuilt on spares adds some tens of
-  microns of wire to its path, a few picoseconds at the slow corner, and
-  stays inside the +15 ps setup margin that the block keeps for the chip.
+- Grid: 12 columns and 10 rows over the core, each island at the middle of
+  its cell of the grid. On the 2.1 core a cell of the grid is 27.1 by 16.1 um
+  (28.3 by 17.0 um on the core of 1.2 to 2.0). The five lower grid rows fall
+  in the band below the macros and the last column's upper five points in
+  the strip east of the macro row, so the 2.1 core again holds 60 and 5
+  islands, 65 in all. Every point of the logic band then lies within 13.6 um
+  in x and 8.0 um in y of an island, so a gate rebuilt on spares adds some
+  tens of microns of wire to its path, a few picoseconds at the slow corner,
+  and stays inside the +15 ps setup margin that the block keeps for the
+  chip.
 - Mix: each island has one NAND2x1, NOR2x1, INVx1, AOI22x1, OAI22x1,
   XOR2x1, XNOR2x1 and AO222x2, one BUFx2, one HB2xp67 delay cell, two
   SDFHx1 scan flops, one TIEHIx1 and one TIELOx1, all LVT: 14 cells and
@@ -578,14 +668,23 @@ crosses about 250 um of the die, and on extracted wires of release 1.1 it
 takes about 115 ps at the fast corner (port 7 ps, root 39 ps, part buffer and
 its wire 49 ps, gate 24 ps, pin wire 4 ps). The register mean at the fast
 corner must therefore be at least about 160 ps, which is about 275 ps at the
-slow corner. The tree stage holds the lead at 75 ps on estimated wires, 30 ps
-above the bound, because extraction gave 26 ps less in a layout that was
-routed to check it. Where the lead falls short, BUFx4f buffers go in series
-between the port and the register tree root. The release 1.1 layout has one,
-which leaves the lead at 61.9 ps at the fast corner, and a mean insertion
-delay of 298.5 ps at the slow corner against the 220 ps aimed at. The flow
-reports the lead of each SRAM at every corner and the insertion delay and
-skew of each tree.
+slow corner. Where the lead falls short of its aim on estimated wires,
+BUFx4f buffers go in series between the port and the register tree root.
+The release 1.1 layout has one, which leaves the lead at 61.9 ps at the fast
+corner, and a mean insertion delay of 298.5 ps at the slow corner against
+the 220 ps aimed at.
+
+The lead is also the SRAM read paths' time, so from release 2.1 the routed
+lead is kept near the 70 ps of release 2.0 rather than cut to the bound.
+The tree stage aims at 90 ps on estimated wires, because extraction reads
+about 25 ps less. In the 2.1 outline the macro row keeps its x positions, so
+the SRAM clock path is only about 7 ps shorter at the fast corner, while the
+register tree came out 22 ps shorter. Without a delay buffer the routed lead
+fell to 54.3 ps (run b21a). With the aim of 90 ps one buffer goes in, and
+the routed lead is 65.6 ps at the fast corner with a mean insertion delay of
+298.7 ps at the slow corner (run b21e, the 2.1 layout). The flow reports the
+lead of each SRAM at every corner and the insertion delay and skew of each
+tree.
 
 Clock tree bounds
 ~~~~~~~~~~~~~~~~~
@@ -694,5 +793,5 @@ margin of 6 ps (``HOLD_SLACK_MARGIN``) and setup to 25 ps on estimated wires,
 and an ECO on the routed layout repairs setup to 20 ps and hold to 7 ps on
 extracted wires (``ECO_SETUP_SLACK_MARGIN``, ``ECO_HOLD_SLACK_MARGIN``), above
 the targets by what sign-off's own extraction may read differently (5 ps of
-setup in release 2.0). Hold is repaired with the ASAP7 delay cells
+setup in release 2.0, none in release 2.1). Hold is repaired with the ASAP7 delay cells
 (HB1xp67 to HB4xp67), which give the most delay for their area.
