@@ -2,20 +2,23 @@ Integration notes
 =================
 
 These notes are for the chip that places four Mender-BFA blocks, one for each
-80 MHz segment. The block is flat and hardened: a die of 343.764 x 173.880 um
+80 MHz segment. The block is flat and hardened: a die of 330.0 x 165.0 um
 with its signal pins on the west, east and south edges, its supplies on M9
 straps, and two clocks that the chip delivers in phase. Every figure below
-names the run that made it. The current layout is run bfa24 of release 2.0,
-the 1.5 GHz grade (Runs, section Release 2.0), signed off in the whole
-sign-off runs of the release (Sign-off runs, section Release 2.0). Figures
-that name release 1.0, 1.1 or 1.3 were not taken again.
+names the run that made it. The current layout is run b21e of release 2.1,
+the 1.5 GHz grade in the chip's slot (Runs, section Release 2.1), signed off
+in the whole sign-off runs of the release (Sign-off runs, section Release
+2.1). Figures that name an earlier release were not taken again.
 
-Release 2.0 keeps the function, the register map with ``ID`` version 2, the
-outline, the pins and their order of release 1.3, so the chip's floorplan and
-routing to the block stay as they are. Every layer of the block is new, and
-the clocks are faster, so take the abstract, netlist, parasitics, timing views
-and GDS again and balance the chip's clock to the insertion delay below.
-Release 1.3 stays the 1.35 GHz grade.
+Release 2.1 keeps the function, the register map with ``ID`` version 2, the
+clocks and the budgets of release 2.0, and fits the block into the slot of
+330.0 x 165.0 um that the chip's next floorplan gives each block (2.0:
+343.764 x 173.880 um). The pins keep their edges but stand at new positions,
+in a written order: each interface together and each bus in bit order. Every
+layer of the block is new, so take the abstract, netlist, parasitics, timing
+views and GDS again, route to the new pin positions and balance the chip's
+clock to the insertion delay below. Release 2.0 stays the 1.5 GHz grade in
+the outline of 1.0 to 2.0.
 
 Views
 -----
@@ -83,20 +86,61 @@ Pins
    * - South
      - M5
      - 37
-     - ``core_clk`` (171.9 um from the west edge, the middle), ``cfg_clk``
-       beside it, ``core_rst_n``, ``cfg_rst_n``, ``scan_en``, ``scan_in``
-       and ``scan_out``
+     - ``core_clk`` (165.0 um from the west edge, the middle), ``cfg_clk``
+       near the west end, ``core_rst_n``, ``cfg_rst_n``, ``scan_en``,
+       ``scan_in`` and ``scan_out``
    * - Top
      - M9
      - 2 nets
-     - ``VDD`` and ``VSS``, 17 straps each
+     - ``VDD`` and ``VSS``, 15 straps each
 
-The interface document lists each port with its width and protocol.
+The interface document lists each port with its width and protocol. In
+release 2.1 the side pins stand in this order from the south, each on an M4
+track, every bus from bit 0 upward at one pitch (y of the pin's centre, um,
+from the die's south edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge, pitch
+     - Ports, from the south
+     - y of the first and last pin (um)
+   * - West, 0.288 um
+     - ``irq``
+     - 3.516
+   * -
+     - ``axil_rready``, ``axil_rvalid``, ``axil_rresp[1:0]``,
+       ``axil_rdata[31:0]``
+     - 4.956 to 15.036
+   * -
+     - ``axil_arready``, ``axil_arvalid``, ``axil_araddr[7:0]``
+     - 15.324 to 17.916
+   * -
+     - ``axil_bready``, ``axil_bvalid``, ``axil_bresp[1:0]``
+     - 18.204 to 19.068
+   * -
+     - ``axil_wready``, ``axil_wvalid``, ``axil_wstrb[3:0]``,
+       ``axil_wdata[31:0]``
+     - 19.356 to 30.012
+   * -
+     - ``axil_awready``, ``axil_awvalid``, ``axil_awaddr[7:0]``
+     - 30.300 to 32.892
+   * -
+     - ``fb_tready``, ``fb_tvalid``, ``fb_tlast``, ``fb_tuser``,
+       ``fb_tkeep[15:0]``, ``fb_tdata[127:0]``
+     - 34.332 to 76.668 (``fb_tdata[0]`` at 40.092)
+   * - East, 0.480 um
+     - ``st_tready``, ``st_tvalid``, ``st_tlast``, ``st_tuser[11:0]``,
+       ``st_tdata[127:0]``
+     - 6.012 to 74.172 (``st_tdata[0]`` at 13.212)
+
+A gap of four pitches separates ``irq``, AXI4-Lite and the feedback stream.
+The final DEF and the LEF abstract give every pin's place.
 
 Clocks
 ------
 
-``core_clk`` runs at 666.7 ps (1.5 GHz) in release 2.0 and at 740.7 ps
+``core_clk`` runs at 666.7 ps (1.5 GHz) in releases 2.0 and 2.1 and at 740.7 ps
 (1.35 GHz) in release 1.3. ``cfg_clk`` is ``core_clk`` divided by two
 outside the block, exactly twice its period (1,333.4 ps in 2.0), and must
 arrive in phase with it: it rises with every second ``core_clk`` edge, and
@@ -108,10 +152,10 @@ its root so that both arrive at the registers together.
 Balance the chip's clock to the insertion delay below, the mean arrival at
 the registers from the pin, which is the same in both modes. The figures come
 from the clock report (``make check-clocks``) of the record run of release
-2.0 on layout bfa24 (the flow's extraction). Release 1.3 had a ``core_clk``
-mean of 300.7, 226.7 and 186.1 ps at the slow, typical and fast corners, so a
-chip balanced to 1.3 must move its taps to this block by -2.8, -2.5 and
--2.4 ps.
+2.1 on layout b21e (the flow's extraction). Release 2.0 had a ``core_clk``
+mean of 297.9, 224.2 and 183.7 ps at the slow, typical and fast corners, so a
+chip balanced to 2.0 must move its taps to this block by +0.9, -5.0 and
+-9.0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -124,45 +168,45 @@ chip balanced to 1.3 must move its taps to this block by -2.8, -2.5 and
      - Skew (ps)
    * - ``core_clk``, slow
      - 26,668
-     - 283.6
-     - 297.9
-     - 315.6
-     - 32.1
+     - 289.5
+     - 298.8
+     - 315.4
+     - 25.9
    * - ``cfg_clk``, slow
      - 114
-     - 290.3
-     - 301.0
-     - 307.1
-     - 16.7
+     - 291.1
+     - 293.5
+     - 295.5
+     - 4.4
    * - ``core_clk``, typical
      - 26,668
-     - 213.1
-     - 224.2
-     - 239.2
-     - 26.0
+     - 210.3
+     - 219.2
+     - 229.9
+     - 19.6
    * - ``cfg_clk``, typical
      - 114
-     - 212.2
-     - 221.2
-     - 225.9
-     - 13.7
+     - 214.5
+     - 216.5
+     - 217.5
+     - 3.0
    * - ``core_clk``, fast
      - 26,668
-     - 174.3
-     - 183.7
-     - 197.7
-     - 23.3
+     - 164.8
+     - 174.7
+     - 186.1
+     - 21.3
    * - ``cfg_clk``, fast
      - 114
-     - 166.7
-     - 175.0
-     - 179.2
-     - 12.5
+     - 169.7
+     - 172.0
+     - 174.0
+     - 4.3
 
 The SRAM clocks pass a clock gate each, and the gates are clocked from the
 ``core_clk`` pin by a tree of their own, ahead of the register mean by at
-least 70.4 ps at the fast corner in release 2.0 (118.2 ps at the slow one),
-so they need no balancing from the chip.
+least 65.6 ps at the fast corner in release 2.1 (126.1 ps at the slow one;
+2.0: 70.4 and 118.2 ps), so they need no balancing from the chip.
 In the shift mode ``scan_en`` opens the gates and the SRAMs are clocked
 every cycle. The block's own check bounds the register skew at 40 ps and the
 difference between the two clocks at crossing registers at 35 ps
@@ -215,9 +259,10 @@ enable. At 1.5 GHz, after the 22 ps of setup uncertainty, the budgets leave
 stream and 571.4 ps for AXI4-Lite and ``irq``, of which the block keeps 15 ps
 unused at the slow corner.
 
-The worst setup slack of each port class at the slow corner in release 2.0,
-from ``make path-classes`` on layout bfa24 with the parasitics of its record
-run (Runs, section Release 2.0):
+The worst setup slack of each port class at the slow corner and hold slack at
+the fast corner in release 2.1, from ``make path-classes`` on layout b21e with
+the parasitics of its record run and the reference registers that sign-off
+named for each corner (Runs, section Release 2.1):
 
 .. list-table::
    :header-rows: 1
@@ -226,42 +271,44 @@ run (Runs, section Release 2.0):
      - Worst setup slack at SS (ps)
      - Worst hold slack at FF (ps)
    * - ``fb_tdata``, ``fb_tlast``, ``fb_tuser`` into the pin registers
-     - +20.2 in sign-off timing (+23.9 in the class report)
-     - +16.5
+     - +31.1 (release 2.0: +20.2)
+     - +16.1 (+16.5)
    * - ``fb_tvalid``, ``st_tready``
-     - +33.8
-     - +20.1
+     - +40.5 (+33.8)
+     - +21.2 (+20.1)
    * - AXI4-Lite inputs
-     - +321.1
-     - +11.7
+     - +266.1 (+321.1)
+     - +9.4 (+11.7)
    * - Outputs (``fb_tready``, ``st_*``, AXI4-Lite, ``irq``, ``scan_out``)
-     - +67.8
-     - +41.4
+     - +86.9 (+67.8)
+     - +38.9 (+41.4)
 
-The hand-off views of release 2.0 time these ports within 0.62 ps of the
-routed block at every corner (Hand-off views).
+The feedback data class is the block's worst setup path at sign-off, as in
+2.0. Each bit now carries one hold cell behind its port buffer instead of
+three, because the input registers' clock arrives at the register mean at
+both corners. The hand-off views of release 2.1 time these ports within
+0.43 ps of the routed block at every corner (Hand-off views).
 
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on the block's M9 straps (1.6 um, 17 each),
+``VDD`` and ``VSS`` are pins on the block's M9 straps (1.6 um, 15 each),
 which run north to south over the die. Connect the chip's grid to them from
 above. The block's own grid runs M1 and M2 rails, M5 and M6 straps with a
 macro grid over the SRAMs, M7 straps that feed M8, and M8 and M9 straps.
 
-The block draws 88.7 mW on the sign-off workload at 1.5 GHz in release 2.0
-(record run of layout bfa24; 82.6 mW at 1.35 GHz in release 1.3): 43.0 mW in
-the sixteen SRAMs, 11.8 mW in the clock network and 2.36 mW of leakage at the
-typical corner. The SRAM figure is an estimate from their Liberty, which sees
+The block draws 90.2 mW on the sign-off workload at 1.5 GHz in release 2.1
+(record run of layout b21e; 88.7 mW in release 2.0): 43.0 mW in the sixteen
+SRAMs, 12.2 mW in the clock network and 2.44 mW of leakage at the typical
+corner. The SRAM figure is an estimate from their Liberty, which sees
 each macro clocked on its accesses alone, and the 2.5 mW for every SRAM that
 the specification counts. Glitch power is left out.
 
 The static drop inside the block at that power, with the supplies ideal at the
-M9 pins, is 1.00% (7.00 mV) on ``VDD`` and 1.03% (7.24 mV) on ``VSS`` in
-release 2.0, at clock leaf buffers in the logic band, (242.8, 38.6) um and
-(119.8, 43.7) um. Release 1.3 dropped 0.80% and 0.74%. The specification
-allows 3% on each rail from the bumps to the cells, so 1.97% of the 3%
-remains for the chip's grid and bumps on the worst rail.
+M9 pins, is 1.03% (7.20 mV) on ``VDD`` and 1.05% (7.34 mV) on ``VSS`` in
+release 2.1. Release 2.0 dropped 1.00% and 1.03%. The specification allows 3%
+on each rail from the bumps to the cells, so 1.95% of the 3% remains for the
+chip's grid and bumps on the worst rail.
 
 Scan
 ----
@@ -274,10 +321,9 @@ flip-flops are the only registers outside the chains. Every scan flip-flop
 drives its next scan input from its inverted output, so a chain of odd length
 inverts. ``scan_en`` also holds every clock gate open.
 
-The lengths below are those of release 1.3 (run bfa17), whose eight
-``DROPPED`` flip-flops are spares joined to chains 0 and 1 inside the runs
-of their clock leaves. The chains were flushed through the final netlist in
-the simulator (``make check-scan``) with these lengths and polarities.
+The lengths below are those of release 2.1 (run b21e). The chains were
+flushed through the final netlist in the simulator (``make check-scan``) with
+these lengths and polarities.
 
 .. list-table::
    :header-rows: 1
@@ -286,50 +332,50 @@ the simulator (``make check-scan``) with these lengths and polarities.
      - Length (flip-flops)
      - Inverts
    * - 0
-     - 1,782
-     - no
+     - 1,771
+     - yes
    * - 1
-     - 1,779
+     - 1,781
      - yes
    * - 2
      - 1,775
      - yes
    * - 3
-     - 1,787
-     - yes
+     - 1,788
+     - no
    * - 4
-     - 1,767
-     - yes
+     - 1,774
+     - no
    * - 5
-     - 1,780
-     - no
-   * - 6
-     - 1,781
-     - yes
-   * - 7
-     - 1,784
-     - no
-   * - 8
-     - 1,780
-     - no
-   * - 9
-     - 1,763
-     - yes
-   * - 10
      - 1,771
      - yes
-   * - 11
-     - 1,793
-     - yes
-   * - 12
-     - 1,763
-     - yes
-   * - 13
-     - 1,791
-     - yes
-   * - 14
+   * - 6
+     - 1,780
+     - no
+   * - 7
+     - 1,794
+     - no
+   * - 8
      - 1,770
      - no
+   * - 9
+     - 1,778
+     - no
+   * - 10
+     - 1,779
+     - yes
+   * - 11
+     - 1,766
+     - no
+   * - 12
+     - 1,787
+     - yes
+   * - 13
+     - 1,771
+     - yes
+   * - 14
+     - 1,781
+     - yes
    * - 15
      - 112
      - no
@@ -339,14 +385,13 @@ Spare cells
 
 From release 1.2 the block carries 910 spare cells for your own changes in
 metal. They stand in 65 islands of 14 cells, one island at each point of a
-12 by 10 grid over the core (pitch 28.3 by 17.0 um) that a placement row
-covers: 60 islands in the band below the SRAM row and 5 in the strip east of
-it. Each island holds two rows of cells, all LVT. In release 2.0 every spare
-stands at the place, in the orientation and of the kind that it had in
-release 1.2 (the final DEFs of layout runs bfa24 and bfa14 compared), and all
-910 are free.
+12 by 10 grid over the core that a placement row covers: 60 islands in the
+band below the SRAM row and 5 in the strip east of it. Each island holds two
+rows of cells, all LVT. On the 2.1 core the grid's pitch is 27.1 by 16.1 um
+(28.3 by 17.0 um in 1.2 to 2.0), so every island has a new place, and all
+910 spares are free.
 
-The map of release 2.0 gives the lower left corner of each island's TIELO
+The map of release 2.1 gives the lower left corner of each island's TIELO
 (um). The island's other cells lie within 3 um of it, in its row and the row
 above.
 
@@ -358,12 +403,12 @@ above.
      - Place
    * - 0 to 4
      - 00 to 11
-     - x = 16.79, 45.09, 73.39, 100.28, 129.92, 158.22, 186.52, 214.81,
-       243.11, 271.35, 299.65, 329.29 for columns 00 to 11; y = 10.26, 27.27,
-       44.28, 61.29, 78.30 for rows 0 to 4
+     - x = 16.20, 43.36, 70.47, 97.63, 124.79, 150.17, 179.60, 206.17,
+       233.33, 260.50, 287.60, 314.77 for columns 00 to 11; y = 9.99, 25.92,
+       42.12, 58.32, 74.25 for rows 0 to 4
    * - 5 to 9
      - 11
-     - x = 327.94; y = 95.04, 112.05, 129.06, 146.07, 163.08
+     - x = 314.77; y = 90.45, 106.38, 122.58, 138.78, 154.71
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +458,7 @@ Metal-only changes
 ------------------
 
 Release 1.3 was made in metal on release 1.2 (Runs, section Release 1.3), and
-a later change on release 2.0 takes the same form:
+a later change on release 2.1 takes the same form:
 
 1. The frozen design stays as it is. Its RTL, constraints and scripts are not
    edited, so that ``make final`` rebuilds its final layout, which is the
@@ -429,11 +474,11 @@ a later change on release 2.0 takes the same form:
    ``core_clk`` leaf that only buffers feed from the pin, join it to the scan
    chain between two registers of that leaf, and route only the touched nets
    again. Add, remove, move or resize no instance. ``make spare-eco-trial``
-   shows the procedures on the 2.0 layout: a parity flip-flop on two spares,
+   shows the procedures on the 2.1 layout: a parity flip-flop on two spares,
    eight nets routed again, no router violation.
 4. The change has its own sign-off configuration with the same limits, its
    own targets and a ``[frozen]`` table that holds the base layers, pins, pin
-   order and outline of the final layout of 2.0, and it is signed off whole,
+   order and outline of the final layout of 2.1, and it is signed off whole,
    with the equivalence check against the patched RTL.
 
 A change in metal keeps the block's LEF, so the chip's floorplan and routing
@@ -467,22 +512,22 @@ hold slack at the fast corner and 15 ps of setup slack at the slow corner
      - TT
      - FF
    * - Setup, functional mode
-     - +20.2
-     - +90.5
-     - +125.5
+     - +31.1
+     - +94.2
+     - +129.1
    * - Setup, shift mode
-     - +621.7
-     - +635.7
-     - +644.2
+     - +624.7
+     - +638.3
+     - +644.3
    * - Hold, both modes
-     - +24.2
+     - +24.1
      - +14.5
-     - +9.3
+     - +9.2
 
 These are the sign-off command's figures on its own extraction for layout run
-bfa24 of release 2.0, in the record run (Sign-off runs, section Release 2.0).
-Of the 9.3 ps of hold at FF, 3.3 ps are left over after the 6 ps that flat
-timing may take, and of the 20.2 ps of setup at SS, 5.2 ps are left after the
+b21e of release 2.1, in the record run (Sign-off runs, section Release 2.1).
+Of the 9.2 ps of hold at FF, 3.2 ps are left over after the 6 ps that flat
+timing may take, and of the 31.1 ps of setup at SS, 16.1 ps are left after the
 15 ps kept for the chip.
 
 Accumulator slack report
@@ -624,12 +669,12 @@ Agreement with sign-off
 ``make accumulator-compare`` times the accumulators and norm sums again with
 the SPEF that the sign-off command extracted for each corner, and compares
 every figure with the worst endpoint slack of the register's D and SI pins in
-the sign-off timing of the same mode and corner. It fails where a functional
-figure differs by more than 1 ps, and ``make accumulator-compare-fault`` shows
-it failing on two figures moved by 2 ps (one accumulator and one norm sum) and
-on a missing session. ``make signoff`` runs both once the sign-off command
-ends. The record run of release 2.0 covered the accumulators alone, and every
-functional figure of the 96 agreed to 0.000 ps:
+the sign-off timing of the same mode and corner. It fails where a figure of
+either mode differs by more than 1 ps, and ``make accumulator-compare-fault``
+shows it failing on two figures moved by 2 ps (one accumulator and one norm
+sum) and on a missing session. ``make signoff`` runs both once the sign-off
+command ends. In the record run of release 2.1 every one of the 216 figures
+agreed within 0.001 ps:
 
 .. list-table::
    :header-rows: 1
@@ -638,46 +683,42 @@ functional figure of the 96 agreed to 0.000 ps:
      - Setup, report = sign-off (ps)
      - Hold, report = sign-off (ps)
    * - functional, slow
-     - 47.938
-     - 32.978
+     - accumulators 85.407, norm sums 79.187
+     - 34.945, 40.781
    * - functional, typical
-     - 219.301
-     - 20.157
+     - 243.110, 238.787
+     - 19.832, 24.097
    * - functional, fast
-     - 309.215
-     - 13.579
+     - 323.745, 323.030
+     - 12.026, 14.365
+   * - shift, slow
+     - 9,418.706, 9,412.487
+     - 34.945, 40.781
 
-In the shift mode the report read up to 25.7 ps more setup and 3.3 ps more
-hold than sign-off in that run, on the lane 2 and lane 0 accumulators of
-engine 0 (release 1.1: 17.4 and 4.9 ps). The sign-off
-command times the clock gates from its own copy of the cell Liberty without
-the ``when`` condition on the falling CLK to GCLK arc, and in release 1.1 the
-lane stages that feed the accumulators hang behind clock gates, so in the
-shift mode the report can read more slack than sign-off. That is why only
-the functional mode must agree. Since the norm sums joined the report, a
-shift session holds ``scan_en`` at the flip-flops alone, as described above,
-so the report clocks the registers behind the gates as well. On the layout of
-the record run, every shift figure then agreed with sign-off within 0.001 ps,
-and the functional figures of the norm sums agreed to 0.000 ps (setup
-+34.874 ps at SS, hold +12.548 ps at FF). The shift figures are still shown,
-not required. With the flow's own ``6_final.spef`` the report
-reads a few ps less setup at the slow corner (43.5 against 47.9 ps in release
-2.0), because sign-off extracts the layout again with its own via resistances.
+Up to release 2.0 only the functional mode had to agree, because the shift
+sessions held ``scan_en`` at the port, where the timer drops the clock gates'
+CLK to GCLK arc. Since a shift session holds ``scan_en`` at the flip-flops
+alone, the report clocks the registers behind the gates as sign-off does, and
+the release run of 2.0 found every shift figure within 0.001 ps, so both modes
+are now required. With the flow's own ``6_final.spef`` the report reads a few
+ps less setup at the slow corner (80.9 against 85.4 ps in release 2.1),
+because sign-off extracts the layout again with its own via resistances.
 
 What was checked and what was not
 ---------------------------------
 
-Checked, on the layout of release 2.0:
+Checked, on the layout of release 2.1:
 
 - The whole sign-off command with ``--record`` and with ``--release``
-  (Sign-off runs, section Release 2.0):
+  (Sign-off runs, section Release 2.1):
   bench, coverage and mutants on the RTL, the bench on the synthesized and
   final netlists, equivalence and RTL checks, crossings, placement, grid,
   routing, power, static IR drop, DRC on the windows that the command samples,
   LVS by tracing the GDS to the cells' pins, and setup, hold, slew,
   capacitance and port skew in both modes at every corner.
 - The project's own checks in ``make signoff``: scan flush of all sixteen
-  chains on the final netlist, the floorplan and the chains' clock leaf order,
+  chains on the final netlist, the floorplan (die, track rule, pin order,
+  utilization) and the chains' clock leaf order,
   the lane accumulator report and its agreement with the sign-off timing, the
   clock tree bounds, the SLVT share, the four-state outputs after reset and
   the equivalence of the routed netlist, the SRAM stale-read assertion and the
@@ -695,8 +736,6 @@ Not checked:
 - The shift mode in the Liberty views, which cover the functional mode only,
   and the shift-mode read-back of the gated registers, which the open timer
   cannot clock with ``scan_en`` held (the views record says so).
-- The accumulator report's agreement with sign-off in the shift mode is
-  shown, not required, for the reason given above.
 - The GDS against a DRC deck outside the sampled windows, and device-level
   LVS, for which ASAP7 has no deck.
 - Glitch power, and power at corners other than the typical one.

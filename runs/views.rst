@@ -5,9 +5,9 @@ The block is handed to the chip as the views below. ``make views`` writes
 them from the final database of the layout in ``OUT`` (``build/bfa`` by
 default) into ``$(OUT)/views``, and ``make views-check`` reads each of them
 back with the open tools. The views of this record come from layout run
-bfa24 (Runs, section Release 2.0), the layout of release 2.0, and were
+b21e (Runs, section Release 2.1), the layout of release 2.1, and were
 written by ``make signoff`` in the record run of that release (Sign-off
-runs, section Release 2.0). After a new layout you renew the record with
+runs, section Release 2.1). After a new layout you renew the record with
 ``make views``, ``make views-check`` and ``make views-check-fault``, and you
 replace the comparison table below with the output of ``make views-table``.
 
@@ -23,44 +23,44 @@ Views
      - Size (bytes)
    * - ``bfa.gds``
      - Merged layout of the final stage
-     - 165,577,658
+     - 161,109,724
    * - ``bfa.lef``
      - Abstract: die, pins, obstructions
-     - 67,703
+     - 66,931
    * - ``bfa.v``
      - Final netlist
-     - 34,145,953
+     - 33,135,537
    * - ``bfa_logic.v``
      - Final netlist without the 20 tap, filler and decap masters
-     - 29,627,831
+     - 29,713,177
    * - ``bfa.spef``
      - Parasitics of the final layout, one extraction for every corner
-     - 141,576,507
+     - 140,374,193
    * - ``bfa_func.sdc``
      - Functional constraints at the block's ports
-     - 4,246
+     - 4,232
    * - ``bfa_shift.sdc``
      - Scan shift constraints at the block's ports
-     - 4,052
+     - 4,038
    * - ``bfa_slow.lib``
      - Timing model, SS, functional mode
-     - 1,166,831
+     - 1,176,180
    * - ``bfa_typical.lib``
      - Timing model, TT, functional mode
-     - 1,187,420
+     - 1,130,754
    * - ``bfa_fast.lib``
      - Timing model, FF, functional mode
-     - 1,145,708
+     - 1,126,928
 
 The 16 SRAM instances are empty cells (``fakeram_256x128``) in the GDS,
 because the platform provides the SRAM as an abstract and a timing view only.
 Their layout must be merged at the chip.
 
-The abstract is 343.764 x 173.880 um. Each of the 427 signal pins lies on the
+The abstract is 330.000 x 165.000 um. Each of the 427 signal pins lies on the
 die edge on the layer of the layout's own pin (M4 or M5), and the two supply
 pins are the M9 straps. M1 to M7 carry the block's routing across the whole
 die, so each of them is obstructed by one rectangle over the die. M8 is
-obstructed only where its 16 straps lie, which leaves the chip's router the
+obstructed only where its 15 straps lie, which leaves the chip's router the
 M8 tracks between them. The abstract writer also lists the threshold-voltage
 implant layers (LVTN, LVTP, SLVTN, SLVTP) under the obstructions. They carry
 no routing.
@@ -80,13 +80,14 @@ pins.
    * - Clock
      - Reference pin of the port budgets
    * - ``core_clk``
-     - ``g_engine[0].u_engine.g_lane[2].u_lane.g_product[3].u_multiply.part_q[0][7]$_DFF_P_/CLK``
+     - ``g_engine[1].u_engine.g_lane[0].u_lane.g_r[3].value_q[5]$_DFF_P_/CLK``
    * - ``cfg_clk``
-     - ``u_cfg.rdata_q[1]$_DFFE_PP_/CLK``
+     - ``u_cfg.norm_floor_q[5]$_DFFE_PP_/CLK``
 
-The block's own files choose the register again in each session, which
-moved the port slack of the same layout by up to 3.7 ps between two timings
-(Runs, section Release 2.0).
+These were chosen with all three corners loaded. The block's own files choose
+the register again in each session, with one corner loaded at sign-off, which
+moved the port slack of the 2.0 layout by up to 3.7 ps between two timings
+(Runs, section Release 2.1).
 
 Each Liberty view is written in a session of its own with only its corner's
 Liberty loaded, from the functional constraints without
@@ -94,8 +95,8 @@ Liberty loaded, from the functional constraints without
 by 10% as in the block's constraints, stands in at every corner, so a model
 arc through an SRAM is an estimate. The model's arcs count from the clock
 pin and contain the block's own clock tree, whose insertion delay the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give (134.2 ps and
-295.2 ps for a rising ``core_clk`` at zero slew in ``bfa_slow.lib``). When
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give (130.0 ps and
+295.0 ps for a rising ``core_clk`` at zero slew in ``bfa_slow.lib``). When
 you time the model, propagate its clocks from the clock port. With an ideal
 clock the timer takes the insertion delay off every clock-to-output arc. The
 setup and hold tables carry the functional mode's 5% derate, while the
@@ -113,25 +114,21 @@ functional clocks, the 4 fF output load and the cell delay derate. Every
 reader ends on a PASS line, and a warning raised by a view fails the check.
 From the logs of the record run::
 
-   Views: die 343.764 x 173.880 um in the abstract, 343.764 x 173.880 um in the DEF
+   Views: die 330.000 x 165.000 um in the abstract, 330.000 x 165.000 um in the DEF
    Views: 429 pins in the abstract (427 signal, 2 supply), 429 in the DEF
-   Views: obstructions LVTN 1, LVTP 1, SLVTN 1, SLVTP 1, M1 1, M2 1, M3 1, M4 1, M5 1, M6 1, M7 1, M8 16
-   Views: func, 1127 drivers without parasitics, 0 of them with loads
+   Views: obstructions LVTN 1, LVTP 1, SLVTN 1, SLVTP 1, M1 1, M2 1, M3 1, M4 1, M5 1, M6 1, M7 1, M8 15
+   Views: func, 1337 drivers without parasitics, 0 of them with loads
    Views: func, 0 unconstrained endpoints
-   Views: func, typical worst setup slack 90.8 ps at u_parser.pin_data_q[49]$_DFF_P_/D
-   Views: func, typical worst hold slack 14.6 ps at g_engine[0].u_engine.out_q[89]$_DFF_P_/SI
+   Views: func, typical worst setup slack 95.8 ps at u_parser.pin_data_q[38]$_DFF_P_/D
+   Views: func, typical worst hold slack 14.5 ps at g_engine[0].u_engine.out_q[135]$_DFF_P_/SI
    Views: slow Liberty has all 427 port bits of the netlist
-   Compare: PASS, largest difference 0.62 ps (st_tvalid output_max, slow), limit 2.0 ps
+   Compare: PASS, largest difference 0.43 ps (axil_rvalid output_max, typical), limit 2.0 ps
 
-The comparison prints its verdict on the terminal, which the record run did
-not keep. The last line was printed again by ``scripts/compare_views.tcl``
-from the port timing files of the record run, with the same 2.0 ps limit.
-
-The 1,127 drivers without parasitics drive nothing, and the extraction writes
-no net for them. ``report_parasitic_annotation`` on these views lists them as
-845 outputs of the spare cells, 192 SRAM read-data bits that nothing reads
-(``rd_out[116]`` to ``rd_out[127]`` of each SRAM) and 90 unused full-adder
-outputs. The slack lines are the typical corner only and show that the
+The 1,337 drivers without parasitics drive nothing, and the extraction writes
+no net for them. In release 2.0 ``report_parasitic_annotation`` listed its
+1,127 as 845 outputs of the spare cells, 192 SRAM read-data bits that nothing
+reads (``rd_out[116]`` to ``rd_out[127]`` of each SRAM) and 90 unused
+full-adder outputs; the 1,337 of release 2.1 were not split again. The slack lines are the typical corner only and show that the
 constraint views time the netlist. They are no sign-off figure. The read-back
 marks a worst path that runs through an SRAM, and neither of these does.
 
@@ -147,24 +144,31 @@ D pins only.
    * - Read-back figure
      - Release 1.0 (bfa7)
      - Release 2.0 (bfa24)
+     - Release 2.1 (b21e)
    * - Drivers without parasitics
      - 365
      - 1,127
+     - 1,337
    * - Functional worst setup slack, typical (ps)
      - 121.0
      - 90.8
+     - 95.8
    * - Functional worst hold slack, typical (ps)
      - 14.9
      - 14.6
+     - 14.5
    * - Clock gates in shift
      - 250
+     - 331
      - 331
    * - Shift endpoints untimed behind the clock gates
      - 31,956
      - 41,398
+     - 41,397
    * - Largest difference of Liberty and block (ps)
      - 0.62 (``fb_tready``)
      - 0.62 (``st_tvalid``)
+     - 0.43 (``axil_rvalid``)
 
 ``make views-check-fault`` gives the check four broken inputs, and each must
 fail. In the record run each of them failed with these lines of the logs in
@@ -182,7 +186,7 @@ fail. In the record run each of them failed with these lines of the logs in
    * - Typical Liberty without the port ``fb_tvalid``
      - "lacks 1 of 427 port bits: fb_tvalid"
    * - Slow model 10 ps slower at ``st_tvalid`` than the block
-     - "Compare: FAIL, largest difference 10.62 ps (st_tvalid output_max,
+     - "Compare: FAIL, largest difference 10.25 ps (st_tvalid output_max,
        slow), limit 2.0 ps"
    * - Shift constraint view without the output delays of ``scan_out[0]`` to
        ``scan_out[14]``
@@ -198,14 +202,15 @@ pin, and the Liberty read-back writes the same figures of the model. The check
 fails where the two differ by more than 2.0 ps.
 
 With propagated clocks and the mode's derate on the model, the remainder is
-at most 0.62 ps and fits the load. The tables are indexed at the port's own
-pin capacitance (0.40 fF for ``st_tvalid``) and at fixed loads above it, and
-the 4.40 fF of the pin and the 4 fF ``set_load`` is interpolated linearly
-between two of them, while the block's delay calculation takes the load
-exactly. The late falling arc of ``st_tvalid`` in ``bfa_slow.lib`` reads
-479.56 ps at 0.40 fF and 490.86 ps at 5.76 fF for a clock of zero slew. That
-gives 488.0 ps at 4.40 fF and 512.4 ps with the 1.05 late derate, the model's
-figure in the table, against 511.8 ps of the block. The comparison marks a
+at most 0.43 ps in release 2.1 (0.62 ps in 2.0) and fits the load. The
+tables are indexed at the port's own pin capacitance (0.40 fF for
+``st_tvalid``) and at fixed loads above it, and the 4.40 fF of the pin and
+the 4 fF ``set_load`` is interpolated linearly between two of them, while the
+block's delay calculation takes the load exactly. In the 2.0 views the late
+falling arc of ``st_tvalid`` in ``bfa_slow.lib`` read 479.56 ps at 0.40 fF
+and 490.86 ps at 5.76 fF for a clock of zero slew. That gave 488.0 ps at
+4.40 fF and 512.4 ps with the 1.05 late derate, the model's figure of 2.0,
+against 511.8 ps of the block. The comparison marks a
 figure whose path runs through an SRAM as an estimate, because the SRAM has a
 typical view only. No figure of the table does.
 
@@ -239,184 +244,184 @@ delay derate on the model.
      - Largest difference
    * - ``fb_tvalid``
      - Setup
-     - -115.6
-     - -115.6
-     - -98.2
-     - -98.2
-     - -86.9
-     - -86.9
+     - -116.4
+     - -116.4
+     - -90.7
+     - -90.7
+     - -74.5
+     - -74.5
      - 0.0
    * - ``fb_tvalid``
      - Hold
-     - 203.0
-     - 203.0
-     - 162.1
-     - 162.1
-     - 138.4
-     - 138.4
+     - 200.8
+     - 200.8
+     - 150.3
+     - 150.3
+     - 123.1
+     - 123.1
      - 0.0
    * - ``fb_tdata[0]``
      - Setup
-     - -123.0
-     - -123.0
-     - -101.2
-     - -101.2
-     - -88.0
-     - -88.0
+     - -132.3
+     - -132.3
+     - -103.0
+     - -103.0
+     - -83.9
+     - -83.9
      - 0.0
    * - ``fb_tdata[0]``
      - Hold
-     - 202.8
-     - 202.8
-     - 161.1
-     - 161.1
-     - 137.2
-     - 137.2
+     - 212.8
+     - 212.8
+     - 155.9
+     - 155.9
+     - 127.9
+     - 127.9
      - 0.0
    * - ``fb_tready``
      - Clock to output, max
-     - 461.7
-     - 461.1
-     - 353.5
-     - 353.2
-     - 294.2
-     - 293.9
-     - 0.6
+     - 448.1
+     - 448.1
+     - 335.8
+     - 335.6
+     - 273.1
+     - 273.0
+     - 0.2
    * - ``fb_tready``
      - Clock to output, min
-     - 345.6
-     - 345.8
-     - 262.2
-     - 262.3
-     - 215.8
-     - 216.0
-     - 0.2
+     - 361.4
+     - 361.7
+     - 265.7
+     - 265.8
+     - 212.2
+     - 212.2
+     - 0.3
    * - ``st_tvalid``
      - Clock to output, max
-     - 512.4
-     - 511.8
-     - 385.1
-     - 384.6
-     - 313.7
-     - 313.4
-     - 0.6
-   * - ``st_tvalid``
-     - Clock to output, min
+     - 482.1
+     - 481.9
      - 360.7
+     - 360.4
+     - 292.7
+     - 292.3
+     - 0.4
+   * - ``st_tvalid``
+     - Clock to output, min
+     - 369.1
+     - 369.2
+     - 270.6
+     - 270.6
+     - 214.3
+     - 214.4
+     - 0.1
+   * - ``st_tdata[0]``
+     - Clock to output, max
+     - 404.9
+     - 404.7
+     - 295.2
+     - 295.0
+     - 233.5
+     - 233.3
+     - 0.3
+   * - ``st_tdata[0]``
+     - Clock to output, min
+     - 341.8
+     - 341.8
+     - 250.8
+     - 250.9
+     - 198.9
+     - 198.9
+     - 0.1
+   * - ``st_tready``
+     - Setup
+     - 4.9
+     - 4.9
+     - -5.5
+     - -5.5
+     - -8.8
+     - -8.8
+     - 0.0
+   * - ``st_tready``
+     - Hold
+     - 177.9
+     - 177.9
+     - 136.3
+     - 136.3
+     - 112.6
+     - 112.6
+     - 0.0
+   * - ``axil_awvalid``
+     - Setup
+     - -76.7
+     - -76.7
+     - -60.8
+     - -60.9
+     - -50.0
+     - -50.0
+     - 0.1
+   * - ``axil_awvalid``
+     - Hold
+     - 226.1
+     - 226.1
+     - 168.2
+     - 168.2
+     - 135.7
+     - 135.7
+     - 0.0
+   * - ``axil_rvalid``
+     - Clock to output, max
+     - 500.5
+     - 500.5
+     - 361.2
      - 360.8
-     - 270.4
-     - 270.5
-     - 219.7
-     - 219.8
-     - 0.1
-   * - ``st_tdata[0]``
-     - Clock to output, max
-     - 417.8
-     - 417.2
-     - 311.3
-     - 310.9
-     - 251.6
-     - 251.2
-     - 0.6
-   * - ``st_tdata[0]``
-     - Clock to output, min
-     - 352.1
-     - 352.2
-     - 264.3
-     - 264.5
-     - 214.9
-     - 215.0
-     - 0.2
-   * - ``st_tready``
-     - Setup
-     - 16.2
-     - 16.2
-     - -0.0
-     - -0.0
-     - -7.4
-     - -7.4
-     - 0.0
-   * - ``st_tready``
-     - Hold
-     - 172.0
-     - 172.0
-     - 135.8
-     - 135.8
-     - 119.4
-     - 119.4
-     - 0.0
-   * - ``axil_awvalid``
-     - Setup
-     - -98.1
-     - -98.1
-     - -75.4
-     - -75.4
-     - -60.3
-     - -60.3
-     - 0.0
-   * - ``axil_awvalid``
-     - Hold
-     - 241.8
-     - 241.8
-     - 179.5
-     - 179.5
-     - 141.7
-     - 141.7
-     - 0.0
-   * - ``axil_rvalid``
-     - Clock to output, max
-     - 507.1
-     - 506.9
-     - 370.6
-     - 370.3
-     - 291.6
-     - 291.6
-     - 0.3
+     - 279.6
+     - 279.4
+     - 0.4
    * - ``axil_rvalid``
      - Clock to output, min
-     - 406.2
-     - 406.4
-     - 295.3
-     - 295.6
-     - 231.9
-     - 232.1
-     - 0.2
-   * - ``axil_rdata[0]``
-     - Clock to output, max
-     - 488.2
-     - 488.2
-     - 351.2
-     - 350.9
-     - 271.9
-     - 271.9
+     - 384.3
+     - 384.4
+     - 281.9
+     - 282.1
+     - 222.7
+     - 222.8
      - 0.3
    * - ``axil_rdata[0]``
-     - Clock to output, min
-     - 418.2
-     - 418.5
-     - 304.2
-     - 304.5
-     - 237.7
-     - 237.9
-     - 0.3
-   * - ``irq``
      - Clock to output, max
-     - 492.8
-     - 492.9
-     - 358.7
-     - 358.1
-     - 280.4
-     - 280.4
-     - 0.6
-   * - ``irq``
-     - Clock to output, min
-     - 395.9
-     - 396.0
-     - 287.2
-     - 287.2
-     - 222.9
-     - 223.0
+     - 434.8
+     - 434.8
+     - 315.1
+     - 315.0
+     - 247.8
+     - 247.7
      - 0.1
+   * - ``axil_rdata[0]``
+     - Clock to output, min
+     - 370.2
+     - 370.4
+     - 271.8
+     - 272.0
+     - 214.3
+     - 214.5
+     - 0.2
+   * - ``irq``
+     - Clock to output, max
+     - 470.3
+     - 470.1
+     - 344.7
+     - 344.3
+     - 272.2
+     - 272.1
+     - 0.3
+   * - ``irq``
+     - Clock to output, min
+     - 401.4
+     - 401.7
+     - 291.2
+     - 291.3
+     - 226.9
+     - 226.9
+     - 0.3
 
 Shift constraints
 -----------------
@@ -430,22 +435,22 @@ what it could not time, and it fails on any other untimed endpoint that has
 an arrival, because that one lacks a constraint. Every input except the two
 resets must have an input delay. From the log of the record run::
 
-   Views: shift, 41398 unconstrained endpoints
+   Views: shift, 41397 unconstrained endpoints
    Views: shift, 331 clock gates with 23473 registers and gates behind them
-   Views: shift, untimed: 39002 endpoints on gated registers
+   Views: shift, untimed: 38977 endpoints on gated registers
    Views: shift, untimed: 188 port endpoints off the gated registers
-   Views: shift, untimed: 224 register endpoints off the gated registers
+   Views: shift, untimed: 248 register endpoints off the gated registers
    Views: shift, untimed: 1984 SRAM endpoints off the gated registers
-   Views: shift, none of the 2396 untimed endpoints off the gated registers has an arrival
-   Views: shift, typical worst setup slack 635.6 ps at u_core_reset_sync.sync_q[0]$_DFF_P_/D
-   Views: shift, typical worst hold slack 16.8 ps at g_engine[1].u_engine.side_user_q[0]$_DFF_P_/SI
+   Views: shift, none of the 2420 untimed endpoints off the gated registers has an arrival
+   Views: shift, typical worst setup slack 638.2 ps at u_cfg_reset_sync.sync_q[0]$_DFF_P_/D
+   Views: shift, typical worst hold slack 17.6 ps at g_engine[0].u_engine.side_bus_q[3]$_DFF_P_/SI
 
-Because every input but the two resets has a delay, the 2,396 untimed
+Because every input but the two resets has a delay, the 2,420 untimed
 endpoints without an arrival are fed only from gated registers or from
 constants (a tied SRAM write-data bit, for example). The 188 port endpoints
 among them are outputs: ``axil_rdata``, ``st_tdata``, ``st_tuser``,
 ``st_tlast`` and ``scan_out[1]`` to ``scan_out[15]``, as
-``check_setup -unconstrained_endpoints`` lists them on these views. The scan
+``check_setup -unconstrained_endpoints`` listed them on the views of 2.0. The scan
 chain links through the gated registers are therefore not timed in shift by
 this read-back, and a chip team that times the shift view with the open timer
 meets the same limit.
@@ -453,13 +458,15 @@ meets the same limit.
 Run
 ---
 
-In the record run of release 2.0, ``make signoff`` ran ``make views``,
+In the record run of release 2.1, ``make signoff`` ran ``make views``,
 ``make views-check`` and ``make views-check-fault`` at four threads beside
 the sign-off command. The views and the files of their read-back and fault
-target are dated 23:24 to 23:27, within the run's 23:07 to 00:03. The shift
+target are dated 04:08 to 04:11, within the run's 03:48 to 04:38. The
 read-back ended on::
 
-   Views: shift netlist and parasitics PASS, constraints read with 41398 endpoints untimed behind the clock gates
+   Views: shift netlist and parasitics PASS, constraints read with 41397 endpoints untimed behind the clock gates
+   Compare: PASS, largest difference 0.43 ps (axil_rvalid output_max, typical), limit 2.0 ps
+   views-check: PASS, with 41397 shift endpoints untimed behind the clock gates
 
 and each of the four broken inputs of the fault target failed as it must.
 The first record of this file, on the layout "M7 straps, fixed RTL", took
@@ -477,8 +484,6 @@ ports of the table only, in the functional mode, at the 4 fF load and with
 a clock of zero slew at the port. No Liberty is written for the shift mode.
 The netlist and constraint read-back runs at the typical corner only. In
 shift the registers behind the clock gates stay untimed, as above. The
-terminal lines of the record run (the ``Compare:`` verdict and the closing
-``views-check:`` line) were not kept. The split of the drivers without
-parasitics and the list of the untimed shift ports come from a separate
-reading of the same views with the typical Liberty, not from the logs of the
-record run.
+split of the drivers without parasitics and the list of the untimed shift
+ports come from a separate reading of the 2.0 views with the typical
+Liberty, and were not taken again for 2.1.
