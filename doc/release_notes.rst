@@ -1,6 +1,152 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0, the 1.5 GHz grade, in the chip's slot of 330.0
+by 165.0 um, 5,324 um2 less than the outline of releases 1.0 to 2.0. The
+function at the ports, the register map and ``ID`` (version 2), the RTL, the
+clocks and the budgets are those of release 2.0. Every layer from the
+floorplan on is built again. It is layout run b21e (Runs, section Release
+2.1), and its figures were recorded by ``make signoff SIGNOFF_FLAGS=--record``
+(SIGNOFF PASS, 28 passed) in a437a71. ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of a437a71 with an empty build
+folder rebuilt the layout byte for byte and gave SIGNOFF PASS (29 passed), and
+every own check passed with its fault target (Sign-off runs, section Release
+2.1).
+
+What changed
+~~~~~~~~~~~~
+
+- Outline: the die is 330.0 x 165.0 um, exactly 2:1, and the locked limits
+  hold it (at most 54,450 um2). The floorplan step derives the core from the
+  die: 6,031 sites between 2.16 um margins and 596 rows, the largest count
+  that keeps the flipped macros' M4 pins on their tracks, with a north margin
+  of 1.92 um. It stops on a frozen row count that breaks that rule. The same
+  netlist fills the core to 73.1% at the floorplan, against 66.6% in 2.0.
+- Pins: the west and east pins are placed from a written order, each
+  interface together, each bus from bit 0 upward and each channel's
+  handshakes beside its payload, spread over the logic band on whole M4
+  tracks (Integration notes, section Pins). In 2.0 the pin placer chose the
+  order within a packed block.
+- Placement: the region guides are sized at the band's density at the end of
+  the flow (67.2%) instead of 60%, and the placement density target is 0.76.
+  At global route the first 2.1 trial overflowed on 241 edges by 267 tracks
+  (2.0: 409 edges, 424 tracks), none short of tracks.
+- Clock trees: the tree stage aims the SRAM clock lead at 90 ps on estimated
+  wires, so that the routed lead stays near that of 2.0 (65.6 ps at FF,
+  2.0: 70.4 ps) with one delay buffer at the register root. The feedback
+  input registers now sit on leaves at the register mean at both corners,
+  which leaves one hold cell on each bit instead of three.
+- Checks: the floorplan check holds the die and its 2:1, the track rule, the
+  pin order against the written list and utilization of 72 to 80%, each with
+  a fault target, and ``make floorplan-rows-fault`` shows the floorplan step
+  stopping on 595 rows. ``make path-classes`` counts the port budgets from
+  sign-off's reference registers, so its port classes equal sign-off's. The
+  accumulator comparison requires both modes to agree.
+- The RTL, the testbench and the test cases are those of 2.0.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 20 24
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+     - Source of 2.1
+   * - Die
+     - 343.764 x 173.880 um
+     - 330.0 x 165.0 um
+     - release run
+   * - Utilization, floorplan and final
+     - 66.6%, 69.7%
+     - 73.1%, 76.9%
+     - floorplan step, release run
+   * - Setup slack at SS, functional mode
+     - +20.2 ps
+     - +31.1 ps
+     - release run
+   * - Hold slack at FF, both modes
+     - +9.3 ps
+     - +9.2 ps
+     - release run
+   * - Power on the workload
+     - 88.7 mW
+     - 90.2 mW, SRAMs estimated
+     - release run
+   * - Static IR drop, VDD and VSS
+     - 1.00%, 1.03%
+     - 1.03%, 1.05%
+     - release run
+   * - ``core_clk`` insertion delay at SS (mean), skew; crossing
+     - 297.9 ps, 32.1 ps; 17.6 ps
+     - 298.8 ps, 25.9 ps; 13.1 ps
+     - clock report
+   * - SRAM clock lead at FF
+     - 70.4 ps
+     - 65.6 ps
+     - clock report
+   * - Lane accumulators, setup at SS and hold at FF
+     - +47.9 ps, +13.6 ps
+     - +85.4 ps, +12.0 ps
+     - accumulator report on the sign-off parasitics
+   * - Norm sum loops ``norm_q``, setup at SS and hold at FF
+     - +34.9 ps, +12.5 ps
+     - +79.2 ps, +14.4 ps
+     - accumulator report on the sign-off parasitics
+   * - Hold-repair cells
+     - 3,019
+     - 2,791
+     - flow
+   * - Synthesized and placed cells
+     - 82,763, 96,566
+     - 82,763, 97,241
+     - release run
+   * - Wire length
+     - 885,965 um
+     - 857,581 um
+     - release run
+   * - SLVT share
+     - 16.7%
+     - 24.4%
+     - SLVT check
+   * - Coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+     - release run
+   * - Mutants, all and control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20 (99 and 102 proved to change no output)
+     - release run
+
+Known limits
+~~~~~~~~~~~~
+
+- The two targets of release 1.1 on the clock tree's insertion delay and the
+  hold-repair cells stay open with the figures of 2.1.
+- The feedback inputs are again the closest paths at sign-off (+31.1 ps at
+  ``pin_data_q``), with one hold cell each behind the port buffer. A clock
+  ahead of the mean would remove the cell, but the sign-off command holds
+  registers on port paths within 5% of the period of the mean.
+- The SLVT share rose from 16.7% to 24.4% in the denser band, within the
+  35% limit.
+- The power figure rests on the SRAMs' typical-only model and the limits'
+  2.5 mW for each SRAM, and leaves glitch power out.
+- The limits of release 1.1 on the shift mode, the SRAM view, the shift
+  read-back of the views and the DRC sample hold unchanged.
+
+Rebuilding release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 stays the 1.5 GHz grade in the outline of 1.0 to 2.0. Check out
+7f3991d, the commit of its release run, and run ``make final``: it rebuilds
+layout bfa24 from the RTL, and ``make signoff`` signs it off against the
+limits of that commit.
+
 Release 2.0
 -----------
 

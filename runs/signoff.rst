@@ -5,6 +5,97 @@ The whole runs are ``signoff run signoff/bfa.toml``, in the ``func`` and
 ``shift`` modes at every corner that the limits name, on the final DEF, GDS
 and netlist of ``make final``.
 
+Release 2.1
+-----------
+
+Release 2.1 is layout run b21e (Runs, section Release 2.1): the 2.0 RTL,
+clocks and budgets in the die of 330.0 x 165.0 um. The record run was
+``make signoff SIGNOFF_FLAGS=--record`` in the working tree of the release's
+content (03:48 to 04:38, the sign-off command at ``-j 6`` beside the own
+checks at four threads), and its ``runs/signoff.csv`` was committed in
+a437a71. Every own check passed, every fault target failed its broken input,
+and the accumulator and norm sum report agreed with the sign-off timing in
+both modes, every figure within 0.001 ps. Verdict::
+
+   SIGNOFF PASS bfa: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1, record run
+   * - die_width_um, die_height_um, die_area_um2
+     - 343.764, 173.880, 59,773.7
+     - 330.000, 165.000, 54,450.0
+   * - core_area_um2, utilisation_pct, cell_area_um2
+     - 57,556.1, 69.7, 17,535
+     - 52,407.5, 76.9, 17,725
+   * - setup_slack_ns (SS, functional; shift)
+     - +0.0202; +0.6217
+     - +0.0311; +0.6247
+   * - hold_slack_ns (FF, both modes)
+     - +0.0093
+     - +0.0092
+   * - power_mw (clock, SRAMs with the limits' 2.5 mW each, leakage)
+     - 88.7 (11.8, 43.0, 2.36)
+     - 90.2 (12.2, 43.0, 2.44)
+   * - ir_drop_pct, VDD and VSS
+     - 1.00 (7.00 mV) and 1.03 (7.24 mV)
+     - 1.03 (7.20 mV) and 1.05 (7.34 mV)
+   * - placed_cells, registers
+     - 96,566, 26,782
+     - 97,241, 26,782
+   * - synth_cells (of the RTL)
+     - 82,763
+     - 82,763
+   * - wire_length_um, vias
+     - 885,965, 1,060,607
+     - 857,581, 1,046,061
+   * - drc_violations, router_violations
+     - 0, 0
+     - 0, 0
+   * - lines_percent, branches_percent
+     - 100, 100
+     - 100, 100
+   * - mutants_percent, control_mutants_percent
+     - 100 (30 of 30), 90 (18 of 20)
+     - 100 (30 of 30), 90 (18 of 20)
+   * - clock_arrival core_clk, cfg_clk at SS (ns)
+     - 0.3045, 0.3015
+     - 0.3013, 0.2937
+   * - clock_skew_ns, port_skew_ns, clock_slew_ps
+     - 0.0308, 0.0071, 39.0
+     - 0.0260, 0.0115, 35.2
+
+The drc check ran the deck on 113 of the die's 561 windows, and 73,202
+markers lay in the 14 rules that stock blocks break too. The mutant draw left
+the control survivors 99 and 102, both proved to change no output. The rtl
+check left 2,020 of 82,771 compare points, the multipliers' partial
+products, to 20,000 random cycles; ``make equiv`` proved the routed netlist
+equal to the RTL.
+
+The release run was ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
+of a437a71 with an empty build folder (04:42 to 05:44, the sign-off command
+at ``-j 6`` beside the own checks at four threads). It synthesized the RTL
+and built the layout again, and its ``6_final.def`` equals that of the record
+run byte for byte. Every own check passed, every fault target failed its
+broken input (27 of them), and the accumulator and norm sum report agreed
+with the sign-off timing in both modes, every figure within 0.001 ps. From
+the end of its log::
+
+   PASS  drc          3 of 3 items passed, 2973 s
+   PASS  mutants      2 of 2 items passed, 3148 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bfa: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+   signoff: the sign-off command and every own check passed
+
+Its figures equal those of the record run (the record check), and its
+mutant draw left the same control survivors, 99 and 102.
+
 Release 2.0
 -----------
 
