@@ -80,8 +80,8 @@ The release run was ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
 of a437a71 with an empty build folder (04:42 to 05:44, the sign-off command
 at ``-j 6`` beside the own checks at four threads). It synthesized the RTL
 and built the layout again, and its ``6_final.def`` equals that of the record
-run byte for byte. Every own check passed, every fault target failed its
-broken input (27 of them), and the accumulator and norm sum report agreed
+run byte for byte. Every own check passed, each of the 20 fault targets
+failed its broken inputs, and the accumulator and norm sum report agreed
 with the sign-off timing in both modes, every figure within 0.001 ps. From
 the end of its log::
 
