@@ -68,7 +68,7 @@ the layout again, and the own checks and reports that the row names, run by
 
 ## Using it
 
-    .ci/run                         # the project's test, as CI runs it (22 steps, 15 minutes, commit df23f45)
+    .ci/run                         # the project's test, as CI runs it (22 steps, 13 minutes, commit 98010e1)
     make final                      # the layout from the RTL to GDS (about 5 minutes at eight threads)
     make signoff                    # sign-off command beside every own check, its fault target,
                                     # the clock and accumulator reports and the views
