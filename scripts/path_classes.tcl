@@ -15,9 +15,10 @@ read_def $::env(DEF_FILE)
 set ::clock_tree_built 1
 
 # Count the port budgets from sign-off's reference registers
-# The sign-off helper picks the register nearest the mean clock arrival again in every session,
-# and picks another one here unless it is named. With REFERENCE_SDC, the constraints take the
-# reference pin that sign-off's own constraints of this corner name for each clock.
+# The sign-off procedure at_mean_arrival picks the register nearest the mean clock arrival again
+# in every session, and picks another one here unless it is named. With REFERENCE_SDC, the
+# constraints take the reference pin that sign-off's own constraints of this corner name for
+# each clock.
 set sdc_file $::env(SDC_FILE)
 set reference_text "picked in this session"
 if {[info exists ::env(REFERENCE_SDC)] && $::env(REFERENCE_SDC) ne ""} {
