@@ -17,6 +17,11 @@ SYNTH = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SDC_DIR=/opt
 PNR_VERSION := $(shell laypnr --version)
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
+# Options of the place-and-route tool's own for the hold repairs, which the flow passes to
+# repair_timing -hold. Without -hold_missed_only, laypnr also pads endpoints that meet the hold
+# margin narrowly (RSZ-9495), which added about 1,650 of the 2,960 hold cells of release 2.1.
+export HOLD_REPAIR_OPTIONS := -hold_missed_only
+
 # Simulation and equivalence
 SIM = poppy sim
 EQUIV = eqcheck --config
