@@ -61,5 +61,10 @@ empty = sorted(cell.name for cell in masters if cell.name not in loaded)
 print(f"def2gds: {len(loaded)} cells copied, {len(empty)} left empty ({' '.join(empty)})")
 
 # Write the GDS
-layout.write(out_file)
+# Without time stamps, so that the same DEF gives the same bytes: by default the writer puts the
+# time of writing into the library and every structure header, and two writes of one layout then
+# differ only there.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 print(f"def2gds: wrote {out_file}")
