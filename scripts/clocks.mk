@@ -66,3 +66,22 @@ $(CLOCK_FAULT_DIR)/func_slow.rpt: $(CLOCK_FAULT_DEF)
 check-clocks-fault: $(CLOCK_FAULT_DIR)/func_slow.rpt
 	$(call expect_failure,check-clocks-fault,$(CLOCK_FAULT_DIR)/check.log,^CLOCKS FAIL: .*core_clk register skew,\
 	    $(call clock_summary,$(CLOCK_FAULT_DIR),$(CLOCK_FAULT_DEF),func,slow))
+
+# Stage delays of the core_clk register tree and the SRAM clock path, one corner a session
+# The routed layout is read with its extracted parasitics, one file for each corner
+# (STAGES_SPEF_DIR/SS.spef, TT.spef, FF.spef as sign-off writes them).
+STAGES_DEF ?= $(OUT)/6_final.def
+STAGES_SPEF_DIR ?= $(CLASS_SPEF_DIR)
+STAGES_DIR ?= $(REPORTS)
+.PHONY: clock-stages
+clock-stages:
+	@test -f $(STAGES_DEF) || { echo "clock-stages: $(STAGES_DEF) is missing" >&2; exit 1; }
+	@mkdir -p $(STAGES_DIR) $(LOGS)
+	for pair in slow:SS typical:TT fast:FF; do \
+	    corner=$${pair%:*}; name=$${pair#*:}; \
+	    test -f $(STAGES_SPEF_DIR)/$$name.spef || { echo "clock-stages: $(STAGES_SPEF_DIR)/$$name.spef is missing" >&2; exit 1; }; \
+	    DEF_FILE=$(STAGES_DEF) SPEF_FILE=$(STAGES_SPEF_DIR)/$$name.spef SDC_FILE=constraints/func.sdc CORNER=$$corner \
+	    REPORT=$(STAGES_DIR)/clock_stages_$$name.rpt $(OPENROAD) scripts/clock_stages.tcl > $(LOGS)/clock_stages_$$name.log 2>&1 & \
+	done; wait; \
+	for name in SS TT FF; do grep -q '^Register tree' $(STAGES_DIR)/clock_stages_$$name.rpt 2>/dev/null || \
+	    { echo "clock-stages: no report at $$name, see $(LOGS)/clock_stages_$$name.log" >&2; exit 1; }; done
