@@ -131,11 +131,11 @@ check-slack: timing
 
 # Clock trees
 CTS_VARS = $(LAYOUT_VARS) SRAM_MASTER CLOCK_MIN_LAYER CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS \
-    CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SLEW CTS_MAX_SKEW CTS_ROOT_DELAY_BUFFER CTS_ROOT_BALANCE \
-    CTS_GATE_CELL CTS_SMALL_GATE_CELL CTS_SMALL_GATE_SINKS CTS_GATE_BUFFER GATE_MAX_SINKS GATE_MAX_SPAN \
+    CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SLEW CTS_MAX_SKEW CTS_ROOT_DELAY_BUFFER SRAM_LEAD_BUFFERS CTS_ROOT_BALANCE \
+    CTS_GATE_CELL CTS_SMALL_GATE_CELL CTS_SMALL_GATE_SINKS CTS_GATE_BUFFER GATE_BRANCHES GATE_MAX_SINKS GATE_MAX_SPAN GATE_AT_SINKS \
     SRAM_GATE_CELL SRAM_ROOT_BUFFER \
-    SRAM_CLOCK_BUFFER SRAM_CLOCK_PARTS SRAM_CLOCK_WIDTH SRAM_CLOCK_SPACING SRAM_TRUNK_LAYERS \
-    SRAM_CLOCK_LEAD_MIN SRAM_CLOCK_LEAD_AIM SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_CELLS
+    SRAM_CLOCK_BUFFER SRAM_CLOCK_LEVELS SRAM_CLOCK_PARTS SRAM_CLOCK_WIDTH SRAM_CLOCK_SPACING SRAM_TRUNK_LAYERS \
+    SRAM_CLOCK_LEAD_MIN SRAM_CLOCK_LEAD_AIM SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_CELLS HOLD_REPAIR_OPTIONS
 CTS_INPUTS = $(OUT)/3_place.odb constraints/func.sdc flow/setup.tcl flow/cts.tcl flow/clock_taps.tcl \
     flow/clock_gates.tcl flow/scan.tcl
 cts: $(OUT)/4_cts.odb
@@ -176,11 +176,11 @@ $(OUT)/5_route.odb: $(STAMPS)/route.sum
 # ECO on the routed layout
 # The cfg_clk root is balanced again and the last setup and hold misses are repaired on extracted
 # wires.
-ECO_INPUTS = $(OUT)/5_route.odb constraints/func.sdc flow/setup.tcl flow/clock_taps.tcl flow/eco.tcl
+ECO_INPUTS = $(OUT)/5_route.odb constraints/func.sdc flow/setup.tcl flow/clock_taps.tcl flow/hold_trim.tcl flow/eco.tcl
 eco: $(OUT)/5_2_eco.odb
 
 $(STAMPS)/eco.sum: FORCE | $(OUT)/5_route.odb
-	$(call content_stamp,$(ECO_INPUTS),$(call settings_of,$(ROUTE_VARS) ROUTE_ITERATIONS FILL_CELLS RCX_RULES ECO_HOLD_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN))
+	$(call content_stamp,$(ECO_INPUTS),$(call settings_of,$(ROUTE_VARS) ROUTE_ITERATIONS FILL_CELLS RCX_RULES ECO_HOLD_SLACK_MARGIN ECO_SETUP_SLACK_MARGIN HOLD_TRIM_GUARD))
 
 $(OUT)/5_2_eco.odb: $(STAMPS)/eco.sum
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -332,7 +332,9 @@ bench-engine:
 # Layout picture
 PICTURE_DEF ?= $(OUT)/6_final.def
 PICTURE_HIDDEN_LAYERS ?= M1 M8 M9 V1 V7 V8
-picture: $(PICTURE_DEF)
+# It reads the layout that is there and never builds one.
+picture:
+	@test -f $(PICTURE_DEF) || { echo "picture: $(PICTURE_DEF) is missing" >&2; exit 1; }
 	@mkdir -p $(LOGS)
 	rm -f $(OUT)/bfa_layout.png
 	DEF_FILE=$(PICTURE_DEF) IMAGE=$(OUT)/bfa_layout.png IMAGE_RESOLUTION=0.23 QT_QPA_PLATFORM=offscreen \
@@ -340,9 +342,13 @@ picture: $(PICTURE_DEF)
 	$(OPENROAD) scripts/layout_picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
 # Hold-repair cells of the final layout by the pins that they feed
-hold-cells: $(OUT)/6_final.def
+# It reads the layout that is there and never builds one. The set is the cells named hold*, the
+# same set that the flow's stage logs count.
+HOLD_CELLS_DEF ?= $(OUT)/6_final.def
+hold-cells:
+	@test -f $(HOLD_CELLS_DEF) || { echo "hold-cells: $(HOLD_CELLS_DEF) is missing" >&2; exit 1; }
 	@mkdir -p $(LOGS) $(REPORTS)
-	DEF_FILE=$(OUT)/6_final.def REPORT=$(REPORTS)/6_final_hold_cells.rpt \
+	DEF_FILE=$(HOLD_CELLS_DEF) REPORT=$(REPORTS)/6_final_hold_cells.rpt \
 	$(OPENROAD) scripts/hold_cells.tcl 2>&1 | tee $(LOGS)/hold_cells.log
 
 # Whole sign-off and the project's own checks

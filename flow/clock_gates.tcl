@@ -28,9 +28,11 @@ proc sram_clock_gates {} {
 }
 
 # Build the branch below each register clock gate
-# A gate drives its registers itself up to GATE_MAX_SINKS within GATE_MAX_SPAN. A larger or
-# wider gate drives one level of buffers, each with a share of its registers split by place, and
-# moves to the middle of its registers. Left to the tree builder, such gates got two or three
+# With GATE_BRANCHES, a gate drives its registers itself up to GATE_MAX_SINKS within
+# GATE_MAX_SPAN, and a larger or wider gate drives one level of buffers, each with a share of its
+# registers split by place, and moves to the middle of its registers. Without it, every gate is
+# left to the tree builder, which grows the branch below it. With GATE_AT_SINKS, every gate that
+# drives its registers or the builder's branch moves to the middle of its registers. Left to the tree builder, such gates got two or three
 # levels below them, and the whole tree was balanced to them. The gates are sized here and not
 # in the RTL wrapper.
 proc build_gate_branches {} {
@@ -42,6 +44,7 @@ proc build_gate_branches {} {
     set buffer [$db findMaster $::env(CTS_GATE_BUFFER)]
     set branched 0
     set buffers 0
+    set moved 0
     set gates [register_clock_gates]
     foreach gate $gates {
         set sinks {}
@@ -51,9 +54,18 @@ proc build_gate_branches {} {
             lappend sinks [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
         }
         if {![llength $sinks]} continue
-        set groups [split_by_location $sinks $::env(GATE_MAX_SINKS) $::env(GATE_MAX_SPAN)]
+        if {$::env(GATE_BRANCHES)} {
+            set groups [split_by_location $sinks $::env(GATE_MAX_SINKS) $::env(GATE_MAX_SPAN)]
+        } else {
+            set groups [list $sinks]
+        }
         if {[llength $groups] < 2} {
             $gate swapMaster [expr {[llength $sinks] > $::env(CTS_SMALL_GATE_SINKS) ? $large_gate : $small_gate}]
+            if {$::env(GATE_AT_SINKS)} {
+                lassign [group_centre $sinks] x y
+                $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+                incr moved
+            }
             continue
         }
 
@@ -83,7 +95,7 @@ proc build_gate_branches {} {
         incr branched
     }
     global_connect
-    puts "Clock: $branched of [llength $gates] register clock gates drive $buffers branch buffers"
+    puts "Clock: $branched of [llength $gates] register clock gates drive $buffers branch buffers, $moved more moved to their registers' centre"
 }
 
 # Split located items into groups of at most size, each no wider than span

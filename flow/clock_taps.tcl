@@ -108,11 +108,13 @@ proc balance_clock_roots {early_clock late_clock master bound} {
 
 # Tap the SRAM clock gates ahead of the register tree
 # A small tree of its own, fed from the clock port: a root buffer in the middle of the macro row
-# and SRAM_CLOCK_PARTS buffers along it, each of which drives the clock pins of its share of the
-# gates. Each gate sits under the clock pin of its macro and drives that pin alone. These nets
+# and below it SRAM_CLOCK_LEVELS levels of buffers, each level splitting the row into
+# SRAM_CLOCK_PARTS shares, so that every gate has the same number of cells above it. The root and
+# the buffers may be inverters, as long as the gates see the port's rising edge. Each gate sits under the clock pin of its macro and drives that pin alone. These nets
 # cross most of the die, and their delay is mostly wire, so they are routed wide on the upper
 # clock layers.
 proc tap_sram_clocks {gates clock} {
+    check_sram_clock_polarity
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [$block getDefUnits]
@@ -149,20 +151,7 @@ proc tap_sram_clocks {gates clock} {
     $root_net setSigType CLOCK
     set mid_x [expr {([lindex $located 0 0] + [lindex $located end 0]) / 2.0}]
     add_clock_buffer sram_clk_root_buf $::env(SRAM_ROOT_BUFFER) $port_net $root_net $mid_x $band_y
-    set nets [list $root_net]
-    set count [llength $located]
-    set parts $::env(SRAM_CLOCK_PARTS)
-    for {set part 0} {$part < $parts} {incr part} {
-        set members [lrange $located [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
-        set part_net [odb::dbNet_create $block sram_clk_part_$part]
-        $part_net setSigType CLOCK
-        set part_x [expr {([lindex $members 0 0] + [lindex $members end 0]) / 2.0}]
-        add_clock_buffer sram_clk_part_buf_$part $::env(SRAM_CLOCK_BUFFER) $root_net $part_net $part_x $band_y
-        foreach entry $members {
-            [[lindex $entry 1] findITerm CLK] connect $part_net
-        }
-        lappend nets $part_net
-    }
+    set nets [concat [list $root_net] [sram_clock_level $root_net $located $::env(SRAM_CLOCK_LEVELS) sram_clk_part $band_y]]
     global_connect
 
     # Route them wide on the upper layers
@@ -171,22 +160,62 @@ proc tap_sram_clocks {gates clock} {
         assign_ndr -ndr sram_clock -net [$net getName]
     }
     set_net_routing -layers $::env(SRAM_TRUNK_LAYERS) [lmap net $nets { get_nets [$net getName] }]
-    puts "Clock: [llength $gates] SRAM clock gates tapped from $parts buffers"
+    puts "Clock: [llength $gates] SRAM clock gates tapped through $::env(SRAM_CLOCK_LEVELS) levels below the root"
+}
+
+# One level of the SRAM clock tree
+# The gates (entries {x gate}, sorted by x) are split into SRAM_CLOCK_PARTS shares, and each share
+# gets a buffer at its middle, driven from the net above; below the last level each buffer drives
+# its gates. Every gate thus sees the same number of cells above it. Returns the new nets.
+proc sram_clock_level {net entries levels name y} {
+    if {$levels == 0} {
+        foreach entry $entries {
+            [[lindex $entry 1] findITerm CLK] connect $net
+        }
+        return {}
+    }
+    set block [ord::get_db_block]
+    set parts $::env(SRAM_CLOCK_PARTS)
+    set count [llength $entries]
+    set nets {}
+    for {set part 0} {$part < $parts} {incr part} {
+        set members [lrange $entries [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+        set part_net [odb::dbNet_create $block ${name}_$part]
+        $part_net setSigType CLOCK
+        set part_x [expr {([lindex $members 0 0] + [lindex $members end 0]) / 2.0}]
+        add_clock_buffer ${name}_${part}_buf $::env(SRAM_CLOCK_BUFFER) $net $part_net $part_x $y
+        lappend nets $part_net {*}[sram_clock_level $part_net $members [expr {$levels - 1}] ${name}_$part $y]
+    }
+    return $nets
+}
+
+# Inverting cells on the way from the port to the SRAM clock gates
+# The gates need the rising edge of the port, so the count must be even.
+proc check_sram_clock_polarity {} {
+    set inverting 0
+    foreach master [list $::env(SRAM_ROOT_BUFFER) {*}[lrepeat $::env(SRAM_CLOCK_LEVELS) $::env(SRAM_CLOCK_BUFFER)]] {
+        if {[string match INV* $master]} { incr inverting }
+    }
+    if {$inverting % 2} {
+        error "Clock: the SRAM clock path would have $inverting inverters, so the gates would see the falling edge"
+    }
 }
 
 # Delay the register trees to keep the SRAM clock lead
 # The SRAM taps and the register trees both start at the clock port. While the smallest lead at
 # the fast corner is below the minimum, one more buffer goes in series between the port and every
-# register tree root, and the SRAM root stays on the port.
-proc hold_sram_lead {clock master minimum} {
+# register tree root, and the SRAM root stays on the port. Each buffer takes the first of the
+# masters, in the order listed, that brings the lead to the minimum, or the last one if none does.
+proc hold_sram_lead {clock masters minimum} {
     set block [ord::get_db_block]
+    set db [ord::get_db]
     set port_net [[$block findBTerm $clock] getNet]
     set dbu [$block getDefUnits]
     set port_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
     set count 0
+    estimate_parasitics -placement
+    set lead [sram_clock_lead $clock fast]
     while {1} {
-        estimate_parasitics -placement
-        set lead [sram_clock_lead $clock fast]
         puts [format "Clock: smallest SRAM clock lead at the fast corner %.1f ps" $lead]
         if {$lead >= $minimum || $count >= 12} break
         set loads {}
@@ -202,7 +231,14 @@ proc hold_sram_lead {clock master minimum} {
         }
         set x [expr {[$port_box xMax] / double($dbu) + 1.0 + 1.2 * $count}]
         set y [expr {[$port_box yMax] / double($dbu) + 3.0}]
-        add_clock_buffer ${clock}_register_delay_buf_$count $master $port_net $next_net $x $y
+        set buffer [add_clock_buffer ${clock}_register_delay_buf_$count [lindex $masters 0] $port_net $next_net $x $y]
+        foreach master $masters {
+            $buffer swapMaster [$db findMaster $master]
+            estimate_parasitics -placement
+            set lead [sram_clock_lead $clock fast]
+            puts [format "Clock: with %s the lead would be %.1f ps" $master $lead]
+            if {$lead >= $minimum} break
+        }
         incr count
     }
     global_connect

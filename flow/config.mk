@@ -86,41 +86,58 @@ export PLACE_SETUP_SLACK_MARGIN := 0
 export PLACE_SETUP_SLACK_MIN := -37
 
 # Clock trees
+# Every clock cell is SLVT: buffers, gates and the SRAM tree (Runs, section Release 2.2). The tree
+# builder leaves the register gates' branches to itself (no branch buffers), and each gate stands
+# at the middle of its registers.
 export SRAM_MASTER := fakeram_256x128
 export CLOCK_MIN_LAYER := M4
 export CLOCK_WIRE_LAYER := M5
-export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
-export CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
+export CTS_BUFFERS := BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE := 60
 export CTS_CLUSTER_DIAMETER := 40
 export CTS_MAX_SLEW := 55
 export CTS_MAX_SKEW := 25
-export CTS_GATE_CELL := ICGx8DC_ASAP7_75t_L
-export CTS_SMALL_GATE_CELL := ICGx4_ASAP7_75t_L
+export CTS_GATE_CELL := ICGx8DC_ASAP7_75t_SL
+export CTS_SMALL_GATE_CELL := ICGx4_ASAP7_75t_SL
 export CTS_SMALL_GATE_SINKS := 24
-export CTS_GATE_BUFFER := BUFx12f_ASAP7_75t_L
+export CTS_GATE_BUFFER := BUFx12f_ASAP7_75t_SL
+export GATE_BRANCHES := 0
 export GATE_MAX_SINKS := 64
 export GATE_MAX_SPAN := 40
-export SRAM_GATE_CELL := ICGx8DC_ASAP7_75t_L
-export SRAM_ROOT_BUFFER := BUFx24_ASAP7_75t_L
-export SRAM_CLOCK_BUFFER := BUFx16f_ASAP7_75t_L
-export SRAM_CLOCK_PARTS := 4
+export GATE_AT_SINKS := 1
+export SRAM_GATE_CELL := ICGx8DC_ASAP7_75t_SL
+export SRAM_ROOT_BUFFER := BUFx24_ASAP7_75t_SL
+export SRAM_CLOCK_BUFFER := BUFx16f_ASAP7_75t_SL
+export SRAM_CLOCK_LEVELS := 2
+export SRAM_CLOCK_PARTS := 2
+# The router keeps the least width on M2 to M7 and writes wider rules as taper, so the rule below
+# does not widen the SRAM clock nets.
 export SRAM_CLOCK_WIDTH := *3
 export SRAM_CLOCK_SPACING := *2
 export SRAM_TRUNK_LAYERS := M6-M7
 export SRAM_CLOCK_LEAD_MIN := 45
-# Lead aimed at on estimated wires: the routed lead of 2.0 (70 ps at FF) and the 25 ps by which
-# the tree stage's estimate reads above extraction
-export SRAM_CLOCK_LEAD_AIM := 90
+# Lead aimed at on estimated wires: the 45 ps minimum and the 23 ps by which the tree stage's
+# estimate read above extraction in trial b22h, with 2 ps to spare
+export SRAM_CLOCK_LEAD_AIM := 70
 # Repair margins after the tree
 # Sign-off asks +15 ps of setup at SS, and its extraction read 5 ps worse than the flow's on the
 # routed layout, so the ECO on extracted wires aims at +20 ps and the repairs on estimated wires
 # at +25 ps.
 export SETUP_SLACK_MARGIN := 25
+# The ECO's hold margin is above the +6 ps kept for the chip: on trial b22h, which trimmed and
+# repaired to 7 ps, sign-off read hold 2.7 ps worse than the flow (port paths of scan_in).
 export HOLD_SLACK_MARGIN := 6
-export ECO_HOLD_SLACK_MARGIN := 7
+export ECO_HOLD_SLACK_MARGIN := 10
 export ECO_SETUP_SLACK_MARGIN := 20
+# The removal pass on the routed layout takes a hold cell out only where the slack through it, less
+# its own delay, keeps this much above the ECO hold margin; the loads are read again after each.
+export HOLD_TRIM_GUARD := 1.0
 export CTS_ROOT_DELAY_BUFFER := BUFx4f_ASAP7_75t_L
+# Buffers that may delay the register tree roots for the SRAM clock lead, in the order tried: the
+# first that brings the lead to its aim is taken
+export SRAM_LEAD_BUFFERS := BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
+                            BUFx4f_ASAP7_75t_L
 export CTS_ROOT_BALANCE := 10
 
 # Routing

@@ -54,7 +54,7 @@ save_stage 4_cts_tree
 # The SRAM tree loads the core_clk port, so it is built before cfg_clk is balanced to core_clk.
 tap_sram_clocks $sram_gates core_clk
 detailed_placement
-hold_sram_lead core_clk $::env(CTS_ROOT_DELAY_BUFFER) $::env(SRAM_CLOCK_LEAD_AIM)
+hold_sram_lead core_clk $::env(SRAM_LEAD_BUFFERS) $::env(SRAM_CLOCK_LEAD_AIM)
 report_sram_clock_lead $::env(OUT)/reports/4_cts_tree_sram_lead.rpt core_clk $::env(SRAM_CLOCK_LEAD_MIN)
 
 # Balance cfg_clk to core_clk
@@ -75,7 +75,9 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 # The hold cells are freed for this repair alone, since sizing would otherwise take them for
 # small buffers on paths with slack. The margin is sized in the specification's timing budgets.
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Only endpoints that miss the margin get cells (HOLD_REPAIR_OPTIONS): padding endpoints that meet
+# it overshot on estimated wires, and the routed layout gets its own repair.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 set_dont_use $::env(HOLD_CELLS)
 report_hold_cells
 detailed_placement

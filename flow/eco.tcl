@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_taps.tcl
+source [file dirname [info script]]/hold_trim.tcl
 
 read_libraries
 read_db $::env(OUT)/5_route.odb
@@ -27,12 +28,25 @@ remove_fillers
 global_route -start_incremental
 trim_clock_root cfg_clk core_clk $::env(CTS_ROOT_DELAY_BUFFER)
 
+# Take out the hold cells that the routed layout does not need
+# The repairs before routing worked on estimated wires. Hold is read here with scan_en free, so
+# that the paths of the shift mode count as well as those of the functional mode.
+report_hold_cells
+unset_case_analysis [get_ports scan_en]
+trim_hold_cells $::env(ECO_HOLD_SLACK_MARGIN) $::env(HOLD_TRIM_GUARD)
+set_case_analysis 0 [get_ports scan_en]
+report_hold_cells
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # Repair the last setup and hold misses on extracted wires
-# Setup is repaired first, so that the hold cells go in behind the final sizes.
+# Setup is repaired first, so that the hold cells go in behind the final sizes. Hold repair adds
+# cells only where an endpoint misses the margin (HOLD_REPAIR_OPTIONS), with no padding at
+# endpoints that meet it.
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 set_dont_use $::env(HOLD_CELLS)
 report_hold_cells
 detailed_placement

@@ -27,7 +27,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Only endpoints that miss the margin get cells (HOLD_REPAIR_OPTIONS): padding endpoints that meet
+# it overshot on estimated wires, and the routed layout gets its own repair.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 set_dont_use $::env(HOLD_CELLS)
 report_hold_cells
 detailed_placement

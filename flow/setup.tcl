@@ -124,12 +124,16 @@ proc report_vt_share {} {
 
 # Count the hold cells and the buffers
 proc report_hold_cells {} {
-    set hold 0
+    # The repairs name every cell that they add for hold hold*, whatever its master; those are the
+    # hold repair cells that the specification counts. Delay cells of any name are counted apart.
+    set named 0
+    set delay 0
     set buffers 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
-        if {[string match HB* $master]} { incr hold }
+        if {[string match hold* [$inst getName]]} { incr named }
+        if {[string match HB* $master]} { incr delay }
         if {[string match BUF* $master]} { incr buffers }
     }
-    puts "Cells: $hold hold cells, $buffers buffers"
+    puts "Cells: $named hold repair cells (named hold*), $delay delay cells, $buffers buffers"
 }
