@@ -360,3 +360,39 @@ proc trim_clock_root {early_clock late_clock master} {
     global_connect
     return [lsort -unique $changed]
 }
+
+# Count the port hold budgets from the register nearest the mean at the fast corner
+# The constraints name their reference register with at_mean_arrival, which in a session of three
+# corners picks the register nearest the mean over all of them; sign-off's fast session picks the
+# one nearest the fast mean. On the 2.2 layout the first arrives 5.4 ps after the second at the fast
+# corner, so the flow read port hold 5.4 ps better than sign-off. The constraints' -min port delays
+# are given again here, counted from the register nearest the fast mean of each clock, beside the
+# ones that the constraints set; hold takes the earlier of the two.
+proc time_port_hold_at_fast_mean {sdc_file} {
+    set source [open $sdc_file]
+    set text [read $source]
+    close $source
+    foreach {clock variable} {core_clk core_outside cfg_clk cfg_outside} {
+        lassign [register_latency $clock fast] count low mean high
+        set best ""
+        set distance 1e9
+        foreach pin [register_clock_pins $clock] {
+            set gap [expr {abs([clock_arrival $pin $clock fast] - $mean)}]
+            if {$gap < $distance} {
+                set distance $gap
+                set best $pin
+            }
+        }
+        if {![info exists ::$variable]} { error "Clock: the constraints set no $variable" }
+        set ::$variable [list -clock $clock -reference_pin $best]
+        puts [format "Clock: port hold of %s counted from %s, %.1f ps from the fast mean" $clock [get_full_name $best] $distance]
+    }
+    set count 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*set_(input|output)_delay\s.*\s-min\s} $line]} {
+            uplevel #0 $line
+            incr count
+        }
+    }
+    puts "Clock: $count port hold budgets counted again from the fast mean"
+}

@@ -125,8 +125,8 @@ export SRAM_CLOCK_LEAD_AIM := 70
 # routed layout, so the ECO on extracted wires aims at +20 ps and the repairs on estimated wires
 # at +25 ps.
 export SETUP_SLACK_MARGIN := 25
-# The ECO's hold margin is above the +6 ps kept for the chip: on trial b22h, which trimmed and
-# repaired to 7 ps, sign-off read hold 2.7 ps worse than the flow (port paths of scan_in).
+# The ECO's hold margin is above the +6 ps kept for the chip: trimmed and repaired to 7 ps (trial
+# b22h), sign-off read hold 2.7 ps worse than the flow, on scan_in port paths.
 export HOLD_SLACK_MARGIN := 6
 export ECO_HOLD_SLACK_MARGIN := 10
 export ECO_SETUP_SLACK_MARGIN := 20

@@ -19,6 +19,8 @@ write_spef $::env(OUT)/5_2_eco_routed.spef
 read_spef $::env(OUT)/5_2_eco_routed.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+time_port_hold_at_fast_mean $::env(SDC_FILE)
+report_worst_slack -min -digits 1
 
 # Balance cfg_clk to core_clk on extracted wires
 # The tree step balances the two roots on estimated wires, which put the deep core_clk tree about
