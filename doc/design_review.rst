@@ -432,3 +432,78 @@ outline, the floorplan rules, the clock trees, the pins and the checks.
        utilization bounds are 72 to 80%, set from the 2.1 figures.
      - ``make check-floorplan`` on the placed and final layouts (74.6% and
        76.7%) with ``check-floorplan-utilization-fault``.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with its clock network and hold repair rebuilt. Its
+plan was read against the requirements, the landed design of release 2.1 and
+its run records, by reading and arithmetic without runs, and five faults were
+found between the trees, the SRAM clock lead, hold repair, the chip's clock
+and the budgets. The runs named below are in Runs, section Release 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A 220 ps register tree at SS is about 129 to 139 ps at FF, and the
+       SRAM clock path of 2.1 takes 109.1 ps at FF, so the lead would fall
+       to 20 to 30 ps, under its 45 ps bound. The plan had said that the
+       register tree alone binds the insertion delay.
+     - high
+     - The SRAM clock path is a trial of its own, and every register-tree
+       trial is judged against the SRAM arrival plus 45 ps at FF on the
+       routed layout. Where the path cannot come down, 220 ps stays pending
+       with this cause.
+     - ``make check-clocks`` (lead at every corner) and the memory-bank
+       class of ``make path-classes`` on the routed layout; ``make
+       clock-stages`` gives the SRAM clock path by part for each trial.
+   * - H2
+     - The lead read at the tree stage has run 24 to 25 ps above the routed,
+       extracted lead, so a trial aimed near 50 ps passes at the tree stage
+       and reads about 26 ps routed.
+     - medium
+     - The tree stage aims at 45 ps plus the last measured gap, and a lead
+       is taken only from a routed trial.
+     - The tree-stage and routed leads of each trial side by side in Runs,
+       section Release 2.2 (gaps of 18 to 47 ps).
+   * - H3
+     - Most hold cells of 2.1 are surplus on the routed layout: the repairs
+       on estimated wires overshoot, and resizing or a slower Vt removes none
+       of them.
+     - medium
+     - A removal pass on the routed, extracted layout takes hold cells out
+       one chain at a time while the endpoints keep the ECO's hold margin,
+       and the repairs before routing add cells only at endpoints that miss
+       their margin.
+     - The count by stage and kind before and after the pass in Runs,
+       section Release 2.2, and sign-off hold in both modes.
+   * - H4
+     - A chip balanced to the insertion delays of 2.1 would clock the
+       registers of 2.2 early, which shrinks the MAC's input budget and
+       costs hold at the precoder, while the block's own sign-off, counted
+       from its own mean, reads the same or better.
+     - medium
+     - 2.2 is not a drop-in replacement for the chip's clock: the
+       integration notes give the new insertion delays and the difference
+       from 2.1 at each corner, and the rebuilt Liberty carries them.
+     - The views' read-back against the block (``make views-check``) and
+       the clock table of the integration notes.
+   * - H5
+     - The pending count of 2.1 (2,791) and its breakdown by kind (1,609,
+       1,001, 315 and 40) were different sets: the first counted the
+       layout's delay cells (65 of them spares, 50 not named hold*, 284 hold
+       cells that are buffers left out), the second the 2,960 cells named
+       hold*.
+     - low
+     - The target counts the cells named hold*, which the repair stages add
+       and which are what ``make hold-cells`` breaks down; 2.1 has 2,960 by
+       that count. The flow's stage logs count the same set.
+     - ``make hold-cells`` and the flow's count on the same layout in Runs,
+       section Release 2.2.
