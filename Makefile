@@ -263,11 +263,12 @@ check-floorplan-order-fault: $(CHECK_DEF)
 	@grep "FAIL: .* west pins .*fb_tdata" $(OUT)/fault/order_check.log
 	@echo "check-floorplan-order-fault: the check failed on the broken copy, as it must"
 
-# Show that the check fails on a copy in which every SDFHx1 is drawn as an SDFHx4, which takes the
-# utilization over its bound.
+# Show that the check fails on a copy in which every SDFHx1 is drawn as an SDFHx4 and every INVx1
+# as an INVx13, which takes the utilization over its bound. The flops alone took the 2.2 layout
+# from 75.6% to 80.0%, on the bound, and the check passed it.
 check-floorplan-utilization-fault: $(CHECK_DEF)
 	@mkdir -p $(OUT)/fault
-	sed 's/ SDFHx1_ASAP7_75t_L / SDFHx4_ASAP7_75t_L /' $(CHECK_DEF) > $(OUT)/fault/grown_cells.def
+	sed 's/ SDFHx1_ASAP7_75t_L / SDFHx4_ASAP7_75t_L /; s/ INVx1_ASAP7_75t_L / INVx13_ASAP7_75t_L /' $(CHECK_DEF) > $(OUT)/fault/grown_cells.def
 	@if DEF_FILE=$(OUT)/fault/grown_cells.def $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/fault/utilization_check.log 2>&1; then \
 	    echo "check-floorplan-utilization-fault: the check passed the grown cells" >&2; exit 1; fi
 	@grep "FAIL: utilization" $(OUT)/fault/utilization_check.log
