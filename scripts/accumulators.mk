@@ -29,20 +29,25 @@ acc_corner = $(word 2,$(subst -, ,$(1)))
 acc_sdc = constraints/$(call acc_mode,$(1)).sdc
 acc_spef = $(ACC_SPEF_$(call acc_corner,$(1)))
 acc_libs = $(ACC_LIBS_$(call acc_corner,$(1)))
+# With ACC_REFERENCES (sign-off's timing folder) each session takes sign-off's reference registers
+# of its mode and corner from MODE/CORNER/effective.sdc there.
+ACC_REFERENCES ?=
+acc_corner_name = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
+acc_reference = $(if $(ACC_REFERENCES),$(ACC_REFERENCES)/$(call acc_mode,$(1))/$(call acc_corner_name,$(call acc_corner,$(1)))/effective.sdc)
 
 # Hash the inputs of a session, so that a later run reuses its result only while they stand
 .PRECIOUS: $(ACC_DIR)/%.key
 $(ACC_DIR)/%.key: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ACC_DEF) $(call acc_spef,$*) $(call acc_sdc,$*) $(call acc_libs,$*) > $@.new
+	@sha256sum $(ACC_DEF) $(call acc_spef,$*) $(call acc_sdc,$*) $(call acc_libs,$*) $(call acc_reference,$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Time one mode at one corner in an openroad session of its own
-$(ACC_DIR)/%.tsv: $(ACC_DIR)/%.key scripts/check_accumulators.tcl flow/setup.tcl
+$(ACC_DIR)/%.tsv: $(ACC_DIR)/%.key scripts/check_accumulators.tcl scripts/reference_sdc.tcl flow/setup.tcl
 	@echo "accumulator-report: session $* started"
 	@start=$$SECONDS; status=0; \
 	MODE=$(call acc_mode,$*) CORNER=$(call acc_corner,$*) DEF_FILE=$(ACC_DEF) SPEF_FILE=$(call acc_spef,$*) \
-	SDC_FILE=$(call acc_sdc,$*) LIB_FILES="$(call acc_libs,$*)" RESULT=$@ \
+	SDC_FILE=$(call acc_sdc,$*) REFERENCE_SDC=$(call acc_reference,$*) LIB_FILES="$(call acc_libs,$*)" RESULT=$@ \
 	timeout $(ACC_TIMEOUT) $(OPENROAD) scripts/check_accumulators.tcl > $(ACC_DIR)/$*.log 2>&1 || status=$$?; \
 	echo "accumulator-report: session $* ended with status $$status after $$((SECONDS - start)) s"; \
 	exit $$status
@@ -86,7 +91,9 @@ check-accumulators-fault:
 	$(call expect_failure,check-accumulators-fault,$(ACC_FAULT_DIR)/negative.log,FAIL .* setup slack -,\
 	    $(ACC_MERGE_FAULT) --dir $(ACC_FAULT_DIR)/negative --sessions func-typical)
 
-# Compare the report, made with the sign-off command's parasitics, with its endpoint slacks
+# Compare the report, made with the sign-off command's parasitics and reference registers, with its
+# endpoint slacks. With its own picks the shift sessions of release 2.2 counted the scan_in paths
+# from another register than sign-off and read them up to 2.4 ps apart.
 # The modes in ACC_COMPARE_MODES must agree. The shift sessions hold scan_en at the flip-flops'
 # SE pins alone, so the clock gates keep their CLK to GCLK arc as in sign-off, and both modes
 # are held to the tolerance.
@@ -102,7 +109,7 @@ ACC_COMPARE = python3 scripts/compare_accumulators.py --signoff '$(ACC_COMPARE_S
 accumulator-compare:
 	@status=0; $(MAKE) --no-print-directory accumulator-report ACC_DIR=$(ACC_SIGNOFF_DIR) \
 	    ACC_SPEF_slow=$(SIGNOFF_DIR)/parasitics/SS.spef ACC_SPEF_typical=$(SIGNOFF_DIR)/parasitics/TT.spef \
-	    ACC_SPEF_fast=$(SIGNOFF_DIR)/parasitics/FF.spef || status=$$?; \
+	    ACC_SPEF_fast=$(SIGNOFF_DIR)/parasitics/FF.spef ACC_REFERENCES=$(SIGNOFF_DIR)/timing || status=$$?; \
 	$(MAKE) --no-print-directory accumulator-compare-slacks || exit 1; \
 	if [ $$status -ne 0 ]; then echo "FAIL the accumulator report failed, see $(ACC_SIGNOFF_DIR)/accumulators.rpt"; exit 1; fi
 

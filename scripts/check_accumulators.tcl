@@ -1,6 +1,7 @@
 # Lane accumulator and norm sum timing session
 
 source [file dirname [info script]]/../flow/setup.tcl
+source [file dirname [info script]]/reference_sdc.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -21,7 +22,16 @@ read_def $::env(DEF_FILE)
 # here. The scan inputs start paths to the first accumulator bit of some chains.
 read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+# With REFERENCE_SDC the port budgets count from the reference registers that sign-off named for
+# this mode and corner. In the shift mode this session clocks the registers behind the clock
+# gates only after the SDC is read (below), so its own pick can differ from sign-off's.
+set sdc_file $::env(SDC_FILE)
+if {[info exists ::env(REFERENCE_SDC)] && $::env(REFERENCE_SDC) ne ""} {
+    set sdc_file $::env(RESULT).sdc
+    set names [write_sdc_with_references $::env(SDC_FILE) $::env(REFERENCE_SDC) $sdc_file]
+    puts "Accumulators $mode $corner: port budgets from sign-off's references [join [lmap name $names { join $name { } }] {, }]"
+}
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set flops {}
 foreach cell [all_registers -edge_triggered -cells] {

@@ -1,6 +1,7 @@
 # Slack by path class
 
 source [file dirname [info script]]/../flow/setup.tcl
+source [file dirname [info script]]/reference_sdc.tcl
 
 set corner $::env(CORNER)
 set variable [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]
@@ -22,30 +23,9 @@ set ::clock_tree_built 1
 set sdc_file $::env(SDC_FILE)
 set reference_text "picked in this session"
 if {[info exists ::env(REFERENCE_SDC)] && $::env(REFERENCE_SDC) ne ""} {
-    set source [open $::env(REFERENCE_SDC)]
-    set effective [read $source]
-    close $source
-    set source [open $::env(SDC_FILE)]
-    set text [read $source]
-    close $source
-    set references {}
-    set names {}
-    foreach {- clock pin} [regexp -all -inline {set_input_delay [^\n]*-clock \[get_clocks \{(\w+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $effective] {
-        if {[dict exists $references "\[at_mean_arrival $clock\]"]} continue
-        dict set references "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
-        lappend names "$clock $pin"
-    }
-    foreach clock [regexp -all -inline {\[at_mean_arrival \w+\]} $text] {
-        if {![dict exists $references $clock]} { error "Path classes: $::env(REFERENCE_SDC) names no reference for $clock" }
-    }
     set sdc_file [file rootname $::env(REPORT)].sdc
-    set out [open $sdc_file w]
-    foreach line [split $text \n] {
-        if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} continue
-        puts $out [string map $references $line]
-    }
-    close $out
-    set reference_text "from [file tail [file dirname $::env(REFERENCE_SDC)]] sign-off constraints: [join $names {, }]"
+    set names [write_sdc_with_references $::env(SDC_FILE) $::env(REFERENCE_SDC) $sdc_file]
+    set reference_text "from [file tail [file dirname $::env(REFERENCE_SDC)]] sign-off constraints: [join [lmap name $names { join $name { } }] {, }]"
 }
 # Time a routed layout on its parasitics, or a placed one on estimated wires with ideal clocks
 if {$::env(SPEF_FILE) ne ""} {

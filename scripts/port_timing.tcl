@@ -1,7 +1,8 @@
 # Port timing
 
 # Write the setup, hold and clock-to-output of each port, counted from the clock edge at the
-# block's own clock pin. Input delays, uncertainty and the period drop out, so the figures of the
+# block's own clock pin. An output's clock-to-output is its latest or earliest arrival over all
+# paths to it. Input delays, uncertainty and the period drop out, so the figures of the
 # routed block and of its Liberty view can be compared line by line. A path through an SRAM is
 # marked, because the SRAM has a typical view only.
 proc write_port_timing {file ports} {
@@ -15,10 +16,24 @@ proc write_port_timing {file ports} {
             if {$direction eq "input"} {
                 set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1]
             } else {
-                set paths [find_timing_paths -to $port -path_delay $side -group_path_count 1]
+                # An output's figure is its latest (max) or earliest (min) arrival over every path,
+                # which is what the model's clock-to-output arc gives. The path of worst slack can
+                # be another one, because the common clock path that the capture register shares
+                # with each launch register differs: at FF in release 2.2 the worst-slack path to
+                # fb_tready arrived at 222.90 ps and the earliest at 217.95 ps.
+                set paths [find_timing_paths -to $port -path_delay $side -group_path_count 100 \
+                    -endpoint_path_count 100 -unique_paths_to_endpoint]
             }
             if {![llength $paths]} { error "Port timing: no $side path at $name" }
             set end [lindex $paths 0]
+            if {$direction ne "input"} {
+                foreach candidate $paths {
+                    set later [expr {[$candidate data_arrival_time] > [$end data_arrival_time]}]
+                    if {($side eq "max") == $later && [$candidate data_arrival_time] != [$end data_arrival_time]} {
+                        set end $candidate
+                    }
+                }
+            }
             set path [$end path]
             set start [[$path start_path] arrival]
             set arrival [$end data_arrival_time]
