@@ -5,6 +5,122 @@ The whole runs are ``signoff run signoff/bfa.toml``, in the ``func`` and
 ``shift`` modes at every corner that the limits name, on the final DEF, GDS
 and netlist of ``make final``.
 
+Release 2.2
+-----------
+
+Release 2.2 is layout run bfa22 (Runs, section Release 2.2): release 2.1
+with its clock trees and hold repair rebuilt. The record run was ``make
+signoff SIGNOFF_FLAGS=--record`` in the working tree of 09e3b1c (10:07 to
+11:03, the sign-off command at ``-j 6`` beside the own checks at four
+threads), and its ``runs/signoff.csv`` was committed in 3974801. Verdict::
+
+   SIGNOFF PASS bfa: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+Three of the own checks failed in that run, each on a flaw of the check or
+its report, and were mended before the figures were committed:
+
+- ``check-floorplan-utilization-fault``: the broken copy (every SDFHx1 drawn
+  as an SDFHx4) read 80.0%, on the bound, because the 2.2 layout has 3,280
+  fewer cells than 2.1, so the check passed it. The copy now draws every
+  INVx1 as an INVx13 too (83.9%), and the check fails it (53121a1).
+- ``views-check``: the fast Liberty's ``fb_tready`` clock-to-output (min)
+  was 4.98 ps under the block's figure. The block's figure was the arrival
+  of the worst-slack path, which was not the earliest path; with the earliest
+  arrival the largest difference is 0.58 ps (2620129).
+- ``accumulator-compare``: two shift figures were 1.2 and 2.4 ps apart on the
+  path from ``scan_in[2]``, because the report's shift session picked another
+  reference register than sign-off. With sign-off's references all 216
+  figures agree within 0.001 ps (2620129).
+
+Each was run again on the record run's layout and parasitics after the fix
+and passed, with its fault target; the other own checks and fault targets
+passed in the run itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2, record run
+   * - die_area_um2, core_area_um2
+     - 54,450.0, 52,407.5
+     - 54,450.0, 52,407.5
+   * - utilisation_pct, cell_area_um2
+     - 76.9, 17,725
+     - 75.8, 17,164
+   * - setup_slack_ns (SS, functional; shift)
+     - +0.0311; +0.6247
+     - +0.0381; +0.6239
+   * - hold_slack_ns (FF, both modes)
+     - +0.0092
+     - +0.0078
+   * - power_mw (clock, SRAMs with the limits' 2.5 mW each, leakage)
+     - 90.2 (12.2, 43.0, 2.44)
+     - 87.2 (10.0, 43.0, 2.41)
+   * - ir_drop_pct, VDD and VSS
+     - 1.03 (7.20 mV) and 1.05 (7.34 mV)
+     - 0.99 (6.93 mV) and 1.06 (7.43 mV)
+   * - placed_cells, registers
+     - 97,241, 26,782
+     - 93,961, 26,782
+   * - synth_cells (of the RTL)
+     - 82,763
+     - 82,763
+   * - wire_length_um, vias
+     - 857,581, 1,046,061
+     - 856,103, 1,040,453
+   * - drc_violations, router_violations
+     - 0, 0
+     - 0, 0
+   * - lines_percent, branches_percent
+     - 100, 100
+     - 100, 100
+   * - mutants_percent, control_mutants_percent
+     - 100 (30 of 30), 90 (18 of 20)
+     - 100 (30 of 30), 90 (18 of 20)
+   * - clock_arrival core_clk, cfg_clk at SS (ns)
+     - 0.3013, 0.2937
+     - 0.2586, 0.2542
+   * - clock_skew_ns, port_skew_ns, clock_slew_ps
+     - 0.0260, 0.0115, 35.2
+     - 0.0244, 0.0086, 39.1
+
+The drc check ran the deck on 113 of the die's 561 windows, and 73,708
+markers lay in the 14 rules that stock blocks break too. The mutant draw left
+the control survivors 99 and 102, both proved to change no output. The rtl
+check left 2,009 of 82,771 compare points, the multipliers' partial
+products, to 20,000 random cycles; ``make equiv`` proved the routed netlist
+equal to the RTL. The worst hold at FF is now inside the block
+(``u_cfg.norm_floor_q[0]`` to ``u_membank.floor_q[1][0]``), and the worst
+setup at SS in the Givens rotator's cosine multiplier.
+
+The release run was ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
+of 3974801 with an empty build folder (11:11 to 12:15, the sign-off command at
+``-j 6`` beside the own checks at four threads, with a CI run of dc22c04 on
+the same machine for its first 17 minutes). The flow rebuilt the layout from
+the RTL, and its ``6_final.def``, ``6_final.gds`` and ``6_final.v`` are byte
+for byte those of the record run; the GDS merge now writes no time stamps, so
+the GDS repeats too. Verdict::
+
+   SIGNOFF PASS bfa: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+
+The record check passed its 18 items: every figure of ``runs/signoff.csv``
+was measured again, and each of the 16 equals its recorded value (the core
+area to the rounding of the record, 52,407 against 52,408 um2). Every own check passed and every fault target failed its broken
+input, the three mended in the record run among them
+(``check-floorplan-utilization-fault`` at 83.9%, ``views-check`` at 0.58 ps,
+``accumulator-compare`` with all 216 figures within 0.001 ps). Excerpt of
+the log::
+
+   check-clocks: PASS
+   CLOCKS PASS: 12 clock rows within bounds
+   Compare: PASS, largest difference 0.58 ps (st_tvalid output_max, typical), limit 2.0 ps
+   Accumulator compare: 24 checks, 216 figures, func shift within 1.0 ps, 0 failures
+   SLVT PASS: SLVT share 19.9% is within the limit of 35%
+   signoff: the sign-off command and every own check passed
+
 Release 2.1
 -----------
 

@@ -5,9 +5,10 @@ The block is handed to the chip as the views below. ``make views`` writes
 them from the final database of the layout in ``OUT`` (``build/bfa`` by
 default) into ``$(OUT)/views``, and ``make views-check`` reads each of them
 back with the open tools. The views of this record come from layout run
-b21e (Runs, section Release 2.1), the layout of release 2.1, and were
+bfa22 (Runs, section Release 2.2), the layout of release 2.2, and were
 written by ``make signoff`` in the record run of that release (Sign-off
-runs, section Release 2.1). After a new layout you renew the record with
+runs, section Release 2.2); ``views-check`` was run again on them after the
+block's port figures were mended (2620129). After a new layout you renew the record with
 ``make views``, ``make views-check`` and ``make views-check-fault``, and you
 replace the comparison table below with the output of ``make views-table``.
 
@@ -23,34 +24,34 @@ Views
      - Size (bytes)
    * - ``bfa.gds``
      - Merged layout of the final stage
-     - 161,109,724
+     - 159,562,306
    * - ``bfa.lef``
      - Abstract: die, pins, obstructions
      - 66,931
    * - ``bfa.v``
      - Final netlist
-     - 33,135,537
+     - 32,299,090
    * - ``bfa_logic.v``
      - Final netlist without the 20 tap, filler and decap masters
-     - 29,713,177
+     - 28,723,223
    * - ``bfa.spef``
      - Parasitics of the final layout, one extraction for every corner
-     - 140,374,193
+     - 138,491,928
    * - ``bfa_func.sdc``
      - Functional constraints at the block's ports
-     - 4,232
+     - 4,227
    * - ``bfa_shift.sdc``
      - Scan shift constraints at the block's ports
-     - 4,038
+     - 4,033
    * - ``bfa_slow.lib``
      - Timing model, SS, functional mode
-     - 1,176,180
+     - 1,153,810
    * - ``bfa_typical.lib``
      - Timing model, TT, functional mode
-     - 1,130,754
+     - 1,166,256
    * - ``bfa_fast.lib``
      - Timing model, FF, functional mode
-     - 1,126,928
+     - 1,131,966
 
 The 16 SRAM instances are empty cells (``fakeram_256x128``) in the GDS,
 because the platform provides the SRAM as an abstract and a timing view only.
@@ -80,9 +81,9 @@ pins.
    * - Clock
      - Reference pin of the port budgets
    * - ``core_clk``
-     - ``g_engine[1].u_engine.g_lane[0].u_lane.g_r[3].value_q[5]$_DFF_P_/CLK``
+     - ``g_engine[1].u_engine.g_lane[2].u_lane.a_d3_q[6]$_DFF_P_/CLK``
    * - ``cfg_clk``
-     - ``u_cfg.norm_floor_q[5]$_DFFE_PP_/CLK``
+     - ``u_cfg_reset_sync.sync_q[0]$_DFF_P_/CLK``
 
 These were chosen with all three corners loaded. The block's own files choose
 the register again in each session, with one corner loaded at sign-off, which
@@ -95,8 +96,9 @@ Liberty loaded, from the functional constraints without
 by 10% as in the block's constraints, stands in at every corner, so a model
 arc through an SRAM is an estimate. The model's arcs count from the clock
 pin and contain the block's own clock tree, whose insertion delay the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give (130.0 ps and
-295.0 ps for a rising ``core_clk`` at zero slew in ``bfa_slow.lib``). When
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give (237.2 ps and
+250.9 ps for a rising ``core_clk`` at zero slew in ``bfa_slow.lib`` of
+release 2.2). When
 you time the model, propagate its clocks from the clock port. With an ideal
 clock the timer takes the insertion delay off every clock-to-output arc. The
 setup and hold tables carry the functional mode's 5% derate, while the
@@ -117,18 +119,19 @@ From the logs of the record run::
    Views: die 330.000 x 165.000 um in the abstract, 330.000 x 165.000 um in the DEF
    Views: 429 pins in the abstract (427 signal, 2 supply), 429 in the DEF
    Views: obstructions LVTN 1, LVTP 1, SLVTN 1, SLVTP 1, M1 1, M2 1, M3 1, M4 1, M5 1, M6 1, M7 1, M8 15
-   Views: func, 1337 drivers without parasitics, 0 of them with loads
+   Views: func, 1292 drivers without parasitics, 0 of them with loads
    Views: func, 0 unconstrained endpoints
-   Views: func, typical worst setup slack 95.8 ps at u_parser.pin_data_q[38]$_DFF_P_/D
-   Views: func, typical worst hold slack 14.5 ps at g_engine[0].u_engine.out_q[135]$_DFF_P_/SI
+   Views: func, typical worst setup slack 111.2 ps at u_parser.pin_data_q[4]$_DFF_P_/D
+   Views: func, typical worst hold slack 14.5 ps at u_membank.g_user[7].data_q[102]$_DFF_P_/SI
    Views: slow Liberty has all 427 port bits of the netlist
-   Compare: PASS, largest difference 0.43 ps (axil_rvalid output_max, typical), limit 2.0 ps
+   Compare: PASS, largest difference 0.58 ps (st_tvalid output_max, typical), limit 2.0 ps
 
-The 1,337 drivers without parasitics drive nothing, and the extraction writes
+The 1,292 drivers without parasitics drive nothing, and the extraction writes
 no net for them. In release 2.0 ``report_parasitic_annotation`` listed its
 1,127 as 845 outputs of the spare cells, 192 SRAM read-data bits that nothing
 reads (``rd_out[116]`` to ``rd_out[127]`` of each SRAM) and 90 unused
-full-adder outputs; the 1,337 of release 2.1 were not split again. The slack lines are the typical corner only and show that the
+full-adder outputs; the 1,337 of release 2.1 and the 1,292 of 2.2 were not
+split again. The slack lines are the typical corner only and show that the
 constraint views time the netlist. They are no sign-off figure. The read-back
 marks a worst path that runs through an SRAM, and neither of these does.
 
@@ -145,33 +148,40 @@ D pins only.
      - Release 1.0 (bfa7)
      - Release 2.0 (bfa24)
      - Release 2.1 (b21e)
+     - Release 2.2 (bfa22)
    * - Drivers without parasitics
      - 365
      - 1,127
      - 1,337
+     - 1,292
    * - Functional worst setup slack, typical (ps)
      - 121.0
      - 90.8
      - 95.8
+     - 111.2
    * - Functional worst hold slack, typical (ps)
      - 14.9
      - 14.6
      - 14.5
+     - 14.5
    * - Clock gates in shift
      - 250
+     - 331
      - 331
      - 331
    * - Shift endpoints untimed behind the clock gates
      - 31,956
      - 41,398
      - 41,397
+     - 41,397
    * - Largest difference of Liberty and block (ps)
      - 0.62 (``fb_tready``)
      - 0.62 (``st_tvalid``)
      - 0.43 (``axil_rvalid``)
+     - 0.58 (``st_tvalid``)
 
 ``make views-check-fault`` gives the check four broken inputs, and each must
-fail. In the record run each of them failed with these lines of the logs in
+fail. In the release run of 2.2 each of them failed with these lines of the logs in
 ``$(VIEW_WORK)/fault``:
 
 .. list-table::
@@ -186,7 +196,7 @@ fail. In the record run each of them failed with these lines of the logs in
    * - Typical Liberty without the port ``fb_tvalid``
      - "lacks 1 of 427 port bits: fb_tvalid"
    * - Slow model 10 ps slower at ``st_tvalid`` than the block
-     - "Compare: FAIL, largest difference 10.25 ps (st_tvalid output_max,
+     - "Compare: FAIL, largest difference 10.47 ps (st_tvalid output_max,
        slow), limit 2.0 ps"
    * - Shift constraint view without the output delays of ``scan_out[0]`` to
        ``scan_out[14]``
@@ -202,7 +212,15 @@ pin, and the Liberty read-back writes the same figures of the model. The check
 fails where the two differ by more than 2.0 ps.
 
 With propagated clocks and the mode's derate on the model, the remainder is
-at most 0.43 ps in release 2.1 (0.62 ps in 2.0) and fits the load. The
+at most 0.58 ps in release 2.2 (0.43 ps in 2.1, 0.62 ps in 2.0) and fits the
+load. An output's figure of the block is its earliest (minimum) or latest
+(maximum) arrival over every path to the port, as the model's arc is. Up to
+2.1 it was the arrival of the worst-slack path; in the record run of 2.2 the
+worst-slack path to ``fb_tready`` at FF (from the reset synchronizer,
+222.90 ps) was not the earliest (from ``u_parser.ready_q``, 217.95 ps),
+because the two launch registers share different parts of the clock tree
+with the capture reference, and the check failed on that 4.98 ps until the
+block's figure was mended. The
 tables are indexed at the port's own pin capacitance (0.40 fF for
 ``st_tvalid``) and at fixed loads above it, and the 4.40 fF of the pin and
 the 4 fF ``set_load`` is interpolated linearly between two of them, while the
@@ -244,183 +262,183 @@ delay derate on the model.
      - Largest difference
    * - ``fb_tvalid``
      - Setup
-     - -116.4
-     - -116.4
-     - -90.7
-     - -90.7
-     - -74.5
-     - -74.5
+     - -75.0
+     - -75.0
+     - -77.9
+     - -77.9
+     - -76.5
+     - -76.5
      - 0.0
    * - ``fb_tvalid``
      - Hold
-     - 200.8
-     - 200.8
-     - 150.3
-     - 150.3
-     - 123.1
-     - 123.1
+     - 148.2
+     - 148.2
+     - 130.4
+     - 130.4
+     - 125.0
+     - 125.0
      - 0.0
    * - ``fb_tdata[0]``
      - Setup
-     - -132.3
-     - -132.3
-     - -103.0
-     - -103.0
-     - -83.9
-     - -83.9
+     - -90.4
+     - -90.4
+     - -87.0
+     - -87.0
+     - -83.2
+     - -83.2
      - 0.0
    * - ``fb_tdata[0]``
      - Hold
-     - 212.8
-     - 212.8
-     - 155.9
-     - 155.9
-     - 127.9
-     - 127.9
+     - 160.1
+     - 160.1
+     - 136.4
+     - 136.4
+     - 127.0
+     - 127.0
      - 0.0
    * - ``fb_tready``
      - Clock to output, max
-     - 448.1
-     - 448.1
-     - 335.8
-     - 335.6
-     - 273.1
-     - 273.0
-     - 0.2
+     - 407.9
+     - 407.5
+     - 315.5
+     - 315.2
+     - 266.3
+     - 266.1
+     - 0.3
    * - ``fb_tready``
      - Clock to output, min
-     - 361.4
-     - 361.7
-     - 265.7
-     - 265.8
-     - 212.2
-     - 212.2
-     - 0.3
+     - 322.2
+     - 322.4
+     - 253.7
+     - 253.8
+     - 217.9
+     - 217.9
+     - 0.2
    * - ``st_tvalid``
      - Clock to output, max
-     - 482.1
-     - 481.9
-     - 360.7
-     - 360.4
-     - 292.7
-     - 292.3
-     - 0.4
+     - 461.9
+     - 461.4
+     - 352.5
+     - 352.0
+     - 293.4
+     - 293.0
+     - 0.6
    * - ``st_tvalid``
      - Clock to output, min
-     - 369.1
-     - 369.2
-     - 270.6
-     - 270.6
-     - 214.3
-     - 214.4
-     - 0.1
-   * - ``st_tdata[0]``
-     - Clock to output, max
-     - 404.9
-     - 404.7
-     - 295.2
-     - 295.0
-     - 233.5
-     - 233.3
-     - 0.3
-   * - ``st_tdata[0]``
-     - Clock to output, min
-     - 341.8
-     - 341.8
+     - 329.7
+     - 329.8
      - 250.8
      - 250.9
-     - 198.9
-     - 198.9
+     - 207.7
+     - 207.7
+     - 0.1
+   * - ``st_tdata[0]``
+     - Clock to output, max
+     - 366.7
+     - 366.3
+     - 277.7
+     - 277.5
+     - 229.8
+     - 229.6
+     - 0.4
+   * - ``st_tdata[0]``
+     - Clock to output, min
+     - 308.6
+     - 308.6
+     - 235.9
+     - 235.9
+     - 195.6
+     - 195.7
      - 0.1
    * - ``st_tready``
      - Setup
-     - 4.9
-     - 4.9
-     - -5.5
-     - -5.5
-     - -8.8
-     - -8.8
+     - 44.6
+     - 44.6
+     - 20.7
+     - 20.7
+     - 7.6
+     - 7.6
      - 0.0
    * - ``st_tready``
      - Hold
-     - 177.9
-     - 177.9
-     - 136.3
-     - 136.3
-     - 112.6
-     - 112.6
+     - 165.7
+     - 165.7
+     - 134.8
+     - 134.8
+     - 117.7
+     - 117.7
      - 0.0
    * - ``axil_awvalid``
      - Setup
-     - -76.7
-     - -76.7
-     - -60.8
-     - -60.9
-     - -50.0
-     - -50.0
-     - 0.1
+     - -61.6
+     - -61.7
+     - -53.0
+     - -53.0
+     - -47.7
+     - -47.7
+     - 0.0
    * - ``axil_awvalid``
      - Hold
-     - 226.1
-     - 226.1
-     - 168.2
-     - 168.2
-     - 135.7
-     - 135.7
+     - 189.4
+     - 189.4
+     - 145.2
+     - 145.2
+     - 122.5
+     - 122.5
      - 0.0
    * - ``axil_rvalid``
      - Clock to output, max
-     - 500.5
-     - 500.5
-     - 361.2
-     - 360.8
-     - 279.6
-     - 279.4
-     - 0.4
+     - 425.3
+     - 425.3
+     - 313.2
+     - 313.2
+     - 252.4
+     - 252.4
+     - 0.0
    * - ``axil_rvalid``
      - Clock to output, min
-     - 384.3
-     - 384.4
-     - 281.9
-     - 282.1
-     - 222.7
-     - 222.8
+     - 362.6
+     - 362.9
+     - 270.0
+     - 270.1
+     - 218.4
+     - 218.6
      - 0.3
    * - ``axil_rdata[0]``
      - Clock to output, max
-     - 434.8
-     - 434.8
-     - 315.1
-     - 315.0
-     - 247.8
-     - 247.7
+     - 391.8
+     - 391.8
+     - 287.4
+     - 287.4
+     - 230.2
+     - 230.1
      - 0.1
    * - ``axil_rdata[0]``
      - Clock to output, min
-     - 370.2
-     - 370.4
-     - 271.8
-     - 272.0
-     - 214.3
-     - 214.5
+     - 333.2
+     - 333.5
+     - 247.8
+     - 248.1
+     - 199.5
+     - 199.7
+     - 0.3
+   * - ``irq``
+     - Clock to output, max
+     - 416.9
+     - 416.8
+     - 305.3
+     - 305.1
+     - 243.2
+     - 243.1
      - 0.2
    * - ``irq``
-     - Clock to output, max
-     - 470.3
-     - 470.1
-     - 344.7
-     - 344.3
-     - 272.2
-     - 272.1
-     - 0.3
-   * - ``irq``
      - Clock to output, min
-     - 401.4
-     - 401.7
-     - 291.2
-     - 291.3
-     - 226.9
-     - 226.9
+     - 347.4
+     - 347.7
+     - 258.8
+     - 258.8
+     - 209.1
+     - 209.2
      - 0.3
 
 Shift constraints
