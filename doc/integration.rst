@@ -5,10 +5,16 @@ These notes are for the chip that places four Mender-BFA blocks, one for each
 80 MHz segment. The block is flat and hardened: a die of 330.0 x 165.0 um
 with its signal pins on the west, east and south edges, its supplies on M9
 straps, and two clocks that the chip delivers in phase. Every figure below
-names the run that made it. The current layout is run b21e of release 2.1,
-the 1.5 GHz grade in the chip's slot (Runs, section Release 2.1), signed off
-in the whole sign-off runs of the release (Sign-off runs, section Release
-2.1). Figures that name an earlier release were not taken again.
+names the run that made it. The current layout is run bfa22 of release 2.2,
+release 2.1 with its clock trees and hold repair rebuilt (Runs, section
+Release 2.2), signed off in the whole sign-off runs of the release (Sign-off
+runs, section Release 2.2). Figures that name an earlier release were not
+taken again.
+
+Release 2.2 keeps the RTL, die, pins, clocks and budgets of release 2.1.
+Its ``core_clk`` tree is 42.2 ps shorter at the slow corner and 7.0 ps at the
+fast one, so move the chip's clock taps to the insertion delays of section
+Clocks, and take the netlist, parasitics, timing views and GDS again.
 
 Release 2.1 keeps the function, the register map with ``ID`` version 2, the
 clocks and the budgets of release 2.0, and fits the block into the slot of
@@ -152,10 +158,19 @@ its root so that both arrive at the registers together.
 Balance the chip's clock to the insertion delay below, the mean arrival at
 the registers from the pin, which is the same in both modes. The figures come
 from the clock report (``make check-clocks``) of the record run of release
-2.1 on layout b21e (the flow's extraction). Release 2.0 had a ``core_clk``
-mean of 297.9, 224.2 and 183.7 ps at the slow, typical and fast corners, so a
-chip balanced to 2.0 must move its taps to this block by +0.9, -5.0 and
--9.0 ps.
+2.2 on layout bfa22 (the flow's extraction).
+
+Release 2.2 is not a drop-in replacement for 2.1 at the chip's clock: its
+``core_clk`` tree is shorter by 42.2 ps at the slow corner, 20.7 ps at the
+typical and 7.0 ps at the fast one (2.1: 298.8, 219.2 and 174.7 ps), and
+``cfg_clk`` by 39.9, 25.4 and 15.7 ps (2.1: 293.5, 216.5 and 172.0 ps). The
+port budgets below count from the mean register arrival, so a chip still
+balanced to 2.1 would clock this block's registers that much early: the
+feedback stream's 400 ps outside would shrink by 42 ps at SS, hold at the
+precoder would lose 7.0 ps at FF and hold on the AXI4-Lite outputs 15.7 ps,
+against the 6 ps kept. Move the
+taps of each block to the figures below at each corner, and take the rebuilt
+Liberty, which carries them.
 
 .. list-table::
    :header-rows: 1
@@ -166,47 +181,56 @@ chip balanced to 2.0 must move its taps to this block by +0.9, -5.0 and
      - Mean (ps)
      - Max (ps)
      - Skew (ps)
+     - Mean, change from 2.1 (ps)
    * - ``core_clk``, slow
      - 26,668
-     - 289.5
-     - 298.8
-     - 315.4
-     - 25.9
+     - 243.8
+     - 256.6
+     - 267.3
+     - 23.5
+     - -42.2
    * - ``cfg_clk``, slow
      - 114
-     - 291.1
-     - 293.5
-     - 295.5
-     - 4.4
+     - 251.4
+     - 253.6
+     - 255.9
+     - 4.5
+     - -39.9
    * - ``core_clk``, typical
      - 26,668
-     - 210.3
-     - 219.2
-     - 229.9
-     - 19.6
+     - 186.3
+     - 198.5
+     - 205.8
+     - 19.5
+     - -20.7
    * - ``cfg_clk``, typical
      - 114
-     - 214.5
-     - 216.5
-     - 217.5
-     - 3.0
+     - 190.0
+     - 191.1
+     - 192.7
+     - 2.7
+     - -25.4
    * - ``core_clk``, fast
      - 26,668
-     - 164.8
-     - 174.7
-     - 186.1
-     - 21.3
+     - 156.1
+     - 167.7
+     - 176.4
+     - 20.3
+     - -7.0
    * - ``cfg_clk``, fast
      - 114
-     - 169.7
-     - 172.0
-     - 174.0
-     - 4.3
+     - 155.2
+     - 156.3
+     - 157.5
+     - 2.3
+     - -15.7
 
 The SRAM clocks pass a clock gate each, and the gates are clocked from the
 ``core_clk`` pin by a tree of their own, ahead of the register mean by at
-least 65.6 ps at the fast corner in release 2.1 (126.1 ps at the slow one;
-2.0: 70.4 and 118.2 ps), so they need no balancing from the chip.
+least 56.6 ps at the fast corner in release 2.2 (67.6 ps at the typical and
+88.3 ps at the slow one; 2.1: 65.6 ps at the fast and 126.1 ps at the slow
+corner), so they need no balancing from the chip. The sixteen SRAM clock pins
+arrive within 1.6 ps of each other (109.5 to 111.1 ps at the fast corner).
 In the shift mode ``scan_en`` opens the gates and the SRAMs are clocked
 every cycle. The block's own check bounds the register skew at 40 ps and the
 difference between the two clocks at crossing registers at 35 ps
@@ -260,9 +284,9 @@ stream and 571.4 ps for AXI4-Lite and ``irq``, of which the block keeps 15 ps
 unused at the slow corner.
 
 The worst setup slack of each port class at the slow corner and hold slack at
-the fast corner in release 2.1, from ``make path-classes`` on layout b21e with
-the parasitics of its record run and the reference registers that sign-off
-named for each corner (Runs, section Release 2.1):
+the fast corner in release 2.2, from ``make path-classes`` on layout bfa22
+with the parasitics of its record run and the reference registers that
+sign-off named for each corner (Runs, section Release 2.2):
 
 .. list-table::
    :header-rows: 1
@@ -271,23 +295,24 @@ named for each corner (Runs, section Release 2.1):
      - Worst setup slack at SS (ps)
      - Worst hold slack at FF (ps)
    * - ``fb_tdata``, ``fb_tlast``, ``fb_tuser`` into the pin registers
-     - +31.1 (release 2.0: +20.2)
-     - +16.1 (+16.5)
+     - +49.3 (release 2.1: +31.1)
+     - +9.1 (+16.1)
    * - ``fb_tvalid``, ``st_tready``
-     - +40.5 (+33.8)
-     - +21.2 (+20.1)
+     - +48.2 (+40.5)
+     - +13.0 (+21.2)
    * - AXI4-Lite inputs
-     - +266.1 (+321.1)
-     - +9.4 (+11.7)
+     - +344.7 (+266.1)
+     - +9.3 (+9.4)
    * - Outputs (``fb_tready``, ``st_*``, AXI4-Lite, ``irq``, ``scan_out``)
-     - +86.9 (+67.8)
-     - +38.9 (+41.4)
+     - +79.1 (+86.9)
+     - +36.5 (+38.9)
 
-The feedback data class is the block's worst setup path at sign-off, as in
-2.0. Each bit now carries one hold cell behind its port buffer instead of
-three, because the input registers' clock arrives at the register mean at
-both corners. The hand-off views of release 2.1 time these ports within
-0.43 ps of the routed block at every corner (Hand-off views).
+These count from the block's own mean arrival, so they hold once the chip's
+taps follow the insertion delays of section Clocks. Port hold is lower than
+in 2.1 because the ECO takes out the hold cells that the margin does not
+need; every port class keeps more than the 6 ps kept for the chip. The
+hand-off views of release 2.2 time the sample ports within 0.58 ps of the
+routed block at every corner (Hand-off views).
 
 Power
 -----
@@ -297,17 +322,17 @@ which run north to south over the die. Connect the chip's grid to them from
 above. The block's own grid runs M1 and M2 rails, M5 and M6 straps with a
 macro grid over the SRAMs, M7 straps that feed M8, and M8 and M9 straps.
 
-The block draws 90.2 mW on the sign-off workload at 1.5 GHz in release 2.1
-(record run of layout b21e; 88.7 mW in release 2.0): 43.0 mW in the sixteen
-SRAMs, 12.2 mW in the clock network and 2.44 mW of leakage at the typical
-corner. The SRAM figure is an estimate from their Liberty, which sees
-each macro clocked on its accesses alone, and the 2.5 mW for every SRAM that
-the specification counts. Glitch power is left out.
+The block draws 87.2 mW on the sign-off workload at 1.5 GHz in release 2.2
+(record run of layout bfa22; 90.2 mW in release 2.1): 43.0 mW in the sixteen
+SRAMs, 10.0 mW in the clock network (2.1: 12.2 mW) and 2.41 mW of leakage at
+the typical corner. The SRAM figure is an estimate from their Liberty, which
+sees each macro clocked on its accesses alone, and the 2.5 mW for every SRAM
+that the specification counts. Glitch power is left out.
 
 The static drop inside the block at that power, with the supplies ideal at the
-M9 pins, is 1.03% (7.20 mV) on ``VDD`` and 1.05% (7.34 mV) on ``VSS`` in
-release 2.1. Release 2.0 dropped 1.00% and 1.03%. The specification allows 3%
-on each rail from the bumps to the cells, so 1.95% of the 3% remains for the
+M9 pins, is 0.99% (6.93 mV) on ``VDD`` and 1.06% (7.43 mV) on ``VSS`` in
+release 2.2. Release 2.1 dropped 1.03% and 1.05%. The specification allows 3%
+on each rail from the bumps to the cells, so 1.94% of the 3% remains for the
 chip's grid and bumps on the worst rail.
 
 Scan
@@ -321,9 +346,10 @@ flip-flops are the only registers outside the chains. Every scan flip-flop
 drives its next scan input from its inverted output, so a chain of odd length
 inverts. ``scan_en`` also holds every clock gate open.
 
-The lengths below are those of release 2.1 (run b21e). The chains were
-flushed through the final netlist in the simulator (``make check-scan``) with
-these lengths and polarities.
+The lengths below are those of release 2.2 (run bfa22); the chains are
+stitched again by clock leaf after each tree, so they differ from 2.1's. The
+chains were flushed through the final netlist in the simulator (``make
+check-scan``) with these lengths and polarities.
 
 .. list-table::
    :header-rows: 1
@@ -332,50 +358,50 @@ these lengths and polarities.
      - Length (flip-flops)
      - Inverts
    * - 0
-     - 1,771
-     - yes
+     - 1,768
+     - no
    * - 1
-     - 1,781
+     - 1,779
      - yes
    * - 2
-     - 1,775
+     - 1,779
      - yes
    * - 3
      - 1,788
      - no
    * - 4
-     - 1,774
-     - no
-   * - 5
-     - 1,771
-     - yes
-   * - 6
-     - 1,780
-     - no
-   * - 7
-     - 1,794
-     - no
-   * - 8
      - 1,770
      - no
-   * - 9
-     - 1,778
+   * - 5
+     - 1,793
+     - yes
+   * - 6
+     - 1,764
      - no
-   * - 10
+   * - 7
      - 1,779
      - yes
-   * - 11
-     - 1,766
-     - no
-   * - 12
-     - 1,787
+   * - 8
+     - 1,789
      - yes
-   * - 13
+   * - 9
+     - 1,776
+     - no
+   * - 10
+     - 1,784
+     - no
+   * - 11
+     - 1,763
+     - yes
+   * - 12
      - 1,771
      - yes
-   * - 14
-     - 1,781
+   * - 13
+     - 1,785
      - yes
+   * - 14
+     - 1,778
+     - no
    * - 15
      - 112
      - no
@@ -391,7 +417,8 @@ rows of cells, all LVT. On the 2.1 core the grid's pitch is 27.1 by 16.1 um
 (28.3 by 17.0 um in 1.2 to 2.0), so every island has a new place, and all
 910 spares are free.
 
-The map of release 2.1 gives the lower left corner of each island's TIELO
+The map of releases 2.1 and 2.2, whose placements are the same, gives the
+lower left corner of each island's TIELO
 (um). The island's other cells lie within 3 um of it, in its row and the row
 above.
 
@@ -512,23 +539,23 @@ hold slack at the fast corner and 15 ps of setup slack at the slow corner
      - TT
      - FF
    * - Setup, functional mode
-     - +31.1
-     - +94.2
-     - +129.1
+     - +38.1
+     - +111.9
+     - +143.2
    * - Setup, shift mode
-     - +624.7
-     - +638.3
-     - +644.3
+     - +623.9
+     - +637.8
+     - +645.9
    * - Hold, both modes
-     - +24.1
-     - +14.5
-     - +9.2
+     - +19.5
+     - +14.0
+     - +7.8
 
 These are the sign-off command's figures on its own extraction for layout run
-b21e of release 2.1, in the record run (Sign-off runs, section Release 2.1).
-Of the 9.2 ps of hold at FF, 3.2 ps are left over after the 6 ps that flat
-timing may take, and of the 31.1 ps of setup at SS, 16.1 ps are left after the
-15 ps kept for the chip.
+bfa22 of release 2.2, in the record run (Sign-off runs, section Release 2.2).
+Of the 7.8 ps of hold at FF, 1.8 ps are left over after the 6 ps that flat
+timing may take, and of the 38.1 ps of setup at SS, 23.1 ps are left after the
+15 ps kept for the chip. Release 2.1 had +9.2 ps and +31.1 ps.
 
 Accumulator slack report
 ------------------------
@@ -673,8 +700,12 @@ the sign-off timing of the same mode and corner. It fails where a figure of
 either mode differs by more than 1 ps, and ``make accumulator-compare-fault``
 shows it failing on two figures moved by 2 ps (one accumulator and one norm
 sum) and on a missing session. ``make signoff`` runs both once the sign-off
-command ends. In the record run of release 2.1 every one of the 216 figures
-agreed within 0.001 ps:
+command ends. In the record run of release 2.2 two shift figures of one
+accumulator were 1.2 ps (setup at SS) and 2.4 ps (hold at FF) apart, on the
+path from ``scan_in[2]``, because the report's shift session picked its own
+reference register for the port budgets. The report now takes sign-off's
+reference registers of each mode and corner (commit 2620129), and on the
+record run's parasitics every one of the 216 figures agreed within 0.001 ps:
 
 .. list-table::
    :header-rows: 1
@@ -683,17 +714,17 @@ agreed within 0.001 ps:
      - Setup, report = sign-off (ps)
      - Hold, report = sign-off (ps)
    * - functional, slow
-     - accumulators 85.407, norm sums 79.187
-     - 34.945, 40.781
+     - accumulators 64.495, norm sums 41.751
+     - 30.487, 42.719
    * - functional, typical
-     - 243.110, 238.787
-     - 19.832, 24.097
+     - 183.961, 215.090
+     - 19.177, 25.520
    * - functional, fast
-     - 323.745, 323.030
-     - 12.026, 14.365
+     - 213.009, 309.363
+     - 10.525, 14.841
    * - shift, slow
-     - 9,418.706, 9,412.487
-     - 34.945, 40.781
+     - 5,792.740, 9,375.052
+     - 30.487, 42.719
 
 Up to release 2.0 only the functional mode had to agree, because the shift
 sessions held ``scan_en`` at the port, where the timer drops the clock gates'
@@ -701,16 +732,17 @@ CLK to GCLK arc. Since a shift session holds ``scan_en`` at the flip-flops
 alone, the report clocks the registers behind the gates as sign-off does, and
 the release run of 2.0 found every shift figure within 0.001 ps, so both modes
 are now required. With the flow's own ``6_final.spef`` the report reads a few
-ps less setup at the slow corner (80.9 against 85.4 ps in release 2.1),
-because sign-off extracts the layout again with its own via resistances.
+ps less setup at the slow corner (60.4 against 64.5 ps in release 2.2; 80.9
+against 85.4 ps in 2.1), because sign-off extracts the layout again with its
+own via resistances.
 
 What was checked and what was not
 ---------------------------------
 
-Checked, on the layout of release 2.1:
+Checked, on the layout of release 2.2:
 
 - The whole sign-off command with ``--record`` and with ``--release``
-  (Sign-off runs, section Release 2.1):
+  (Sign-off runs, section Release 2.2):
   bench, coverage and mutants on the RTL, the bench on the synthesized and
   final netlists, equivalence and RTL checks, crossings, placement, grid,
   routing, power, static IR drop, DRC on the windows that the command samples,

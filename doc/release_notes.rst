@@ -1,6 +1,152 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with its clock network and hold repair rebuilt.
+The RTL, the die, the pins, the clocks and the budgets are those of 2.1;
+every layer from the clock tree on is built again. It is layout run bfa22
+(Runs, section Release 2.2). Its figures were recorded by ``make signoff
+SIGNOFF_FLAGS=--record`` (SIGNOFF PASS, 28 passed) on the layout of 09e3b1c
+and committed in 3974801, and ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone of 3974801 with an empty build folder rebuilt the layout byte
+for byte (DEF, GDS and netlist) and gave SIGNOFF PASS (29 passed), with every
+own check and fault target passing (Sign-off runs, section Release 2.2).
+
+What changed
+~~~~~~~~~~~~
+
+- Clock cells: every clock buffer, register clock gate, SRAM clock gate and
+  SRAM tree buffer is built SLVT (1,930 of the 2,047 clock cells stay SLVT
+  after repair). The register tree's cell delay at SS fell from 217 ps
+  (without 2.1's root delay buffer) to 183 ps in the first trial.
+- Register clock gates: no branch buffers; each gate stands at the middle of
+  its registers and the tree builder grows its branch. The builder's path
+  depth is 6 to 7 (2.1: 7 to 8; 5 to 7 with the gates left in place), and
+  with the gates at their registers' middle the skew is 23.5 ps (2.1:
+  25.9 ps).
+- SRAM clock tree: the root in the middle of the macro row drives two
+  buffers and each of those two more, each at the middle of its share of
+  gates, so the sixteen SRAM clock pins arrive within 1.6 ps (12 ps in 2.1).
+- The register tree's delay buffer for the SRAM lead is the first of a list
+  that reaches the lead's aim (70 ps on estimated wires); bfa22 has one
+  BUFx12f.
+- Hold repair: the repairs before routing add cells only at endpoints that
+  miss the margin, and the ECO takes out, one chain at a time, the hold cells
+  that the routed, extracted layout does not need (310 in bfa22), then
+  repairs to 10 ps. The ECO times the port hold budgets from the register
+  nearest each clock's fast mean, as sign-off's fast session does.
+- Counting: the hold target counts the cells named hold*, the set that the
+  flow's stage logs and ``make hold-cells`` count (2.1: 2,960 by that count;
+  its pending list gave 2,791 delay cells).
+- Reports and checks: ``make clock-stages`` gives the delay of each clock
+  tree stage and SRAM clock path per corner. ``make hold-cells`` and ``make
+  picture`` read the layout that is there. The GDS merge writes no time
+  stamps, so one DEF gives the same GDS bytes. The views' block figures of an
+  output take the extreme arrival over all paths, and the accumulator
+  comparison takes sign-off's reference registers. The floorplan check's
+  utilization fault grows the inverters as well as the flops.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 20 24
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+     - Source of 2.2
+   * - ``core_clk`` insertion delay at SS, TT and FF (mean)
+     - 298.8, 219.2, 174.7 ps
+     - 256.6, 198.5, 167.7 ps
+     - clock report
+   * - Skew at SS; crossing
+     - 25.9 ps; 13.1 ps
+     - 23.5 ps; 16.5 ps
+     - clock report
+   * - SRAM clock lead at FF
+     - 65.6 ps
+     - 56.6 ps
+     - clock report
+   * - Cells named hold*
+     - 2,960
+     - 994
+     - flow, ``make hold-cells``
+   * - Setup slack at SS, functional mode
+     - +31.1 ps
+     - +38.1 ps
+     - sign-off
+   * - Hold slack at FF, both modes
+     - +9.2 ps
+     - +7.8 ps
+     - sign-off
+   * - Power on the workload; clock network
+     - 90.2 mW; 12.2 mW
+     - 87.2 mW; 10.0 mW
+     - sign-off
+   * - Static IR drop, VDD and VSS
+     - 1.03%, 1.05%
+     - 0.99%, 1.06%
+     - sign-off
+   * - Memory-bank class, setup at SS
+     - +83.3 ps
+     - +89.3 ps
+     - ``make path-classes``
+   * - Lane accumulators, setup at SS and hold at FF
+     - +85.4 ps, +12.0 ps
+     - +64.5 ps, +10.5 ps
+     - accumulator report on the sign-off parasitics
+   * - Norm sum loops ``norm_q``, setup at SS and hold at FF
+     - +79.2 ps, +14.4 ps
+     - +41.8 ps, +14.8 ps
+     - accumulator report on the sign-off parasitics
+   * - Placed cells; utilization
+     - 97,241; 76.9%
+     - 93,961; 75.8%
+     - sign-off
+   * - SLVT share
+     - 24.4%
+     - 19.9%
+     - SLVT check
+   * - Wire length
+     - 857,581 um
+     - 856,103 um
+     - sign-off
+   * - Coverage; mutants, all and control
+     - 100%, 100%; 30 of 30, 18 of 20
+     - 100%, 100%; 30 of 30, 18 of 20
+     - sign-off
+
+Known limits
+~~~~~~~~~~~~
+
+- The insertion delay target of release 1.1 (220 ps at SS) stays open at
+  256.6 ps. The SRAM clock path stayed at 107 to 123 ps at FF in every trial,
+  and with the 45 ps lead it binds the register tree's fast-corner delay
+  (design review, H1; Runs, section Release 2.2).
+- Release 2.2 is not a drop-in replacement for 2.1 at the chip's clock: its
+  insertion delays are shorter at every corner, and the chip moves its taps
+  (Integration notes, section Clocks).
+- Hold at FF is +7.8 ps at sign-off, less than 2.1's +9.2 ps, since the
+  removal pass leaves cells only where the margin needs them.
+- The tree stage's estimate of the SRAM lead still reads 18 to 47 ps above
+  the routed figure, so the lead is aimed with that gap and judged routed.
+- The router keeps the least width on M2 to M7, so the clock nets' wide
+  rules do not lower their resistance.
+- The limits of 2.1 on the shift mode, the SRAM view, the shift read-back of
+  the views and the DRC sample hold unchanged.
+
+Rebuilding release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 stays available with its own trees. Check out a437a71 and run
+``make final`` there with an empty build folder; ``make signoff`` in that
+checkout signs it off as its sign-off runs record.
+
+
 Release 2.1
 -----------
 

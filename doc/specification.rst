@@ -617,32 +617,33 @@ Clock trees
 
 Both clocks enter on the south edge, ``core_clk`` at the middle and
 ``cfg_clk`` beside it, and the trees are built after placement from the
-placed registers and clock gates. Clock nets are routed on M4 to M7, and the
-upper levels carry a double-spacing rule. The clock wire is estimated with
-M5's resistance, since the platform's default is that of the thin lower
-layers.
+placed registers and clock gates. Clock nets are routed on M4 to M7. The
+clock wire is estimated with M5's resistance, since the platform's default is
+that of the thin lower layers. From release 2.2 every clock cell is built SLVT:
+the tree buffers, the register and SRAM clock gates and the SRAM tree's
+buffers. Of the 2,047 clock cells of the 2.2 layout (run bfa22), 1,930 are
+SLVT; the later repairs resized 117, mostly register clock gates, to LVT
+cells.
 
 The ``core_clk`` register tree is built by the tree builder with a BUFx16f
-root and BUFx4f to BUFx16f buffers. Its 26,660 registers sit about one to the
-square micron in the logic band, so a leaf cluster of 60 registers spans under
-10 um and the 40 um diameter does not bind. The leaves are held to a clock
-pin slew of 55 ps at the slow corner, which is about 40 ps at the typical
-corner, where sign-off holds 60 ps, and the tree's own skew is held to 25 ps.
+root and BUFx4f to BUFx16f buffers. Its 26,668 register clock pins sit about
+one to the square micron in the logic band, so a leaf cluster of 60
+registers spans under 10 um and the 40 um diameter does not bind. The leaves
+are held to a clock pin slew of 55 ps at the slow corner, and the tree's own
+skew to 25 ps.
 
-Nine in ten registers hang behind the 316 register clock gates. The builder
-balances each gate with the time behind it as an offset, so the gate's
-registers land with the free ones, and the deepest gate branch sets the
-insertion delay of the whole tree. Before the tree is built, each gate is
-therefore given a branch of at most one level. A gate drives its registers
-directly when it has at most 64 of them within 40 um, which an ICGx8DC drives
-within the slew limit (ICGx4 up to 24 registers). A larger or wider gate is
-sized to ICGx8DC, moved to the middle of its registers and drives BUFx12f
-buffers, each with a share of at most 64 registers within 40 um. In the
-layout of release 1.1, 134 gates have such a branch, with 523 buffers. Left to
-the builder, the same gates got two or three levels below them, and the tree
-stage measured 313 to 343 ps at the slow corner, against 258 to 280 ps with
-the branches built first. The gates are sized in the layout, not in the RTL
-wrapper.
+Nine in ten registers hang behind the 315 register clock gates. In releases
+1.1 to 2.1 each gate was given a branch of at most one level before the tree
+was built: a gate drove up to 64 registers within 40 um itself, and a larger
+or wider gate drove BUFx12f branch buffers. The builder balanced the free
+registers to those branches, so every register was 8 or 9 cells from the
+port. From release 2.2 the gates get no branch buffers
+(``GATE_BRANCHES = 0``): each gate stands at the middle of its registers
+(``GATE_AT_SINKS``), sized to ICGx8DC above 24 registers and ICGx4 below, and
+the builder grows the branch below it. The builder then reports a path depth
+of 5 to 7 instead of 7 to 8, or 6 to 7 with the gates at their registers'
+middle, where the skew falls from about 30 to about 24 ps (Runs, section
+Release 2.2). The gates are sized in the layout, not in the RTL wrapper.
 
 ``cfg_clk`` drives about 110 registers, and its tree is shallower. Buffers
 (BUFx4f) are put in series at its root while that brings the two mean
@@ -655,36 +656,41 @@ closer.
 
 The SRAMs' Liberty is typical only, with a hold requirement of 50 ps at every
 corner. The gates of the SRAM clocks (section SRAM clocks) are taken off the
-register tree and driven by a tree of their own from the ``core_clk`` port: a
-BUFx24 root in the middle of the macro row and four BUFx16f buffers along it,
-each driving the clock pins of four gates. Each gate is an ICGx8DC under its
-macro's clock pin and drives that pin alone. The root and part nets run on M6
-and M7 at three times the width and twice the spacing, because their delay is
-mostly wire. The SRAM clock pins must arrive at least 45 ps before the
-register mean at every corner, so that skew rather than delay cells meets the
-SRAM hold, and the address, enable and write-data paths pay for the lead in
-setup. This budget binds the register tree. The SRAM path to the far macros
-crosses about 250 um of the die, and on extracted wires of release 1.1 it
-takes about 115 ps at the fast corner (port 7 ps, root 39 ps, part buffer and
-its wire 49 ps, gate 24 ps, pin wire 4 ps). The register mean at the fast
-corner must therefore be at least about 160 ps, which is about 275 ps at the
-slow corner. Where the lead falls short of its aim on estimated wires,
-BUFx4f buffers go in series between the port and the register tree root.
-The release 1.1 layout has one, which leaves the lead at 61.9 ps at the fast
-corner, and a mean insertion delay of 298.5 ps at the slow corner against
-the 220 ps aimed at.
+register tree and driven by a tree of their own from the ``core_clk`` port.
+From release 2.2 it halves the macro row twice: a BUFx24 root in the middle of
+the row drives two BUFx16f buffers, each at the middle of its half's gates,
+and each of those drives two more at the middle of its quarter's four gates
+(``SRAM_CLOCK_LEVELS = 2``, ``SRAM_CLOCK_PARTS = 2``). Every gate thus has
+the same cells above it, and the sixteen clock pins arrive within about 2 ps
+of each other (12 ps in 2.1). Each gate is an ICGx8DC under its macro's clock
+pin and drives that pin alone. The SRAM nets run on M6 and M7 with a rule of
+three times the width, but the router keeps the least width on those layers,
+so their resistance is that of a minimum wire.
 
-The lead is also the SRAM read paths' time, so from release 2.1 the routed
-lead is kept near the 70 ps of release 2.0 rather than cut to the bound.
-The tree stage aims at 90 ps on estimated wires, because extraction reads
-about 25 ps less. In the 2.1 outline the macro row keeps its x positions, so
-the SRAM clock path is only about 7 ps shorter at the fast corner, while the
-register tree came out 22 ps shorter. Without a delay buffer the routed lead
-fell to 54.3 ps (run b21a). With the aim of 90 ps one buffer goes in, and
-the routed lead is 65.6 ps at the fast corner with a mean insertion delay of
-298.7 ps at the slow corner (run b21e, the 2.1 layout). The flow reports the
-lead of each SRAM at every corner and the insertion delay and skew of each
-tree.
+The SRAM clock pins must arrive at least 45 ps before the register mean at
+every corner, so that skew rather than delay cells meets the SRAM hold, and
+the address, enable and write-data paths pay for the lead in setup. This
+budget binds the register tree. On the routed 2.2 layout with sign-off's
+parasitics the SRAM path to the farthest macro takes 111.9 ps at the fast
+corner (port wire 16.5 ps, four cells of 13.8 to 19.3 ps each, 29.7 ps of
+wire behind them), so the register mean at the fast corner must be at least
+about 155 ps, which is about 237 ps at the slow corner with the 2.2 tree's
+ratio of 1.53. The lead is also the SRAM read paths' time: with the routed
+lead at 56.6 ps at the fast corner the memory-bank class keeps +89.3 ps of
+setup at the slow corner (2.1: +83.3 ps with 65.6 ps), well above the 15 ps
+that the plan of release 2.2 asks. Where the lead at the tree stage falls short of its aim (70 ps on estimated
+wires: the 45 ps bound and the 23 ps by which the estimate read above
+extraction in trial b22h), a buffer goes in series between the port and the
+register tree root, the first of ``SRAM_LEAD_BUFFERS`` that reaches the aim.
+The 2.2 layout has one BUFx12f there. The flow reports the lead of each SRAM
+at every corner and the insertion delay and skew of each tree, and ``make
+clock-stages`` the delay of each stage of the register tree and of each SRAM
+clock path at each corner on the routed layout.
+
+The insertion delay aimed at since release 1.1, 220 ps at the slow corner,
+is not met: with the lead at 45 ps it needs the SRAM path at about 93 ps at
+the fast corner, and no trial of release 2.2 brought it below 106.8 ps routed
+(Runs, section Release 2.2).
 
 Clock tree bounds
 ~~~~~~~~~~~~~~~~~

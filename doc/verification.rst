@@ -747,7 +747,8 @@ In release 2.0 the testbench is that of 1.3 and the RTL changes only at the
 stream handshakes and the publication of ``SOUNDING``. The coverage check of
 its record and release runs counted 2,308 of 2,308 lines and 1,196 of 1,196
 branches (100%). Release 2.1 keeps the RTL and the testbench of 2.0, and the
-coverage check of its record run again counted 100% of lines and branches.
+coverage check of its record run again counted 100% of lines and branches, as
+did that of release 2.2, which keeps them too.
 
 Mutants
 -------
@@ -793,7 +794,8 @@ The draws of the record and release runs of release 2.0 caught 30 of 30
 mutants over all modules and 18 of 20 in control logic, with one more proved
 equivalent and two set aside by rule. Their control survivors are again 99 and
 102, and ``make prove-mutants`` proves both, and 110, on the 2.0 RTL in CI. The draw of the record run of release 2.1, on the same RTL, caught
-30 of 30 and 18 of 20 with the same control survivors, 99 and 102.
+30 of 30 and 18 of 20 with the same control survivors, 99 and 102, and so
+did the draw of the record run of release 2.2.
 
 In the release run of release 1.1 the draw again left two control survivors,
 102 and a new one, 110, while the command's own proof found 99 equivalent. The mutant check of the same RTL

@@ -7,68 +7,81 @@ orthonormal steering set per tone (modified Gram-Schmidt in fixed point) to
 the transmit precoder. It is a flat ASAP7 block at 1.5 GHz with two tone
 engines, about 80,000 synthesized cells and sixteen 256x128 SRAMs.
 
-<img src="runs/bfa_route.png" alt="routed block" width="480">
+<img src="runs/bfa22_route.png" alt="routed block" width="480">
 
-**Status: release 2.1, the 1.5 GHz grade in the chip's slot, signed off.**
-Release 2.1 is release 2.0, its RTL, clocks and budgets, built in the die of
-330.0 x 165.0 um that the chip gives each block (Runs, section Release 2.1).
-The floorplan derives the core from the die by the macro pins' track rule
-(596 rows of 6,031 sites), places the side pins from a written order, sizes
-the region guides at the band's end density and keeps the SRAM clock lead
-near that of 2.0. It is layout run b21e. Its figures were recorded by `make
-signoff SIGNOFF_FLAGS=--record` (SIGNOFF PASS, 28 passed, with every own
-check and fault target passing) in commit a437a71. `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of a437a71 with an empty build
-folder rebuilt the layout byte for byte and gave SIGNOFF PASS (29 passed, the
+**Status: release 2.2, the 1.5 GHz grade in the chip's slot with a shorter
+clock tree and fewer hold cells, signed off.** Release 2.2 is release 2.1,
+its RTL, die, pins, clocks and budgets, with the clock network and hold repair
+rebuilt (Runs, section Release 2.2). Every clock cell is built SLVT, the
+register clock gates stand at their registers' middle with no branch
+buffers, the SRAM clock tree halves the macro row twice, and the ECO on the
+routed layout takes out the hold cells that the layout does not need. It is
+layout run bfa22. Its figures were recorded by `make signoff
+SIGNOFF_FLAGS=--record` (SIGNOFF PASS, 28 passed) on the layout of 09e3b1c
+and committed in 3974801. Three own checks failed in that run, each on a
+flaw of the check or its report rather than of the layout, and were mended
+in 53121a1 and 2620129 (Sign-off runs, section Release 2.2). `make signoff SIGNOFF_FLAGS=--release`
+in a clean clone of 3974801 with an empty build folder rebuilt the layout
+byte for byte (DEF, GDS and netlist) and gave SIGNOFF PASS (29 passed, the
 record check among them), with every own check and fault target passing, in
-61 minutes (Sign-off runs, section Release 2.1). The RTL is that of 2.0.
+65 minutes.
+The `core_clk` tree is 256.6 ps at SS (2.1: 298.8 ps), short of the 220 ps
+target, which stays open with its cause; 994 hold cells remain (2.1: 2,960 by
+the same count), which closes the hold target. The chip must move its clock
+taps to the new insertion delays (Integration notes, section Clocks).
 
-Release 2.0 (layout run bfa24) stays the 1.5 GHz grade in the outline of
-releases 1.0 to 2.0: `make final` in a checkout of 7f3991d rebuilds it.
+Release 2.1 (layout run b21e) stays available with its own clock trees:
+`make final` in a checkout of a437a71 rebuilds it. Release 2.0 (bfa24,
+7f3991d) is the 1.5 GHz grade in the outline of releases 1.0 to 2.0.
 Release 1.3 (bfa17) stays the 1.35 GHz grade and is rebuilt in a checkout of
 efc5610 (Tools, section Releases made in metal alone). Releases 1.2 (bfa14,
 f1b6d26), 1.1 (bfa12, 21661c3) and 1.0 (bfa7, f0ab53a) are rebuilt by `make
-final` in checkouts of those commits. Two targets of release 1.1 stay open in
-`signoff/pending` with the figures of every release since: the `core_clk`
-insertion delay and the count of hold-repair cells. The chip team's notes are
+final` in checkouts of those commits. One target of release 1.1 stays open in
+`signoff/pending`: the `core_clk` insertion delay. The chip team's notes are
 in Integration notes, and each release is described in Release notes.
 
-| Target | Specification | Release 2.0, 1.5 GHz (bfa24, 7f3991d) | Release 2.1, 1.5 GHz, compact outline (b21e, a437a71) | Source of 2.1 |
+| Target | Specification | Release 2.1 (b21e, a437a71) | Release 2.2 (bfa22, 3974801) | Source of 2.2 |
 |---|---|---|---|---|
-| Outline | die at most 59,774 um2 (1.0 to 2.0), at most 54,450 um2 (2.1), 2:1 | 343.764 x 173.880 um (59,773.7 um2) | 330.0 x 165.0 um (54,450 um2), core 325.674 x 160.920 um | sign-off |
-| Utilization | 66% at the outline of 1.0 to 2.0; the chip's slot in 2.1 | 66.6% starting, 69.7% final | 73.1% starting, 76.9% final | floorplan; sign-off |
-| Side pins | on their edges within the logic band, each interface together, each bus in bit order | placer's order | written order, checked against the DEF | `make check-floorplan` |
+| Outline | die at most 54,450 um2 (from 2.1), 2:1 | 330.0 x 165.0 um | 330.0 x 165.0 um, core 325.674 x 160.920 um | sign-off |
+| Utilization | the chip's slot from 2.1 | 73.1% starting, 76.9% final | 73.1% starting, 75.8% final | floorplan; sign-off |
+| Side pins | on their edges, each interface together, each bus in bit order | written order | as 2.1, checked against the DEF | `make check-floorplan` |
 | core_clk period | at most 666.7 ps; cfg_clk twice | 666.7 ps, 1,333.4 ps | 666.7 ps, 1,333.4 ps | sign-off |
-| Setup, SS, routed | 22 ps uncertainty, 5% derate; at least +15 ps kept for the chip | +20.2 ps (functional), +621.7 ps (shift) | +31.1 ps (functional), +624.7 ps (shift) | sign-off |
-| Hold, FF, routed | 8 ps uncertainty, 5% derate; at least +6 ps kept for the chip | +9.3 ps | +9.2 ps | sign-off |
-| Stream handshakes | reach D pins only, +15 ps at SS | +33.8 ps | D pins only; +40.5 ps | `make path-classes` |
-| Power on the workload | at most 110 mW | 88.7 mW | 90.2 mW | sign-off (SRAMs at their model and the limits' 2.5 mW each) |
-| Lane accumulators | one cycle, one 28-bit stage each, 16 | +47.9 ps setup at SS, +13.6 ps hold at FF | +85.4 ps, +12.0 ps | `make accumulator-compare` |
-| Norm sum loop `norm_q` | one stage, reported beside the accumulators | +34.9 ps, +12.5 ps | +79.2 ps, +14.4 ps | `make accumulator-compare` |
-| core_clk insertion delay, SS | near 300 ps (2.0); at most 220 ps (1.1 target) | 297.9 ps, 220 ps not met | 298.8 ps, 220 ps not met | `make check-clocks` |
-| Clock trees | skew at most 40 ps, crossing at most 35 ps | skew 32.1 ps, crossing 17.6 ps | skew 25.9 ps, crossing 13.1 ps | `make check-clocks` |
-| SRAM clock lead | at least 45 ps at every corner, near 2.0's (2.1) | 70.4 ps at FF | 65.6 ps at FF | `make check-clocks` |
-| Hold repair | at most 2,500 cells (release 1.1 target) | 3,019, not met | 2,791, not met | flow |
+| Setup, SS, routed | 22 ps uncertainty, 5% derate; at least +15 ps kept for the chip | +31.1 ps (functional), +624.7 ps (shift) | +38.1 ps (functional), +623.9 ps (shift) | sign-off |
+| Hold, FF, routed | 8 ps uncertainty, 5% derate; at least +6 ps kept for the chip | +9.2 ps | +7.8 ps, both modes | sign-off |
+| Memory-bank class, SS | at least +15 ps (2.2) | +83.3 ps | +89.3 ps | `make path-classes` |
+| Stream handshakes | reach D pins only, +15 ps at SS | D pins only; +40.5 ps | D pins only; +48.2 ps | `make path-classes` |
+| Power on the workload | at most 110 mW | 90.2 mW | 87.2 mW | sign-off (SRAMs at their model and the limits' 2.5 mW each) |
+| Clock network power | below 2.1's 12.2 mW (2.2) | 12.2 mW | 10.0 mW | sign-off (`clock_power_mw`) |
+| Lane accumulators | one cycle, one 28-bit stage each, 16 | +85.4 ps setup at SS, +12.0 ps hold at FF | +64.5 ps setup at SS, +10.5 ps hold at FF | `make accumulator-compare` |
+| Norm sum loop `norm_q` | one stage, reported beside the accumulators | +79.2 ps, +14.4 ps | +41.8 ps, +14.8 ps | `make accumulator-compare` |
+| core_clk insertion delay, SS | at most 220 ps (1.1 target) | 298.8 ps, not met | 256.6 ps, not met | `make check-clocks` |
+| core_clk insertion delay, TT and FF | given to the chip | 219.2 ps, 174.7 ps | 198.5 ps, 167.7 ps | `make check-clocks` |
+| Clock trees | skew at most 40 ps, crossing at most 35 ps | skew 25.9 ps, crossing 13.1 ps | skew 23.5 ps, crossing 16.5 ps | `make check-clocks` |
+| SRAM clock lead | at least 45 ps at every corner | 65.6 ps at FF | 56.6 ps at FF, 67.6 ps at TT, 88.3 ps at SS | `make check-clocks` |
+| Hold repair | at most 2,500 cells added by the repair stages (cells named hold*) | 2,960 (the delay-cell count of 2.1 was 2,791), not met | 994 | flow; `make hold-cells` |
 | Tone interval per engine | at most 256 cycles | 256 | 256 | sign-off |
 | Sounding after bank swap | about 32,000 cycles | 32,721 | 32,721 | sign-off |
-| Cells | about 75,000, ceiling 150,000 | 82,763 synthesized, 96,566 placed | 82,763 synthesized, 97,241 placed | sign-off (`synth_cells`, `placed_cells`) |
-| Spare cells | about 1% of the placed cells, same mix | 910 free in 65 islands | 910 free in 65 islands on the 2.1 grid | flow; `make spare-eco-trial` |
-| SLVT share | at most 35% | 16.7% | 24.4% | `make check-slvt` |
-| Static IR drop | at most 3% per rail | VDD 1.00%, VSS 1.03% | VDD 1.03%, VSS 1.05% | sign-off |
+| Cells | about 75,000, ceiling 150,000 | 82,763 synthesized, 97,241 placed | 82,763 synthesized, 93,961 placed | sign-off (`synth_cells`, `placed_cells`) |
+| Spare cells | about 1% of the placed cells, same mix | 910 free in 65 islands | 910 free in 65 islands | flow; `make spare-eco-trial` |
+| SLVT share | at most 35%, clock cells included | 24.4% | 19.9% | `make check-slvt` |
+| Static IR drop | at most 3% per rail | VDD 1.03%, VSS 1.05% | VDD 0.99%, VSS 1.06% | sign-off |
 | Router DRC, DRC, LVS | locked limits | 0 markers; pass | 0 markers; pass | sign-off |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | 30 of 30, 18 of 20; survivors 99 and 102 proved to change no output | sign-off; `make prove-mutants` |
-| Equivalence of the routed netlist with the RTL | proved | proved in 74 s | proved in 74 s | `make equiv` |
+| Equivalence of the routed netlist with the RTL | proved | proved | proved | `make equiv` |
 
 "Flow" figures come from `make final` at eight threads on the named run,
-read on the flow's own extraction. The other figures of 2.1 come from the
-release run of b21e, which repeated those of its record run: the sign-off command, which extracts
-the layout again, and the own checks and reports that the row names, run by
-`make signoff`. The figures of 2.0 come from its release run.
+read on the flow's own extraction. The other figures of 2.2 come from its
+record run (3974801), which the release run repeated: the sign-off
+command, which extracts the layout again, and the own checks and reports that
+the row names, run by `make signoff`. The figures of 2.1 come from its
+release run. The hold-repair count of 2.1 is restated by the 2.2 count,
+the cells named hold*; the pending list of 2.1 counted the layout's delay
+cells instead (design review, H5).
 
 ## Using it
 
-    .ci/run                         # the project's test, as CI runs it (22 steps, 13 minutes, commit 98010e1)
+    .ci/run                         # the project's test, as CI runs it (22 steps, 17 minutes beside a sign-off run, commit dc22c04)
     make final                      # the layout from the RTL to GDS (about 5 minutes at eight threads)
     make signoff                    # sign-off command beside every own check, its fault target,
                                     # the clock and accumulator reports and the views
@@ -82,13 +95,15 @@ the layout again, and the own checks and reports that the row names, run by
     make check-sram-read check-flush  # SRAM stale-read assertion, FLUSH at a report boundary
     make prove-mutants prove-mutants-fault  # the three surviving mutants proved equal to the RTL
     make hold-cells                 # hold-repair cells of the final layout by the pins they feed
+    make clock-stages               # delay of each clock tree stage and SRAM clock path, per corner
     python3 model/cases.py          # regenerate the test cases from the model
     signoff run signoff/bfa.toml --only lock,design,bench
 
 Each stage saves its database and runs again only when the content of its
 inputs or settings changes. `make eco` is the scripted ECO on the routed
-layout: it balances the `cfg_clk` root again and repairs the last setup and
-hold misses on extracted wires.
+layout: it balances the `cfg_clk` root again, takes out the hold cells that
+the routed layout does not need, and repairs the last setup and hold misses
+on extracted wires.
 
 Where each check runs:
 
@@ -134,19 +149,18 @@ and the power straps.
 
 ## Open
 
-- The `core_clk` insertion delay is 298.8 ps at SS in release 2.1 (2.0:
-  297.9 ps, 1.1: 298.5 ps), against the 220 ps target set for release 1.1
-  (`signoff/pending`, row clock-insertion). The SRAM clock lead binds it: the
-  SRAM clock path crosses about 250 um of the die and takes about 105 ps at
-  FF on extracted wires, and the plans of 2.0 and 2.1 keep the lead near
-  70 ps because it is also the SRAM read paths' time. Trial b21a, without the
-  delay buffer at the register root, gave 274.7 ps with the lead at 54.3 ps.
-- Hold repair adds 2,791 cells in release 2.1 (2.0: 3,019, 1.1: 3,114),
-  against the 2,500 target (`signoff/pending`, row hold-repair-cells). The
-  feedback inputs now carry one hold cell each (three in 2.0). Engine 1's
-  lanes take 160 more than in 2.0, on short copies between registers of
-  different clock gates in a lane, whose branches the tree builder balances
-  coarsely (Runs, section Release 2.1).
+- The `core_clk` insertion delay is 256.6 ps at SS in release 2.2 (2.1:
+  298.8 ps, 1.1: 298.5 ps), against the 220 ps target set for release 1.1
+  (`signoff/pending`, row clock-insertion). Both the register tree and the
+  SRAM clock path bind it (design review, H1). Without the delay buffer that
+  keeps the SRAM clock lead, the register tree was 274.7 ps in 2.1 (trial
+  b21a) and about 198 ps in 2.2 (trial b22d). But the SRAM clock path stayed
+  at 107 to 123 ps at FF on the routed layout in all fifteen trials of 2.2,
+  so a lead of 45 ps needs a register mean of about 152 ps at FF, 233 to
+  256 ps at SS (Runs, section Release 2.2). The router keeps the least width
+  on M2 to M7, so that path's wire cannot be made faster by width.
+- The hold-repair target is met in release 2.2 (994 cells named hold*
+  against 2,500), and its pending row is closed.
 - In the shift mode the SRAM clocks run every cycle, so the macros take the
   chains' values at their pins and their contents are not kept through a
   scan test.
