@@ -18,6 +18,7 @@
     "rtl/bfa_parser.sv",
     "rtl/bfa_membank.sv",
     "rtl/bfa_snr_decode.sv",
+    "rtl/bfa_fetch_lanes.sv",
     "rtl/bfa_fetch.sv",
     "rtl/bfa_formatter.sv",
     "rtl/bfa_revision.sv",

@@ -60,9 +60,6 @@ module bfa_fetch #(
   // Start a bank once the previous one has left the queue
   assign start = !busy_q && read_valid && inflight_q == 2'd0 && identity_ready;
 
-  assign identity_valid = start;
-  assign identity       = {read_mask & ~read_loaded, read_loaded, read_reference, read_token};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
@@ -139,11 +136,6 @@ module bfa_fetch #(
       request_last_q <= issue_tone_q == 8'd249 && issue_user_q == 3'd7;
     end
   end
-
-  assign request_valid   = request_valid_q && request_real_q;
-  assign request_bank    = bank_q;
-  assign request_user    = request_user_q;
-  assign request_address = request_tone_q;
 
   // Reads in flight, aligned with the read data
   logic [3:0] pipe_valid_q;
@@ -223,9 +215,6 @@ module bfa_fetch #(
   always_ff @(posedge angles_clk) begin
     angles_q <= pipe_real_q[3] ? read_data[111:0] : '0;
   end
-
-  // The bank is free once its last word has been decoded
-  assign read_done = decoded_valid_q && decoded_last_q;
 
   // Two-entry queue whose head drives the engines
   logic [142:0] entry;
@@ -318,18 +307,73 @@ module bfa_fetch #(
     end
   end
 
-  for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_valid
-    assign tone_valid[e] = head_valid_q && pointer_q == 2'(e);
-  end
+  // Outputs
+  // With more than two engines the lane fetch drives every output, and the logic above is left
+  // unread. One or two engines keep the shared queue, which hands a tone over in about 110
+  // cycles, inside the 256 of each engine.
+  if (NUM_ENGINES > 2) begin : g_lanes
+    bfa_fetch_lanes #(
+      .NUM_ENGINES (NUM_ENGINES)
+    ) u_lanes (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .read_valid      (read_valid),
+      .read_bank       (read_bank),
+      .read_token      (read_token),
+      .read_reference  (read_reference),
+      .read_loaded     (read_loaded),
+      .read_mask       (read_mask),
+      .read_floor      (read_floor),
+      .read_average    (read_average),
+      .read_done       (read_done),
+      .request_valid   (request_valid),
+      .request_bank    (request_bank),
+      .request_user    (request_user),
+      .request_address (request_address),
+      .request_ready   (request_ready),
+      .read_data       (read_data),
+      .read_delta      (read_delta),
+      .identity_valid  (identity_valid),
+      .identity        (identity),
+      .identity_ready  (identity_ready),
+      .tone_valid      (tone_valid),
+      .tone_ready      (tone_ready),
+      .tone_user       (tone_user),
+      .tone_angles     (tone_angles),
+      .tone_active     (tone_active),
+      .tone_mant       (tone_mant),
+      .tone_exponent   (tone_exponent),
+      .tone_msq        (tone_msq),
+      .tone_floor      (tone_floor),
+      .tone_index      (tone_index),
+      .tone_last       (tone_last)
+    );
+  end else begin : g_turn
+    assign identity_valid = start;
+    assign identity       = {read_mask & ~read_loaded, read_loaded, read_reference, read_token};
 
-  assign tone_user     = out_user_q;
-  assign tone_angles   = head_q[142:31];
-  assign tone_mant     = head_q[30:20];
-  assign tone_exponent = head_q[19:16];
-  assign tone_msq      = head_q[15:0];
-  assign tone_active   = loaded_q[out_user_q];
-  assign tone_floor    = floor_q;
-  assign tone_index    = out_tone_q;
-  assign tone_last     = out_tone_q == 8'd249;
+    assign request_valid   = request_valid_q && request_real_q;
+    assign request_bank    = bank_q;
+    assign request_user    = request_user_q;
+    assign request_address = request_tone_q;
+
+    // The bank is free once its last word has been decoded
+    assign read_done = decoded_valid_q && decoded_last_q;
+
+    for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_valid
+      assign tone_valid[e] = head_valid_q && pointer_q == 2'(e);
+    end
+
+    assign tone_user     = out_user_q;
+    assign tone_angles   = head_q[142:31];
+    assign tone_mant     = head_q[30:20];
+    assign tone_exponent = head_q[19:16];
+    assign tone_msq      = head_q[15:0];
+    assign tone_active   = loaded_q[out_user_q];
+    assign tone_floor    = floor_q;
+    assign tone_index    = out_tone_q;
+    assign tone_last     = out_tone_q == 8'd249;
+  end
 
 endmodule
