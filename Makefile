@@ -366,7 +366,7 @@ OWN_CHECKS = check-floorplan check-floorplan-fault check-floorplan-leaf-fault ch
     floorplan-rows-fault \
     check-accumulators check-accumulators-fault accumulator-report check-clocks check-clocks-fault \
     check-scan check-scan-fault check-scan-spare-fault check-slvt check-slvt-fault check-xprop check-xprop-fault \
-    check-sram-read check-sram-read-fault check-flush check-flush-fault \
+    check-sram-read check-sram-read-fault check-flush check-flush-fault check-three-engines check-three-engines-fault \
     spare-eco-trial spare-eco-trial-fault equiv equiv-fault views views-check views-check-fault picture
 
 signoff: final

@@ -4,7 +4,7 @@ CHECKS ?= build/checks
 CHECK_TIMEOUT ?= 1800
 
 .PHONY: check-xprop check-xprop-fault check-sram-read check-sram-read-fault check-scan check-scan-fault check-slvt check-slvt-fault scan-netlist \
-    check-flush check-flush-fault check-flush-case check-flush-case-fault check-flush-edge check-flush-edge-fault \
+    check-flush check-flush-fault check-three-engines check-three-engines-fault check-flush-case check-flush-case-fault check-flush-edge check-flush-edge-fault \
     prove-mutants prove-mutants-fault
 
 # Run a check, keep its log and end with one verdict line
@@ -183,6 +183,36 @@ check-flush-edge-fault:
 	@printf '%s\n' $(addprefix $(FLUSH_DIR)/edge_fault/,$(RTL_FILES)) $(FLUSH_MODELS) tb/flush/bfa_flush_tb.sv \
 	    > $(FLUSH_DIR)/edge_fault/files.f
 	$(call expect_failure,check-flush-edge-fault,$(FLUSH_DIR)/edge_fault/sim.log,^FLUSH EDGE FAIL,$(CHECK_SIM) $(FLUSH_DIR)/edge_fault/files.f)
+
+# Run the workload case on a build with three engines
+# The testbench is fixed and sets no parameter, so the build is a copy of the RTL whose top has
+# NUM_ENGINES = 3. The sign-off bench runs the default build of two engines.
+ENGINES_DIR := $(CHECKS)/three_engines
+engines_top = sed 's/^  parameter int NUM_ENGINES = 2$$/  parameter int NUM_ENGINES = 3/' rtl/bfa.sv > $(1)/rtl/bfa.sv; \
+    test "$$(diff rtl/bfa.sv $(1)/rtl/bfa.sv | grep -c '^<')" = 1 || \
+    { echo "$(2): FAIL, the parameter NUM_ENGINES was not found in rtl/bfa.sv"; exit 1; }
+
+check-three-engines:
+	@rm -rf $(ENGINES_DIR)/case
+	@mkdir -p $(ENGINES_DIR)/case/rtl
+	@cp $(RTL_FILES) $(ENGINES_DIR)/case/rtl/
+	@$(call engines_top,$(ENGINES_DIR)/case,check-three-engines)
+	@printf '%s\n' $(addprefix $(ENGINES_DIR)/case/,$(RTL_FILES)) $(FLUSH_MODELS) tb/bfa_tb.sv > $(ENGINES_DIR)/case/files.f
+	@echo "check-three-engines: tests/cases/workload on NUM_ENGINES = 3"
+	$(call run_check,check-three-engines,$(ENGINES_DIR)/case/sim.log,^BENCH PASS,$(CHECK_SIM) $(ENGINES_DIR)/case/files.f +test=workload +cases=tests/cases)
+
+# Show that the run fails when three engines share the one queue of the two-engine fetch unit
+check-three-engines-fault:
+	@rm -rf $(ENGINES_DIR)/fault
+	@mkdir -p $(ENGINES_DIR)/fault/rtl
+	@cp $(RTL_FILES) $(ENGINES_DIR)/fault/rtl/
+	@$(call engines_top,$(ENGINES_DIR)/fault,check-three-engines-fault)
+	sed 's/if (NUM_ENGINES > 2) begin : g_lanes/if (NUM_ENGINES > 3) begin : g_lanes/' \
+	    rtl/bfa_fetch.sv > $(ENGINES_DIR)/fault/rtl/bfa_fetch.sv
+	@test "$$(diff rtl/bfa_fetch.sv $(ENGINES_DIR)/fault/rtl/bfa_fetch.sv | grep -c '^<')" = 1 || \
+	    { echo "check-three-engines-fault: FAIL, the lane fetch was not found in rtl/bfa_fetch.sv"; exit 1; }
+	@printf '%s\n' $(addprefix $(ENGINES_DIR)/fault/,$(RTL_FILES)) $(FLUSH_MODELS) tb/bfa_tb.sv > $(ENGINES_DIR)/fault/files.f
+	$(call expect_failure,check-three-engines-fault,$(ENGINES_DIR)/fault/sim.log,exceeds the 256 of the specification,$(CHECK_SIM) $(ENGINES_DIR)/fault/files.f +test=workload +cases=tests/cases)
 
 # Prove the control mutants that survive the sign-off draw equal to the RTL
 # The sign-off command's own proof does not decide them in its time (Verification, section
