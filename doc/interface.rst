@@ -305,9 +305,18 @@ the macro has no write mask. While a bank is free to load, the parser accepts:
 * the delta section at no less than one beat in every 64 cycles (two cycles
   for each of its 32 tones).
 
-A whole report therefore takes at most about 760 cycles. ``fb_tready`` falls
-for other reasons only while a header waits for a free bank (both banks hold
-soundings that the engines have not finished reading) and during reset.
+A whole report therefore takes at most about 760 cycles.
+
+These rates hold once the report before has been written. After a report's
+last beat the parser goes on writing that report's delta SNR. Meanwhile it
+takes the next header and at most seven beats behind it and then holds
+``fb_tready`` low. ``fb_tready`` is high again no later than 123 cycles after
+the last beat was taken. A beat that is discarded is taken in one cycle, or in
+at most four at the places of beats 220 to 227, counted from the last beat
+with ``fb_tuser`` unless a beat with ``fb_tlast`` came between. Discarded
+beats that follow a report also wait while its delta SNR is written.
+``fb_tready`` falls for no other reason than these, a header that waits for a
+free bank (sounding rule 4), and reset.
 
 Sounding rules
 --------------
@@ -325,10 +334,18 @@ dialog token.
    for acceptance, closing and computation of that sounding, so later writes
    to the registers apply only to later soundings. A header whose user is not
    in the captured mask is dropped with ``MASK`` raised, and a bank that it
-   would have opened stays empty.
+   would have opened stays empty. The bank opens, and ``STATUS`` shows it
+   loading, at the second ``core_clk`` edge after the header is taken, or at
+   the third when a ``FLUSH`` acts first or the header first closes the load
+   bank (rule 4). It opens later while the parser still writes the report
+   before, up to 119 edges after the header is taken, and for a header that
+   waits (rule 4), once a bank is empty. It captures the values that the
+   registers hold just before that edge.
 #. If the load bank is open and the token differs from its own, the load bank
    closes, and the header opens the other bank as in rule 3 once that bank is
-   empty. The header waits with ``fb_tready`` low until then.
+   empty. Until then the header waits in the parser, which takes it and at
+   most seven beats behind it and then holds ``fb_tready`` low. A header that
+   rule 1 or 2 drops does not wait.
 #. An accepted header clears the user's loaded bit before the first write of
    its report. The bit is set when the report ends complete. A report with a
    length error leaves the user not loaded, even if an earlier report of the
@@ -480,6 +497,10 @@ core and read through the synchronous crossing. ``SOUNDING`` and
 ``SOUNDING_USERS`` change together in the cycle in which the sounding's last
 beat is taken, and ``DONE`` is raised in the same cycle.
 
+The parser raises an event at most 119 ``core_clk`` cycles after it takes
+the beat that causes it (two cycles when the parser is idle). A header that
+waits for a bank, and the beats behind it, raise theirs after a bank is empty.
+
 ``DROPPED`` counts a drop at the second ``core_clk`` rising edge after the
 cycle in which the parser raises it, one edge after the event's pulse towards
 ``EVENTS`` starts. A read returns the count as it stands just before the
@@ -515,9 +536,10 @@ Requests that meet
      - The bit stays set.
    * - ``USER_MASK`` or ``NORM_FLOOR`` written while a sounding loads or is
        computed
-     - That sounding keeps the values that its bank captured at its first
-       header. A header accepted 4 or more ``core_clk`` cycles after the
-       write response uses the new value.
+     - That sounding keeps the values that its bank captured when it opened
+       (sounding rule 3). A bank that opens after the edge at which the
+       write takes effect captures the new value, and one that opens at or
+       before it the old one.
    * - ``FLUSH`` written during a report or between reports
      - The command reaches the feedback stream at the first ``core_clk``
        edge after the ``cfg_clk`` edge that raises ``axil_bvalid``. Beats
@@ -528,7 +550,10 @@ Requests that meet
        taken by then closes the load bank itself, so the command closes the
        bank that this header opens, at the end of its report.
    * - A header arrives while both banks hold unread soundings
-     - It waits with ``fb_tready`` low until a bank is empty.
+     - It is taken, with at most seven beats behind it, and waits in the
+       parser with ``fb_tready`` low until a bank is empty. A ``FLUSH``
+       written meanwhile comes after it, so it closes the bank that this
+       header opens, at the end of its report.
    * - A repeated user in one sounding
      - Its last complete report counts. A repeat with a length error leaves
        the user not loaded (sounding rule 5).
@@ -575,7 +600,10 @@ low while the domain's reset is asserted.
        is beat 0 of a tone. Both banks are emptied and the last closed token is
        forgotten. The parser discards beats until one with ``fb_tuser`` high.
        ``STATUS``, ``SOUNDING``, ``SOUNDING_USERS`` and ``DROPPED`` read
-       zero. The ``cfg_clk`` registers keep their values.
+       zero. The ``cfg_clk`` registers keep their values. A ``FLUSH`` that
+       reaches the feedback stream while the core domain is in reset is lost.
+       One that reaches it at the edge at which the domain leaves reset acts
+       at the next edge, after a beat taken there.
    * - Configuration reset alone
      - Every register of the ``cfg_clk`` domain returns to its reset value
        and ``irq`` falls. An AXI4-Lite access that is outstanding is lost, so
@@ -583,5 +611,6 @@ low while the domain's reset is asserted.
        block. Events raised and ``FLUSH`` commands written while the domain
        is in reset are lost, but ``DROPPED`` keeps its count and goes on
        counting. The core keeps running, and soundings keep the
-       configuration that their banks captured. A bank that opens while the
-       domain is in reset captures the reset values.
+       configuration that their banks captured. A bank that opens after the
+       second ``cfg_clk`` edge after ``cfg_rst_n`` falls, and before the
+       domain leaves reset, captures the reset values.

@@ -98,7 +98,12 @@ rules reach it. While the next beat to be taken is a delta beat (the newest
 beat taken is beat 219 to 226 of its report), ready stays low until every
 earlier beat has left the FIFO. The delta section then paces itself at one
 beat in 64 cycles, and when the header of the next report arrives the parser
-is at most two delta beats behind.
+is at most two delta beats behind. The position (``taken_position_q``) counts
+from the last beat with ``fb_tuser`` and stops at 255 on a beat with
+``fb_tlast``, so beats that are discarded at the places of beats 220 to 227
+are paced as well, one in four cycles with the parser idle. It is taken from
+the beat in the pin register, so at full rate the beat at place 220 still
+goes in at once.
 
 .. list-table::
    :header-rows: 1
@@ -116,10 +121,24 @@ is at most two delta beats behind.
      - One beat every 64 cycles, the next beat taken two cycles after the
        previous one is loaded
    * - After the last delta beat
-     - The header and the first angle beats fill the FIFO while the last two
-       delta beats are written back, at most 128 cycles
+     - The header and up to seven angle beats fill the FIFO while the last
+       two delta beats are written back. ``fb_tready`` is high again at most
+       123 cycles after beat 227 is taken.
    * - Beats discarded
-     - One per cycle
+     - One per cycle, or one in at most four cycles at the places of beats
+       220 to 227. After a report they wait in the FIFO behind its delta
+       writes.
+
+Beat 227 is taken two cycles after beat 226 is loaded at the earliest, and
+is itself loaded 64 cycles after beat 226, once that beat's 32 reads have
+gone out. Its own 26 reads and their write-backs take 57 cycles more, so
+``FINISH`` ends at most 119 cycles after beat 227 is taken and ``BOUNDARY``
+looks at the next header in the cycle after. A pending ``FLUSH``, or a header
+that must first close the load bank, adds one cycle. ``ready_q`` rises two
+cycles after the header leaves the FIFO, which gives the 123 cycles. The
+position still reads 226 in the cycle that takes beat 227, so the next beat
+is taken two cycles after it at the earliest, and the parser raises that
+beat's events at most 119 cycles after taking it.
 
 State machine
 ~~~~~~~~~~~~~

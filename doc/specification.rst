@@ -92,7 +92,9 @@ From release 1.3 the parser counts its drop events, and you read the count in
 ``DROPPED``. Each of ``HEADER``, ``MASK``, ``STALE`` and ``LENGTH`` that the
 parser raises in a cycle adds one, and ``FRAMING`` is not counted. ``HEADER``,
 ``MASK`` and ``STALE`` come from one chain of header rules, so the parser
-raises at most one of them in a cycle, and a cycle adds 0, 1 or 2.
+raises at most one of them in a cycle, and a cycle adds 0, 1 or 2. A header
+that a header rule drops raises no ``LENGTH`` of its own, even when it carries
+``fb_tlast`` or a wrong ``fb_tkeep``.
 
 A header that cuts a report short in its angle section is looked at in the
 same cycle, unless a ``FLUSH`` must act between the two reports. If a header
@@ -101,7 +103,8 @@ carries ``fb_tlast``, both reports end with a length error in that one cycle.
 The two raise ``LENGTH`` once and add one, so the count is one lower than the
 number of reports lost. A header that is dropped or accepted in a later cycle
 (one that cuts the delta section, waits behind a ``FLUSH`` or first closes the
-load bank) has its events counted apart.
+load bank) has its events counted apart. A header in place of beat 220 cuts
+the delta section.
 
 The count is 8 bits wide and wraps modulo 256. It is a core register beside
 the parser, like the status values, and the configuration unit reads it
@@ -795,9 +798,12 @@ extraction replace the block's ideal port and its own view of the wires. The
 block therefore keeps at least 6 ps of hold slack at the fast corner in both
 modes at sign-off, and at least 15 ps of setup slack at the slow corner, so
 that the chip's own clock skew and wiring have room. The flow repairs hold to a
-margin of 6 ps (``HOLD_SLACK_MARGIN``) and setup to 25 ps on estimated wires,
-and an ECO on the routed layout repairs setup to 20 ps and hold to 7 ps on
-extracted wires (``ECO_SETUP_SLACK_MARGIN``, ``ECO_HOLD_SLACK_MARGIN``), above
-the targets by what sign-off's own extraction may read differently (5 ps of
-setup in release 2.0, none in release 2.1). Hold is repaired with the ASAP7 delay cells
-(HB1xp67 to HB4xp67), which give the most delay for their area.
+margin of 6 ps (``HOLD_SLACK_MARGIN``) and setup to 25 ps on estimated wires.
+An ECO on the routed layout then repairs setup to 20 ps
+(``ECO_SETUP_SLACK_MARGIN``), above the target by the 5 ps by which sign-off's
+own extraction read setup worse in release 2.0 (none in release 2.1). It
+repairs hold to 10 ps on extracted wires (``ECO_HOLD_SLACK_MARGIN``), because
+trial b22h, repaired to 7 ps, read hold 2.7 ps lower at sign-off than in
+the flow on the ``scan_in`` port paths (Runs, section Release 2.2). Hold is
+repaired with the ASAP7 delay cells (HB1xp67 to HB4xp67), which give the most
+delay for their area.

@@ -449,10 +449,10 @@ after the pin falls, the first at which the domain is in reset, and *r1*,
 both included, as inside the reset, because the interface document lets
 transfers complete only before *f3* and lets ready outputs rise only after
 *r2*. Where the document leaves the outcome at one edge open, the testbench
-accepts either and prints what it saw. A write to ``USER_MASK`` counts as made
-"4 or more cycles" before a header when the header is taken 4 cycles after
-the write's response handshake, which satisfies both readings of "write
-response".
+accepts either and prints what it saw. A header taken 4 cycles after the
+response handshake of a ``USER_MASK`` write must use the new value, since its
+bank opens after the edge at which the write takes effect (interface,
+section Requests that meet).
 
 .. list-table::
    :header-rows: 1
@@ -501,10 +501,10 @@ response".
        rises exactly two ``cfg_clk`` edges after the first ``cfg_clk`` edge
        following the beat.
 
-The testbench reads sounding rule 4 ("the header waits with ``fb_tready``
-low") as a stall of the stream behind the waiting header. The header and
-the beats that fit into the parser's input may be taken before a bank is
-empty, and ``STATUS`` shows that no bank has opened.
+For a header that waits for a bank (sounding rule 4), the testbench
+checks a stall of the stream behind it. The header and the beats that fit
+into the parser's input may be taken before a bank is empty, and ``STATUS``
+shows that no bank has opened.
 
 Generated soundings
 -------------------
@@ -876,8 +876,9 @@ What is not covered
 * ``FLUSH`` against a header of a new token at the edge itself. The edge
   sweep uses one token, and the case takes its headers well before or after
   the write.
-* ``USER_MASK`` or ``NORM_FLOOR`` written fewer than 4 cycles before a header,
-  whose outcome the document leaves open.
+* ``USER_MASK`` or ``NORM_FLOOR`` written fewer than 4 cycles before a header.
+  The interface document ties the outcome to the edge at which the bank
+  opens (section "Sounding rules"), which the testbench does not time.
 * The time a header waits while both banks are busy. The testbench checks
   that no bank opens and that the report is not taken whole before the
   first bank has been read, not the cycle in which the header is parsed.
@@ -898,14 +899,15 @@ What is not covered
   sign-off command runs with these same runs.
 * The edge at which ``DROPPED`` takes a length error in the delta section.
   It is counted in case ``dropped`` after the count has settled, but no read
-  is swept over it, because the parser raises it after a processing time
-  that the interface document does not fix.
-* A bad header with ``fb_tlast`` in the middle of a report. Whether its own
-  ``fb_tlast`` raises a second length error is not stated, so its count is
-  not checked.
+  is swept over it, because the interface document bounds the time until
+  the parser raises it (section "Registers") but does not fix it.
+* A bad header with ``fb_tlast`` in the middle of a report. The
+  specification (section "Drop count") counts only the rule's event and the
+  cut, two in all, but the testbench does not check that count.
 * A header with ``fb_tlast`` that takes the place of delta beat 220, right
-  after the last angle beat. Whether that report was cut in its angle or its
-  delta section is not stated. The model counts it as a delta cut (two).
+  after the last angle beat. The specification (section "Drop count") counts
+  it as a cut of the delta section, two in all, as the model does, but the
+  testbench does not check it.
 * The resets of ``DROPPED`` against the reference model. No case command
   resets the block, so the testbench checks them against the interface
   document. The model's ``core_reset`` and ``config_reset`` are checked by
