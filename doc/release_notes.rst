@@ -1,6 +1,53 @@
 Release notes
 =============
 
+Changes after release 2.2
+-------------------------
+
+The RTL gives a build of more than two engines a fetch unit with a lane per
+engine (RTL guide, section Tone fetch and SNR decoder), so that each of
+three engines completes a tone every 256 cycles as the specification asks.
+Until then three engines shared the fetch unit's one queue, which hands a
+tone to its engine at the pace of that engine's V rebuild, about 110 cycles
+a tone, and each engine started a tone only about every 330 cycles.
+
+The default build of two engines keeps the shared queue. Its synthesis
+netlist, and the ``6_final.def``, ``6_final.gds`` and ``6_final.v`` that
+``make final`` builds from it, are byte for byte those of release 2.2
+(bfa22), and ``make equiv`` proves that routed netlist equal to the new RTL.
+Release 2.2's layout, sign-off and figures therefore hold unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``workload``
+     - Three engines, release 2.2 RTL
+     - Three engines, lane fetch
+     - Two engines, both
+   * - ``FIGURE tone_cycles`` (most)
+     - 330 (444)
+     - 256 (256)
+     - 256
+   * - ``FIGURE report_cycles``
+     - 28,369
+     - 22,157
+     - 32,721
+   * - Cycles between the ends of the two soundings
+     - 27,580
+     - 21,316
+     - 32,000
+
+``make check-three-engines`` runs this case in CI and ``make signoff``, and
+its fault target runs it on the shared queue.
+
+The interface document, the specification and the RTL guide now state the
+feedback stream's acceptance after a report, the header that waits for a
+bank, the edge at which a bank captures ``USER_MASK`` and ``NORM_FLOOR``,
+the delay from a beat to its event, two drop-count cases, a ``FLUSH`` at
+the release of a core reset and the ECO's hold margin as the RTL and the
+flow behave. The RTL did not change for them.
+
 Release 2.2
 -----------
 

@@ -30,7 +30,8 @@ the rules of the interface document.
    * - ``u_fetch``
      - ``bfa_fetch``
      - Read sequencer, SNR decoder ``u_snr_decode`` (``bfa_snr_decode``),
-       queue to the engines, sounding identity
+       queue to the engines, sounding identity. With three engines,
+       ``g_lanes.u_lanes`` (``bfa_fetch_lanes``) in their place
    * - ``g_engine[E].u_engine``
      - ``bfa_engine``
      - Tone engine, ``E`` = 0 to ``NUM_ENGINES`` - 1
@@ -287,10 +288,37 @@ and leaves the read bus free for the parser.
 
 The queue has two entries, and its head drives the engine inputs directly.
 ``in_valid`` is raised only for the engine at ``pointer_q``, which moves on
-after the eighth user of each tone and carries on across soundings, so a
-250-tone sounding with three engines leaves the next sounding's tone 0 to the
-following engine. ``in_user``, ``in_tone``, ``in_last``, ``in_active`` and
-``in_floor`` come from the output counters and the latched bank state.
+after the eighth user of each tone and carries on across soundings.
+``in_user``, ``in_tone``, ``in_last``, ``in_active`` and ``in_floor`` come
+from the output counters and the latched bank state.
+
+An engine takes words only while its V rebuild loads a user pair, two words
+about every 34 cycles, so handing a tone over in turn holds this queue for
+about 110 cycles. Two engines need about 220 cycles a round, inside the 256
+of each engine. Three would need about 330, so a build with more than two
+engines replaces the issue order, the queue and the pointer by
+``bfa_fetch_lanes``. The logic above is then left unread. Synthesis removes
+it, except for its clock gates and the control registers that feed their
+enables, since instantiated clock gates are kept. A trial synthesis of three
+engines gave 493 um2 for ``bfa_fetch_lanes`` and 21 um2 for what is kept of
+the logic above, against 214 um2 for the fetch unit of two engines. The two-engine netlist is
+the same with or without ``bfa_fetch_lanes``.
+
+``bfa_fetch_lanes`` gives each engine a lane. Tones are still assigned in
+turn, with the turn carried across soundings, so a 250-tone sounding leaves
+the next sounding's tone 0 to the following engine and the formatter's
+order holds. A lane keeps the tone it was assigned, its next user and a
+queue of two entries. The request register takes the lowest lane that has a
+user left and fewer than two words between request and hand-over
+(``credit_q``), and each word carries its lane, user and tone through the
+read pipeline, which is timed as above. One lane at a time drives the shared
+engine inputs (``serve_q``). When its engine cannot take a word, ``serve_q``
+moves on at the next edge to a lane whose engine can, so that an engine's
+ready never reaches the engine inputs in the same cycle. The bank is freed
+once its last word is decoded, user 7 of the last lane with work after every
+tone was assigned, and the next bank starts once every lane has handed its
+words over. Each engine then completes a tone every 256 cycles (Mender-BFA
+verification, section Throughput figures).
 
 Formatter
 ---------

@@ -78,12 +78,14 @@ Throughput
 ~~~~~~~~~~
 
 Each engine completes one tone every 256 ``core_clk`` cycles in steady state,
-so two engines clear a 250-tone sounding about 32,000 cycles after its bank
-starts to be read. The workload run of the testbench measures both figures
-(``FIGURE tone_cycles`` and ``FIGURE report_cycles``). Loading an eight-user
-sounding takes about 6,100 cycles, far inside the time that the other bank
-needs, so the feedback stream stalls on bank occupancy only when the MAC sends
-more than one sounding per 32,000 cycles.
+so the two engines of the default build clear a 250-tone sounding about
+32,000 cycles after its bank starts to be read, and a build with three
+engines (``NUM_ENGINES`` = 3) about 21,300 cycles after. The workload run of
+the testbench measures both figures (``FIGURE tone_cycles`` and ``FIGURE
+report_cycles``). Loading an eight-user sounding takes about 6,100 cycles,
+far inside the time that the other bank needs, so the feedback stream stalls
+on bank occupancy only when the MAC sends more than one sounding in the time
+that the engines take to clear one.
 
 Drop count
 ~~~~~~~~~~

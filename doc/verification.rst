@@ -561,6 +561,19 @@ engines are idle, this interval exceeds the specification's "from the start
 of reading to the last beat" by the parser's processing of the last delta
 beat (at most 64 cycles).
 
+The sign-off bench runs the default build of two engines. ``make
+check-three-engines`` runs ``workload`` unchanged on a build with
+``NUM_ENGINES`` = 3, a copy of the RTL whose top sets that default since the
+testbench sets no parameter, and the same limit applies. On the RTL of this revision
+it gave ``tone_cycles`` 256 (256 at most) and ``report_cycles`` 22,157, and
+the two soundings of the case left the steering stream 21,316 cycles apart,
+close to 250 / 3 x 256. ``make check-three-engines-fault`` runs it on a copy
+of ``bfa_fetch`` that gives three engines the shared queue of the two-engine
+build, and it failed with "tone_cycles 330 exceeds the 256 of the
+specification" (``report_cycles`` 28,369). The other eleven runs of the
+bench passed once with three engines on this revision. They are not part of
+CI or ``make signoff``.
+
 Results
 -------
 
@@ -889,10 +902,10 @@ What is not covered
   R16). The testbench compares with the bit-exact model. The model's own
   check gives the angle errors, in each case's description. The generated
   soundings check only the exponents, not the basis vectors.
-* Other values of ``NUM_ENGINES``. The testbench overrides no parameter, so
-  it runs the default build, and ``tone_cycles`` is measured for that
-  count only. The limit of 256 on ``tone_cycles`` has not been seen to fail,
-  since the design gives exactly 256.
+* Other values of ``NUM_ENGINES`` in the sign-off bench, which runs the
+  default build of two engines. Three engines run ``workload`` alone in CI
+  (section Throughput figures), and one engine has no floorplan and is not
+  run.
 * Resets shorter than the minimum length, and clock periods other than the
   default (every run uses the same ``+period_ns``).
 * Gate-level simulation of the synthesized and routed netlists, which the

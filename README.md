@@ -30,6 +30,13 @@ target, which stays open with its cause; 994 hold cells remain (2.1: 2,960 by
 the same count), which closes the hold target. The chip must move its clock
 taps to the new insertion delays (Integration notes, section Clocks).
 
+After release 2.2 the RTL gives a build of three engines a fetch unit with a
+lane per engine, so that each engine completes a tone every 256 cycles with
+three engines as with two (Release notes, section Changes after release
+2.2). The default build of two engines keeps its logic: `make final` builds
+the 2.2 layout byte for byte from this RTL, and `make equiv` proves its
+routed netlist equal to it, so the 2.2 figures below stand.
+
 Release 2.1 (layout run b21e) stays available with its own clock trees:
 `make final` in a checkout of a437a71 rebuilds it. Release 2.0 (bfa24,
 7f3991d) is the 1.5 GHz grade in the outline of releases 1.0 to 2.0.
@@ -59,7 +66,7 @@ in Integration notes, and each release is described in Release notes.
 | Clock trees | skew at most 40 ps, crossing at most 35 ps | skew 25.9 ps, crossing 13.1 ps | skew 23.5 ps, crossing 16.5 ps | `make check-clocks` |
 | SRAM clock lead | at least 45 ps at every corner | 65.6 ps at FF | 56.6 ps at FF, 67.6 ps at TT, 88.3 ps at SS | `make check-clocks` |
 | Hold repair | at most 2,500 cells added by the repair stages (cells named hold*) | 2,960 (the delay-cell count of 2.1 was 2,791), not met | 994 | flow; `make hold-cells` |
-| Tone interval per engine | at most 256 cycles | 256 | 256 | sign-off |
+| Tone interval per engine | at most 256 cycles | 256 | 256; 256 with three engines | sign-off; `make check-three-engines` |
 | Sounding after bank swap | about 32,000 cycles | 32,721 | 32,721 | sign-off |
 | Cells | about 75,000, ceiling 150,000 | 82,763 synthesized, 97,241 placed | 82,763 synthesized, 93,961 placed | sign-off (`synth_cells`, `placed_cells`) |
 | Spare cells | about 1% of the placed cells, same mix | 910 free in 65 islands | 910 free in 65 islands | flow; `make spare-eco-trial` |
@@ -93,6 +100,7 @@ cells instead (design review, H5).
     make spare-eco-trial            # a change built on spare cells of the final layout, routed in metal
     make bench-engine               # engine unit bench
     make check-sram-read check-flush  # SRAM stale-read assertion, FLUSH at a report boundary
+    make check-three-engines        # the workload case on a build of three engines
     make prove-mutants prove-mutants-fault  # the three surviving mutants proved equal to the RTL
     make hold-cells                 # hold-repair cells of the final layout by the pins they feed
     make clock-stages               # delay of each clock tree stage and SRAM clock path, per corner
@@ -120,6 +128,7 @@ Where each check runs:
 | SLVT share, four-state outputs | yes | yes, with their fault targets |
 | Engine unit bench | yes | no |
 | SRAM stale-read assertion (unit bench), FLUSH case and edge bench | yes | yes, with their fault targets |
+| Workload on three engines | yes, with the fault target | yes, with the fault target |
 | Proofs that the surviving mutants change no output | yes, with the fault target | no |
 | Views and their read-back | no | yes, with the fault target |
 
