@@ -15,7 +15,9 @@ The default build of two engines keeps the shared queue. Its synthesis
 netlist, and the ``6_final.def``, ``6_final.gds`` and ``6_final.v`` that
 ``make final`` builds from it, are byte for byte those of release 2.2
 (bfa22), and ``make equiv`` proves that routed netlist equal to the new RTL.
-Release 2.2's layout, sign-off and figures therefore hold unchanged.
+Release 2.2's layout and figures therefore hold unchanged, and ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of 629372b gave SIGNOFF PASS (29
+passed, the record check among them) with every own check passing.
 
 .. list-table::
    :header-rows: 1

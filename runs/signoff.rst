@@ -5,6 +5,33 @@ The whole runs are ``signoff run signoff/bfa.toml``, in the ``func`` and
 ``shift`` modes at every corner that the limits name, on the final DEF, GDS
 and netlist of ``make final``.
 
+After release 2.2
+-----------------
+
+The fetch unit gained a lane per engine for builds of more than two engines
+(Runs, section Three engines), and the documents were corrected. The
+two-engine build keeps its logic. ``make signoff SIGNOFF_FLAGS=--release``
+ran in a clean clone of 629372b with an empty build folder (20:24 to 21:35,
+the sign-off command at ``-j 6`` beside the own checks at four threads, with
+a CI run of 629372b on the same machine for its first 22 minutes). The flow
+rebuilt the layout from the RTL, and its ``6_final.def``, ``6_final.gds``
+and ``6_final.v`` are byte for byte those built from 1b6f3ad. Verdict::
+
+   SIGNOFF PASS bfa: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+
+The record check passed its 18 items against the figures of release 2.2.
+Every own check passed and every fault target failed its broken input, the
+new ``check-three-engines`` and its fault target among them. Excerpt of the
+log::
+
+   check-three-engines: PASS
+   BENCH FAIL: 1 errors in run workload, first: tone_cycles 330 exceeds the 256 of the specification
+   check-three-engines-fault: PASS, the check failed on the broken input as it must
+   CLOCKS PASS: 12 clock rows within bounds
+   SLVT PASS: SLVT share 19.9% is within the limit of 35%
+   signoff: the sign-off command and every own check passed
+
 Release 2.2
 -----------
 

@@ -35,7 +35,10 @@ lane per engine, so that each engine completes a tone every 256 cycles with
 three engines as with two (Release notes, section Changes after release
 2.2). The default build of two engines keeps its logic: `make final` builds
 the 2.2 layout byte for byte from this RTL, and `make equiv` proves its
-routed netlist equal to it, so the 2.2 figures below stand.
+routed netlist equal to it, so the 2.2 figures below stand. `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of 629372b gave SIGNOFF PASS (29
+passed, the record check among them), with every own check and fault target
+passing (Sign-off runs, section After release 2.2).
 
 Release 2.1 (layout run b21e) stays available with its own clock trees:
 `make final` in a checkout of a437a71 rebuilds it. Release 2.0 (bfa24,
