@@ -91,7 +91,7 @@ cells instead (design review, H5).
 
 ## Using it
 
-    .ci/run                         # the project's test, as CI runs it (22 steps, 17 minutes beside a sign-off run, commit dc22c04)
+    .ci/run                         # the project's test, as CI runs it (23 steps, 12 minutes, commit 39331ca)
     make final                      # the layout from the RTL to GDS (about 5 minutes at eight threads)
     make signoff                    # sign-off command beside every own check, its fault target,
                                     # the clock and accumulator reports and the views
