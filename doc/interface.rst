@@ -298,25 +298,58 @@ Acceptance rate
 
 The parser writes each angle record into the user's SRAM as it completes, and
 inserts each delta SNR by reading the word back and writing it again, because
-the macro has no write mask. While a bank is free to load, the parser accepts:
+the macro has no write mask. It keeps the beats that it has taken in a FIFO of
+eight. A beat's place counts from the last beat with ``fb_tuser`` (the header
+at place 0), and a beat with ``fb_tlast`` ends the count. ``fb_tready`` is low
+only in these cycles:
 
-* the header in one cycle,
-* the angle section at no less than 7 beats in every 8 cycles,
-* the delta section at no less than one beat in every 64 cycles (two cycles
-  for each of its 32 tones).
+* while the FIFO, with the beats on their way into it, is full,
+* before a beat at the place of one of beats 220 to 227, until every beat
+  taken before it has left the FIFO (at full rate the beat at place 220 is
+  still taken at once),
+* in the cycle after a beat at the place of one of beats 220 to 227 is taken,
+  which delays the beat after beat 227 and after a header that stands at
+  these places,
+* during a core reset.
+
+The bounds below hold while a bank is free to load and once the report before
+has been written. They are given for ``fb_tvalid`` held high, so that each
+beat is offered in the cycle after the one before is taken, and they also
+hold when the stream has gaps.
+
+* The angle section is taken at no less than 7 beats in every 8 cycles,
+  because the parser takes no beat in the cycle in which it writes the eighth
+  record of every seven beats.
+* The delta section is taken at no less than one beat in every 64 cycles (two
+  cycles for each of its 32 tones).
+* A beat that the parser discards, or a header, at the places of beats 220 to
+  227 waits at most 8 cycles, and at most 3 where the beat before it waited
+  for the FIFO in the same way.
+* Every other beat, headers and discarded beats included, waits at most one
+  cycle.
 
 A whole report therefore takes at most about 760 cycles.
 
-These rates hold once the report before has been written. After a report's
-last beat the parser goes on writing that report's delta SNR. Meanwhile it
-takes the next header and at most seven beats behind it and then holds
-``fb_tready`` low. ``fb_tready`` is high again no later than 123 cycles after
-the last beat was taken. A beat that is discarded is taken in one cycle, or in
-at most four at the places of beats 220 to 227, counted from the last beat
-with ``fb_tuser`` unless a beat with ``fb_tlast`` came between. Discarded
-beats that follow a report also wait while its delta SNR is written.
-``fb_tready`` falls for no other reason than these, a header that waits for a
-free bank (sounding rule 4), and reset.
+The parser also takes no beat in a cycle in which a ``FLUSH`` acts, in which a
+header first closes the load bank (sounding rule 4), or in which a header that
+cuts a report short in its angle section waits for a pending ``FLUSH``. Each
+such cycle can hold the stream one cycle more. These cycles fall between two
+reports, where they leave 6 beats in some 8 cycles while the next report's
+first eight beats are taken (5 with a ``FLUSH``), and a beat waits up to 2
+cycles (3 with a ``FLUSH``). A beat at the places of beats 220 to 227 waits
+one cycle more for each ``FLUSH`` that acts before it is taken.
+
+After a report's last beat the parser goes on writing that report's delta SNR.
+Meanwhile it takes the next header and at most seven beats behind it and then
+holds ``fb_tready`` low. Beats that it discards after the report wait in the
+FIFO in the same way. ``fb_tready`` is high again no later than 133 cycles
+after the report's last beat was taken, and one cycle later when a ``FLUSH``
+acts first or the next header first closes the load bank. This holds however
+the report ends. The longest case is a report that a header cuts short after
+one of beats 220 to 226, since each of these beats carries 32 tones. The
+header is then taken 64 cycles after that beat. After beat 227, which carries
+26 tones, the bound is 122 cycles. A header that waits for a free bank
+(sounding rule 4) holds ``fb_tready`` low until a bank is empty.
 
 Sounding rules
 --------------
@@ -335,12 +368,14 @@ dialog token.
    to the registers apply only to later soundings. A header whose user is not
    in the captured mask is dropped with ``MASK`` raised, and a bank that it
    would have opened stays empty. The bank opens, and ``STATUS`` shows it
-   loading, at the second ``core_clk`` edge after the header is taken, or at
-   the third when a ``FLUSH`` acts first or the header first closes the load
-   bank (rule 4). It opens later while the parser still writes the report
-   before, up to 119 edges after the header is taken, and for a header that
-   waits (rule 4), once a bank is empty. It captures the values that the
-   registers hold just before that edge.
+   loading, at the ``core_clk`` edge at which the parser takes the header
+   from its FIFO. That is the second edge after the header is taken from the
+   stream when no earlier beat is still in the FIFO, and no later than the
+   tenth at full rate. While the parser still writes the report before, it is
+   up to the 118th. It is one edge later for each ``FLUSH`` that acts first
+   and for a header that first closes the load bank (rule 4). For a header
+   that waits (rule 4), it is once a bank is empty. The bank captures the
+   values that the registers hold just before that edge.
 #. If the load bank is open and the token differs from its own, the load bank
    closes, and the header opens the other bank as in rule 3 once that bank is
    empty. Until then the header waits in the parser, which takes it and at
@@ -497,9 +532,11 @@ core and read through the synchronous crossing. ``SOUNDING`` and
 ``SOUNDING_USERS`` change together in the cycle in which the sounding's last
 beat is taken, and ``DONE`` is raised in the same cycle.
 
-The parser raises an event at most 119 ``core_clk`` cycles after it takes
-the beat that causes it (two cycles when the parser is idle). A header that
-waits for a bank, and the beats behind it, raise theirs after a bank is empty.
+The parser raises an event at most 118 ``core_clk`` cycles after it takes
+the beat that causes it (two cycles when the parser is idle), one cycle later
+for a header that first closes the load bank and for each ``FLUSH`` that acts
+in between. A header that waits for a bank, and the beats behind it, raise
+theirs after a bank is empty.
 
 ``DROPPED`` counts a drop at the second ``core_clk`` rising edge after the
 cycle in which the parser raises it, one edge after the event's pulse towards

@@ -95,51 +95,87 @@ short. The data sits in a circular buffer.
 ``fb_tready`` comes from ``ready_q``. Its next value counts the FIFO, the pin
 register and one beat for every cycle in which ready was high, and leaves out
 the pop of the current cycle, so that neither ``fb_tvalid`` nor the header
-rules reach it. While the next beat to be taken is a delta beat (the newest
-beat taken is beat 219 to 226 of its report), ready stays low until every
-earlier beat has left the FIFO. The delta section then paces itself at one
-beat in 64 cycles, and when the header of the next report arrives the parser
-is at most two delta beats behind. The position (``taken_position_q``) counts
-from the last beat with ``fb_tuser`` and stops at 255 on a beat with
-``fb_tlast``, so beats that are discarded at the places of beats 220 to 227
-are paced as well, one in four cycles with the parser idle. It is taken from
-the beat in the pin register, so at full rate the beat at place 220 still
-goes in at once.
+rules reach it. While the next beat to be taken is at the place of beats 220
+to 227 (the newest beat taken is beat 219 to 226 of its report), ready stays
+low until every earlier beat has left the FIFO. The delta section then paces
+itself at one beat in 64 cycles, and when the header of the next report
+arrives the parser is at most two delta beats behind. The position
+(``taken_position_q``) counts from the last beat with ``fb_tuser`` and stops
+at 255 on a beat with ``fb_tlast``, so beats that are discarded at these
+places are paced as well. It is taken from the beat in the pin register, so
+at full rate the beat at place 220 still goes in at once. For the same
+reason it still shows the place before in the cycle that takes a beat at
+places 220 to 227, and ready is low in the next cycle.
+
+Because the count leaves out the current pop, ready is low in the cycle
+after the count reaches eight, which happens only after a cycle without a
+pop, and high again two cycles after the next pop. At full rate a beat
+therefore waits as many cycles as the parser has gone without a pop in a row.
+The cycles without a pop are the gearbox's eighth record, a ``FLUSH`` that
+acts, a header that must first close the load bank, a header that cuts an
+``ANGLE`` report while a ``FLUSH`` is pending, and the delta section. Where a report cut in its angle section meets the next
+header, the eighth record, the cut and the ``FLUSH`` can come in a row, so a
+beat waits up to 3 cycles there, and 2 without a ``FLUSH`` (the eighth record
+and the close).
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Section
-     - Rate seen on the stream
+     - Rate seen on the stream at full rate
    * - Header
-     - Taken in the cycle it is offered while the FIFO has room
+     - Waits like the beats around it. The parser spends one cycle on it,
+       and one more for a ``FLUSH`` that acts first or a close of the load
+       bank.
    * - Angle beats 1 to 219
      - One pop per cycle, with one cycle without a pop after every seventh
-       beat (the gearbox emits its eighth record), so ``fb_tready`` is low
-       at most once in any 8 cycles once the FIFO is full
+       beat, so ``fb_tready`` is low at most once in any 8 cycles once the
+       FIFO is full. A close or a ``FLUSH`` before the report adds one or two
+       low cycles among its first eight beats.
    * - Delta beats 220 to 227
      - One beat every 64 cycles, the next beat taken two cycles after the
        previous one is loaded
-   * - After the last delta beat
-     - The header and up to seven angle beats fill the FIFO while the last
-       two delta beats are written back. ``fb_tready`` is high again at most
-       123 cycles after beat 227 is taken.
-   * - Beats discarded
-     - One per cycle, or one in at most four cycles at the places of beats
-       220 to 227. After a report they wait in the FIFO behind its delta
-       writes.
+   * - After the last beat of a report that reached its delta section
+     - The header and up to seven beats fill the FIFO while the last delta
+       beat is written back. ``fb_tready`` is high again at most 133 cycles
+       after that beat is taken, or 122 after beat 227, and one cycle later
+       for a ``FLUSH`` or a close.
+   * - Beats discarded, and headers, at places 220 to 227
+     - Taken once every earlier beat has left the FIFO, at most 8 cycles
+       after being offered at the first such place and 3 at the next ones,
+       and one cycle later for each ``FLUSH`` that acts meanwhile
+   * - Other beats discarded
+     - One pop per cycle, so at most one cycle of waiting
+   * - The beat after one at places 220 to 227
+     - Waits one cycle, as the position still shows the place before
 
-Beat 227 is taken two cycles after beat 226 is loaded at the earliest, and
-is itself loaded 64 cycles after beat 226, once that beat's 32 reads have
-gone out. Its own 26 reads and their write-backs take 57 cycles more, so
-``FINISH`` ends at most 119 cycles after beat 227 is taken and ``BOUNDARY``
-looks at the next header in the cycle after. A pending ``FLUSH``, or a header
-that must first close the load bank, adds one cycle. ``ready_q`` rises two
-cycles after the header leaves the FIFO, which gives the 123 cycles. The
-position still reads 226 in the cycle that takes beat 227, so the next beat
-is taken two cycles after it at the earliest, and the parser raises that
-beat's events at most 119 cycles after taking it.
+The wait at places 220 to 227 follows from the count. Take a beat at place 220
+to 226 in cycle *c*, with *s* beats still ahead of it in the FIFO and the pin
+register. When the parser pops in every cycle, the beat leaves the FIFO in
+cycle *c* + *s*, or *c* + 2 if *s* is below 2, and the next beat is taken two
+cycles after that pop. The next beat therefore waits *s* + 1 cycles, and at
+least 3. Ready was high in cycle *c*, so *s* is at most 6, or 7 after a cycle
+without a pop. With the beats discarded in ``BOUNDARY`` that gives 7 cycles,
+and 8 when the report was ended by a wrong beat at place 218 or 219, whose
+gearbox record falls in that time. Each cycle without a pop adds one.
+
+A delta beat is taken two cycles after the one before it is loaded, at the
+earliest, and is itself loaded 64 cycles after that beat, once that beat's 32
+reads have gone out. A header that cuts the report after one of beats 220 to
+226 is paced like the next delta beat and taken 64 cycles after the last delta
+beat. That beat's 32 reads go out over 63 cycles, and the write-back of the
+last read goes out five cycles after it, so ``rmw_idle`` is set again and
+``BOUNDARY`` takes the header 131 cycles after the last delta beat was taken.
+``ready_q`` rises two cycles after the header leaves the FIFO, which gives the
+133 cycles. Beat 227 carries 26 tones, so its reads and write-backs take 57
+cycles, ``FINISH`` ends 119 cycles after beat 227 is taken, and ``BOUNDARY``
+takes the next header in the cycle after, which gives 122 cycles. A pending
+``FLUSH``, or a header that must first close the load bank, adds one cycle.
+The position still reads 226 in the cycle that takes beat 227, so the next
+beat is taken two cycles after it at the earliest, and the parser raises that
+beat's events at most 118 cycles after taking it, one more for a close and for
+each ``FLUSH`` that acts first.
 
 State machine
 ~~~~~~~~~~~~~
