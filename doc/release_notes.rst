@@ -50,6 +50,12 @@ the delay from a beat to its event, two drop-count cases, a ``FLUSH`` at
 the release of a core reset and the ECO's hold margin as the RTL and the
 flow behave. The RTL did not change for them.
 
+The interface document's acceptance rate now gives the bounds that the parser
+meets after a report cut short in its delta section (133 cycles where it gave
+123), at the places of beats 220 to 227 of a discarded report (8 cycles
+where it gave 4), between two reports, and after several ``FLUSH`` commands.
+The RTL guide's rate table agrees with it (Runs, section Acceptance rate).
+
 Release 2.2
 -----------
 

@@ -375,8 +375,8 @@ Checks made in every run
      - While ``fb_tvalid`` stays high: at most one stall in any 8 cycles of
        a report's angle section, no 64 cycles without a beat taken in its
        delta section, and a header taken in the cycle it is offered when a
-       bank is free (section "Acceptance rate", design review R3). See the
-       next section for how the testbench reads the rule across reports.
+       bank is free, with the allowances of the next section (section
+       "Acceptance rate", design review R3).
    * - Resets
      - No handshake on a domain's ports from the third rising edge of its
        clock after the pin falls to the second after it rises, and every
@@ -409,11 +409,11 @@ Checks made in every run
 How the testbench reads the acceptance rate
 -------------------------------------------
 
-The interface document gives a rate for each section of a report but does
-not say how the delta processing of one report overlaps the start of the
-next. The testbench counts a beat as part of a report from its last beat
-with ``fb_tuser`` and applies these bounds, all only while ``fb_tvalid`` is
-held high and outside a core reset:
+The testbench reads the rates of the interface document with allowances of
+its own, which are wider than the document's bounds after a report and
+narrower at the start of some reports (see the last item). It counts a beat
+as part of a report from its last beat with ``fb_tuser`` and applies these
+bounds, all only while ``fb_tvalid`` is held high and outside a core reset:
 
 * A header must be taken in the cycle it is offered, or at most 64 cycles
   after the previous beat was taken, whichever is later. The 64 cycles leave
@@ -434,6 +434,12 @@ held high and outside a core reset:
 * The report that ``snr_extremes`` sends while both banks hold unread
   soundings is not held to the angle and delta rules, because no bank is
   free for it.
+* The angle rule also applies to the first beats of a report. The interface
+  document allows two cycles without a beat among them where the header
+  first closes the load bank right after a report cut short in its angle
+  section, and three with a ``FLUSH``. The testbench's code applies the rule
+  there and would report that sequence. Every run passes, so none sends it
+  at full rate.
 
 Each rule is reported once per run with a count of further violations, so
 that one slow parser does not hide other faults behind the error limit.
@@ -702,9 +708,8 @@ changed. Both runs now pass.
        edge 119801". The parser derived the delta pacing from the position
        of the newest beat taken, which a cut report left in the delta
        section. A beat with ``fb_tlast`` now ends the pacing.
-     - Section "Acceptance rate": while a bank is free the header is taken
-       in one cycle, and ``fb_tready`` falls for other reasons only while a
-       header waits for a free bank and during reset.
+     - Section "Acceptance rate": the places at which ``fb_tready`` waits
+       for the FIFO, and the beat with ``fb_tlast`` that ends the count.
    * - ``snr_extremes``
      - While bank A was read and bank B held a closed sounding, ``STATUS``
        read 0x0010FF0B: the token and loaded users of load bank A, which
@@ -892,6 +897,11 @@ What is not covered
 * ``USER_MASK`` or ``NORM_FLOOR`` written fewer than 4 cycles before a header.
   The interface document ties the outcome to the edge at which the bank
   opens (section "Sounding rules"), which the testbench does not time.
+* The acceptance-rate bounds of the interface document between reports, at
+  the places of beats 220 to 227 of a discarded report, and after a report
+  (133 cycles). The testbench checks its own wider allowances. The bounds
+  were derived from the parser's RTL and compared with scratch simulations
+  that are not part of the repository (Runs, section "Acceptance rate").
 * The time a header waits while both banks are busy. The testbench checks
   that no bank opens and that the report is not taken whole before the
   first bank has been read, not the cycle in which the header is parsed.
